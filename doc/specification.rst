@@ -1,0 +1,314 @@
+..
+   ===========================================================================
+   specification.rst
+   Bullfinch patch evaluation cache specification
+   ===========================================================================
+
+=====================================
+Bullfinch patch evaluation cache
+=====================================
+
+1 Design
+========
+
+Bullfinch evaluates uniform bicubic B-spline patches for the tessellator of
+one shader cluster. The tessellator loads control points and basis-weight
+tables through one command stream and then asks for domain points (u, v).
+For each point the block returns the position P and the unnormalized normal
+N = Pu x Pv as FP32, with a tag. It is hardened as one flat ASAP7 block named
+``bullfinch`` with one clock, ``core_clk`` (703 ps, 1.422 GHz), and one
+reset, ``core_rst_n``.
+
+Evaluation is separable. The row stage reads the sixteen control points of
+one coordinate in one cycle and forms, for one u, the row partials
+
+* R_i  = sum_j B_j(u)  P_ij
+* R'_i = sum_j B'_j(u) P_ij
+
+for rows i = 0 to 3. The partials are broadcast to L lanes. Lane l holds its
+own v and forms
+
+* P  = sum_i B_i(v)  R_i
+* Pu = sum_i B_i(v)  R'_i
+* Pv = sum_i B'_i(v) R_i
+
+The sizing parameter is the lane count L (``LANES`` in ``rtl/bullfinch_pkg.sv``),
+which the architecture allows from 1 to 4. The value chosen from the trial
+synthesis is given in section 11.
+
+The table below gives the main figures of the block.
+
+======================  ==========================================
+Figure                  Value
+======================  ==========================================
+Clock                   core_clk, 703 ps
+Throughput              L vertices every 6 cycles (0.5 vertex per cycle at L = 3)
+Latency                 at most 24 cycles, evaluate accept to first vertex beat
+Control-point store     2 sets x 4 banks of fakeram_256x64, 85 patches a set
+Weight tables           (L + 1) pairs of fakeram7_128x64
+Macros                  8 + 2 (L + 1)
+Modes                   ``func`` (703 ps), ``shift`` (5.0 ns)
+Scan                    16 chains, full scan
+======================  ==========================================
+
+2 Ports
+=======
+
+Every port is on the south edge. The port list is given below.
+
+===============  =====  =====  ===============================================
+Port             Dir    Width  Function
+===============  =====  =====  ===============================================
+core_clk         in     1      clock
+core_rst_n       in     1      reset, active low, asynchronous, synchronized inside
+cmd_valid        in     1      command in, valid
+cmd_ready        out    1      command in, ready (from a register)
+cmd_type         in     2      command in, packet type
+cmd_data         in     128    command in, packet data
+vtx_valid        out    1      vertex out, valid (from a register)
+vtx_ready        in     1      vertex out, ready
+vtx_data         out    192    vertex out, P then N as FP32
+vtx_tag          out    8      vertex out, tag
+scan_en          in     1      scan enable
+scan_in          in     16     scan chain inputs
+scan_out         out    16     scan chain outputs (driven low in the RTL)
+===============  =====  =====  ===============================================
+
+The packet formats, registers and ordering rules are specified in
+``doc/interface.rst``. The pin order along the south edge is given in
+``doc/bullfinch.pins`` (west to east): scan_in, the command interface,
+core_clk, core_rst_n and scan_en, the vertex interface, scan_out.
+
+3 Number formats
+================
+
+Every fixed-point value is a two's-complement integer with a stated number
+of fraction bits. ``rne(x, n)`` divides the integer x by 2^n and rounds to
+the nearest integer, ties to even. ``sat(x, w)`` clamps x to the range of a
+signed w-bit integer. Every narrowing in the block is ``sat(rne(x, n), w)``.
+
+The formats are listed below in data-flow order.
+
+===================  =====  =========  =====================================
+Value                Width  Fraction   Note
+===================  =====  =========  =====================================
+control point P_ij   16     0          as loaded
+weight B, B'         12     11         as loaded, -1.0 to 1 - 2^-11
+row product          28     11         exact
+row sum              30     11         exact, four products
+row partial R, R'    18     2          ``sat(rne(sum, 9), 18)``
+lane product         30     13         exact
+lane sum             32     13         exact, four products
+tangent Pu, Pv       18     2          ``sat(rne(sum, 11), 18)``
+cross product term   36     4          exact
+normal component     37     4          exact difference of two terms
+exponent offset e    8      0          signed, -128 to 127
+===================  =====  =========  =====================================
+
+The widths follow from the ranges below, so that no exact sum can overflow
+for any table content.
+
+* A row sum has four products of at most 2^15 x 2^11 = 2^26 in magnitude,
+  so it lies within 2^28 and fits 30 bits.
+* For tables built from the B-spline basis, B sums to one and is never
+  negative, and B' sums to zero with |B'| summing to at most one. R and R'
+  then lie within the range of the points (-32768 to 32767.5), which 18 bits
+  with 2 fraction bits hold. Other table contents saturate at R.
+* A lane sum has four products of at most 2^17 x 2^11 = 2^28, so it lies
+  within 2^30 and fits 32 bits.
+* The tangents obey the same argument as R and saturate alike.
+* A cross-product term is at most 2^17 x 2^17 = 2^34 in magnitude and a
+  difference of two terms at most 2^35, which fits 37 bits.
+
+The position P leaves the lane sum unrounded (32 bits, 13 fraction bits)
+and is rounded once, by the FP32 conversion.
+
+3.1 FP32 conversion
+-------------------
+
+An exact value X x 2^s (X a signed integer) is converted with an exponent
+offset k as follows. For a position s = -13 and k = e. For a normal
+s = -4 and k = 2e.
+
+1. X = 0 gives +0.0 (0x00000000).
+2. Otherwise let m = |X| and p the index of its highest set bit. The
+   significand is m rounded to 24 significant bits, ties to even. If that
+   rounding carries to 2^(p+1), p increases by one.
+3. The biased exponent is E = p + s + k + 127.
+4. E >= 255 gives infinity with the sign of X.
+5. E <= 0 gives zero with the sign of X. Denormals are flushed, as in the
+   shader cores.
+6. Otherwise the result is the sign, E and the 23 stored fraction bits.
+
+Because the offset is applied after the rounding, the result equals the
+exactly rounded X x 2^(s+k) wherever that is a normal number.
+
+3.2 Basis-weight tables
+-----------------------
+
+A table pair holds B in one macro and B' in the other. Entry k (0 to 64)
+holds the weights of the domain point k/128. A word holds four weights,
+weight j in bits 12j+11 to 12j. Bits 63 to 48 are written as zero and never
+read. Entries 65 to 127 can be written but are never read.
+
+A u or v index field is 8 bits. An index above 128 is clamped to 128. An
+index k from 65 to 128 reads entry 128 - k, reverses the four weights and
+negates B', so that B_j(k) = B_(3-j)(128-k) and B'_j(k) = -B'_(3-j)(128-k).
+The negation saturates, so a stored -2048 reads as +2047.
+
+4 Evaluation
+============
+
+For one evaluate packet with set s, slot t, u index, exponent offset e and
+v indices v_0 to v_(L-1), the block returns L vertices, lane 0 first. Each
+coordinate c (x, y, z) of patch (s, t) supplies the points P_ij with row
+i = 0 to 3 and column j = 0 to 3.
+
+1. The row weights B_j and B'_j are read for the clamped u index.
+2. For each c and i, R_i = sat(rne(sum_j B_j P_ij, 9), 18) and
+   R'_i = sat(rne(sum_j B'_j P_ij, 9), 18).
+3. Lane l reads B_i and B'_i for its clamped v_l.
+4. For each c, P_c = sum_i B_i R_i (32 bits, 13 fraction bits),
+   Pu_c = sat(rne(sum_i B_i R'_i, 11), 18) and
+   Pv_c = sat(rne(sum_i B'_i R_i, 11), 18).
+5. N_x = Pu_y Pv_z - Pu_z Pv_y, N_y = Pu_z Pv_x - Pu_x Pv_z and
+   N_z = Pu_x Pv_y - Pu_y Pv_x, exactly.
+6. The vertex is P_x, P_y, P_z (s = -13, k = e) and N_x, N_y, N_z
+   (s = -4, k = 2e) in FP32, with tag_l.
+
+The reference model ``model/bullfinch_model.py`` implements exactly this,
+and the testbench compares every bit of every vertex with it.
+
+5 Pipeline
+==========
+
+A window is six cycles. In it the row stage takes the three coordinates of
+one patch, one phase a cycle: x with B, x with B', y with B, y with B',
+z with B, z with B'. Each phase gives four 18-bit partials, which are
+registered at every lane. In a B phase a lane uses all eight multipliers
+(four for P, four for Pv), and in a B' phase four (Pu). L domain points on
+one u column therefore finish every six cycles.
+
+The latency table counts from the cycle in which the evaluate is accepted
+(cycle 0), for an evaluate accepted in the last cycle before its window.
+
+=======  ====================================================================
+Cycle    Stage
+=======  ====================================================================
+1        decode, window start (phase 0), bank and table address registers
+2        macro read: x word, row weights, lane weights
+3        read registers (once per window for weights), set select
+4, 5     row multiply, two stages (phase 0)
+6        row 4-term sum, rounding to 18 bits
+7        broadcast registers at every lane
+8 to 10  lane multiply, two stages, 4-term sums; P_x and Pv_x at the end of 10
+11 to 15 the other phases; Pu_z at the end of 15
+14 to 19 cross product, two time-shared multipliers of three products each
+20, 21   FP32 conversion of N; P is converted as it arrives and held
+22       serializer and output register; lane 0 on vtx_valid in cycle 22
+=======  ====================================================================
+
+The bank word of y is read in cycle 4 and that of z in cycle 6, and each
+read register holds its word for two cycles, so the banks of the active set
+are read in every other cycle only. The odd cycles are left for patch-load
+writes to that set (section 6 of ``doc/interface.rst``).
+
+Every macro output is registered at the first clock edge after its read,
+because the macro does not hold its output. The row weights and each lane's
+weights are read once per window and kept in registers that load once per
+window (a phase term in their clock-gate enables), because the next window's
+reads start before the current window's last phase. For the same reason the
+lanes convert P to FP32 as it arrives and hold the tangents until the cross
+product has taken them.
+
+The front end accepts the next evaluate in the last two cycles of a window,
+so back-to-back evaluates leave no gap. An evaluate accepted in the
+second-last cycle waits one cycle for its window, so the largest latency is
+23 cycles against the bound of 24.
+
+6 Stall
+=======
+
+vtx_ready is registered once, in the stall register beside its pin. The
+stall signal is
+
+  stall = (stall register is 0) and (vtx_valid is 1)
+
+so the pipeline keeps moving until a vertex occupies the output register,
+even when the vertex cache holds vtx_ready low until it sees vtx_valid. The
+stall signal is buffered to every clock-gate enable in the same cycle. While
+it is high every pipeline stage, the front end, the serializer and the
+window sequencer hold, and cmd_ready is low in the next cycle.
+
+The output register loads from the serializer or from a one-entry skid
+register. The skid takes the single vertex that arrives in the cycle after
+vtx_ready falls, because the pipeline sees ready one cycle late. No vertex
+is lost or repeated for any pattern of vtx_ready.
+
+7 Reset
+=======
+
+core_rst_n enters a two-flop synchronizer and then one stage of replicated
+reset registers, one for each unit. The scan flops of the kit have no reset
+pin, so every reset is synchronous. The synchronizer, the reset registers
+and the stall register run on the ungated clock, and a local copy of the
+internal reset is ORed into every clock-gate enable, so the reset acts
+while vtx_ready is low.
+
+The internal reset clears the control state: valid bits, the window
+sequencer, the command register, the load target, the weight index, the
+skid and the output valid. Datapath registers and macro contents are not
+reset, so loaded patches and weights survive a reset.
+
+The internal reset reaches every unit in the third rising edge after
+core_rst_n is sampled low, and is released alike. While it is asserted,
+cmd_ready and vtx_valid are low. A packet that is accepted after
+core_rst_n falls and before the internal reset arrives is discarded. The
+minimum reset length is 8 cycles of core_clk: three for the synchronizer
+and the reset registers, one to clear every stage, and four of margin for
+the command handshake in flight. After release cmd_ready rises in the
+fourth cycle at the latest, and a packet accepted then is processed
+normally.
+
+8 Clocking and scan
+===================
+
+Every pipeline stage has its own clock gate (ICGx1_ASAP7_75t_R behind the
+wrapper ``clock_gate``, test enable on scan_en). Its enable is the inverted
+stall combined with the stage's valid bit, or with the window phase for the
+once-per-window registers, ORed with the local reset. Each macro is clocked
+through the clock gate of its access stage, so a stalled read keeps rd_out
+until the pipeline moves. The macros' chip enables are held low while
+scan_en is high, and the macros are not scanned.
+
+In mode ``func`` core_clk runs at 703 ps with scan_en at 0. In mode
+``shift`` it runs at 5.0 ns with scan_en at 1. Capture uses the functional
+clock and the ``func`` constraints. Every flop is a scan flop (SDFH, whose
+only output is QN, so chains invert). The flow inserts 16 chains balanced
+within one flop and stitched by placement, and the RTL holds no scan logic
+beyond the ports.
+
+9 Floorplan
+===========
+
+The outline is a rectangle at 1.6:1 with the long edge south, sized for 62%
+starting utilization: the standard-cell area after scan conversion plus the
+macro area, over the core area. The eight store banks stand in four facing
+pairs along the north edge, with the row stage under them, the lanes as
+vertical slices below it, the front end in the south-west and vertex_output
+in the south-east. The derivation of the outline from the trial synthesis
+is in ``doc/floorplan.rst``.
+
+10 Verification
+===============
+
+The reference model in ``model/`` takes a packet stream and returns the
+vertex stream. ``model/gen_cases.py`` writes the testbench inputs and
+expected outputs into ``tests/cases/``. The testbench is listed in
+``doc/verification.rst``.
+
+11 Sizing
+=========
+
+The lane count is set to the value whose placed cell count comes nearest to
+86,000. The counts measured for each L are recorded in ``runs/``.
