@@ -1,0 +1,196 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout, hand-off views and checks of bullfinch
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 4
+LANES   ?=
+
+BUILD_DIR := build/bullfinch
+NETLIST   := $(BUILD_DIR)/synth/bullfinch.v
+SDC       := constraints/flow.sdc
+STAMPS    := $(BUILD_DIR)/stamps
+LOGS      := $(BUILD_DIR)/logs
+HANDOFF   := build/handoff
+
+export BUILD_DIR NETLIST SDC THREADS
+
+RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
+
+.PHONY: all synth place route finish gds handoff signoff bench cases eqcheck FORCE
+
+all: handoff
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the sha256 of its inputs, the tool versions or its
+# settings differ from its stamp, or when an output is missing. File dates
+# are never compared, because a fresh checkout dates every file anew.
+#
+# $(call stage,NAME,INPUTS,OUTPUTS,COMMAND,SETTINGS)
+define stage
+@mkdir -p $(STAMPS) $(LOGS)
+@for input in $(2); do \
+  [ -e "$$input" ] || { echo "$(1): $$input does not exist yet, so this stage cannot run" >&2; exit 1; }; \
+done
+@sum=$$( { sha256sum $(2); $(TOOL_VERSIONS); echo '$(5)'; } | sha256sum | cut -c1-64 ); \
+if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
+  echo "$(1): inputs unchanged, kept"; \
+else \
+  rm -f $@; \
+  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+  $(4) && echo "$$sum" > $@; \
+fi
+endef
+
+# $(call layout,NAME,UPSTREAM,OUTPUTS)
+define layout
+$(call stage,$(1),$(STAMPS)/$(2) flow/$(1).tcl $(FLOW_COMMON),$(3),$(PLACE_ROUTE) $(LOGS)/$(1).log flow/$(1).tcl > /dev/null)
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(STAMPS)/synth
+
+$(STAMPS)/synth: FORCE
+	$(call stage,synth,$(RTL) $(SYNTH_SCRIPTS) $(CONSTRAINTS),$(NETLIST), \
+	  $(SYNTHESIZE) $(BUILD_DIR)/synth $(LANES) > $(LOGS)/synth.log 2>&1,LANES=$(LANES))
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+place: $(STAMPS)/place
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(FLOW_COMMON) doc/bullfinch.pins, \
+	  $(BUILD_DIR)/2_1_floorplan.odb, \
+	  $(PLACE_ROUTE) $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null)
+
+$(STAMPS)/scan_swap: $(STAMPS)/floorplan FORCE
+	$(call layout,scan_swap,floorplan,$(BUILD_DIR)/2_2_scan_swap.odb)
+
+$(STAMPS)/pdn: $(STAMPS)/scan_swap FORCE
+	$(call layout,pdn,scan_swap,$(BUILD_DIR)/2_3_pdn.odb)
+
+$(STAMPS)/global_place: $(STAMPS)/pdn FORCE
+	$(call layout,global_place,pdn,$(BUILD_DIR)/3_1_gpl.odb)
+
+$(STAMPS)/scan_stitch: $(STAMPS)/global_place FORCE
+	$(call layout,scan_stitch,global_place,$(BUILD_DIR)/3_2_stitch.odb)
+
+$(STAMPS)/place: $(STAMPS)/scan_stitch FORCE
+	$(call layout,place,scan_stitch,$(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/3_3_place.def)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+route: $(STAMPS)/detail_route
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call layout,cts,place,$(BUILD_DIR)/4_cts.odb)
+
+$(STAMPS)/global_route: $(STAMPS)/cts FORCE
+	$(call layout,global_route,cts,$(BUILD_DIR)/5_1_grt.odb)
+
+$(STAMPS)/detail_route: $(STAMPS)/global_route FORCE
+	$(call layout,detail_route,global_route,$(BUILD_DIR)/5_2_route.odb)
+
+# ----------------------------------------------------------------------------
+# Finish and GDS
+# ----------------------------------------------------------------------------
+
+finish: $(STAMPS)/finish
+gds: $(STAMPS)/gds
+
+$(STAMPS)/finish: $(STAMPS)/detail_route FORCE
+	$(call layout,finish,detail_route,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v)
+
+$(STAMPS)/gds: $(STAMPS)/finish FORCE
+	$(call stage,gds,$(STAMPS)/finish flow/gds.py,$(BUILD_DIR)/6_final.gds, \
+	  klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner, because with several corners loaded the fast view
+# takes the slow clock-to-output times.
+HANDOFF_CORNERS := SS TT FF
+
+handoff: $(STAMPS)/handoff
+
+$(STAMPS)/handoff: $(STAMPS)/gds FORCE
+	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
+	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.lef $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.spef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bullfinch_$(corner).lib), \
+	  mkdir -p $(HANDOFF) && \
+	  cp $(BUILD_DIR)/6_final.gds $(HANDOFF)/bullfinch.gds && \
+	  cp $(BUILD_DIR)/6_final.v $(HANDOFF)/bullfinch.v && \
+	  cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc doc/bullfinch.pins $(HANDOFF)/ && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PLACE_ROUTE) $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	  done)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The sign-off command runs first, then every own script named
+# scripts/check_*, and the target fails if any of them failed.
+SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
+
+signoff: handoff
+	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
+	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
+	@failed=0; \
+	signoff run signoff/bullfinch.toml || failed=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$script"; \
+	  case $$script in \
+	    *.py) python3 $$script || failed=1 ;; \
+	    *.sh) bash $$script || failed=1 ;; \
+	  esac; \
+	done; \
+	exit $$failed
+
+bench:
+	@[ -f scripts/run_bench.sh ] || { echo "bench: scripts/run_bench.sh does not exist yet" >&2; exit 1; }
+	SIMULATOR='$(SIMULATOR)' bash scripts/run_bench.sh
+
+cases:
+	@[ -f model/gen_cases.py ] || { echo "cases: model/gen_cases.py does not exist yet" >&2; exit 1; }
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow by default. The checker refuses symbolic
+# links, so it runs in the real path of its folder.
+EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v
+EQUIV_DIR     := $(BUILD_DIR)/eqcheck
+
+eqcheck: $(if $(filter $(BUILD_DIR)/6_final.v,$(EQUIV_NETLIST)),$(STAMPS)/finish,$(STAMPS)/synth)
+	@[ -f $(EQUIV_NETLIST) ] || { echo "eqcheck: $(EQUIV_NETLIST) does not exist" >&2; exit 1; }
+	@mkdir -p $(LOGS) && folder=$$(realpath -m $(EQUIV_DIR)) && \
+	rm -rf $$folder && mkdir -p $$folder/in && \
+	$(EQUIV_REFERENCE) $$folder/in/reference.v $(RTL) > $(LOGS)/eqcheck_reference.log 2>&1 && \
+	$(EQUIV_STRIP) $(EQUIV_NETLIST) $$folder/in/netlist.v && \
+	cp -r $(BUILD_DIR)/synth/stages $$folder/in/stages && \
+	$(EQUIV_JOB) < tools/eqcheck.yaml > $$folder/job.yaml && \
+	cd $$folder && $(EQUIV)
