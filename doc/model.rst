@@ -1,0 +1,290 @@
+..
+   ===========================================================================
+   model.rst
+   Bullfinch reference model and test cases
+   ===========================================================================
+
+==========================================
+Bullfinch reference model and test cases
+==========================================
+
+1 Model
+=======
+
+``model/bullfinch_model.py`` is a bit-exact model of the registers, packets
+and datapath given in ``doc/specification.rst`` sections 3 and 4 and in
+``doc/interface.rst``. It takes a packet stream, a list of (cmd_type,
+cmd_data) pairs with cmd_data as a 128-bit integer, and returns the vertex
+stream, a list of (vtx_tag, vtx_data) pairs with vtx_data as a 192-bit
+integer, lane 0 first within every evaluate. The datapath uses NumPy int64
+arrays and Python integers only, so every product, sum and rounding is exact.
+
+The lane count is read from ``LANES`` in ``rtl/bullfinch_pkg.sv`` and can be
+overridden by the ``lanes`` argument. Store and table contents are kept in
+the model object. ``reset()`` clears LOAD_TARGET, the patch-load beat counter
+and WEIGHT_INDEX and keeps the contents, as the internal reset does. A read
+of a store word or table entry that was never written raises
+``UnwrittenRead``, because the macros hold undefined data after power-up.
+Every exact row sum, lane sum, cross-product term and normal component is
+checked against its width in ``doc/specification.rst`` section 3, and
+``OverflowError`` is raised if one does not fit.
+
+The files in ``model/`` are listed below.
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+bullfinch_model.py  model, narrowing, FP32 conversion and a command-line runner
+packets.py          packet encoders and field helpers
+bspline.py          quantized B-spline weight tables
+gen_cases.py        test case generator
+test_model.py       self-tests
+requirements.txt    Python packages (NumPy and pytest)
+pytest.ini          self-test settings (no cache folder)
+==================  ==========================================================
+
+A command file can be run through the model on its own, which prints one
+vertex line per vertex in the format of the expected files:
+
+.. code-block:: sh
+
+   python3 model/bullfinch_model.py tests/cases/short.cmd
+
+1.1 Interpretations
+-------------------
+
+Three points are not settled by the specification. The model takes the
+decisions below, and the cases depend on them.
+
+==================================  =========================================
+Point                               Decision
+==================================  =========================================
+LOAD_TARGET slot above 84           Clamped to 84 when written. After six
+                                    beats the slot wraps to 0.
+Value bits above a register field   Ignored. These are bits 15 to 8 of a
+                                    LOAD_TARGET value and bits 15 to 7 of a
+                                    WEIGHT_INDEX value.
+Beat counter at reset               Cleared together with LOAD_TARGET.
+==================================  =========================================
+
+2 Weight tables
+===============
+
+Every case loads the uniform cubic B-spline basis and its derivative at the
+domain points t = k/128, k = 0 to 64. Each weight is multiplied by 2^11 and
+rounded to nearest, ties to even, from its exact rational value, which gives
+a signed 12-bit integer. The weight functions are listed below.
+
+======  ============================  ==========================
+Weight  B_j(t)                        B'_j(t)
+======  ============================  ==========================
+0       (1 - t)^3 / 6                 -(1 - t)^2 / 2
+1       (3t^3 - 6t^2 + 4) / 6         (3t^2 - 4t) / 2
+2       (-3t^3 + 3t^2 + 3t + 1) / 6   (-3t^2 + 2t + 1) / 2
+3       t^3 / 6                       t^2 / 2
+======  ============================  ==========================
+
+Entry 0, for example, holds B = (341, 1365, 341, 0) and
+B' = (-1024, 0, 1024, 0). Because the basis is symmetric and the rounding is
+symmetric about zero, the mirror fold of an index k above 64 gives exactly the
+quantized weights of k/128. The hazards, random and edges cases overwrite
+some entries with other values.
+
+3 Range check
+=============
+
+The widths of ``doc/specification.rst`` section 3 hold for any table content.
+The edges case reaches the extremes that the argument names, and the model's
+width checks pass on every case. The extremes reached are listed below.
+
+==========================  ================  ================================
+Value                       Largest reached   Case
+==========================  ================  ================================
+row sum (30 bits)           2^28              points -32768, weights -2048
+lane sum (32 bits)          2^30              R = -131072, weights -2048
+cross-product term (36)     2^34              Pu and Pv of -131072
+==========================  ================  ================================
+
+The argument for B-spline tables in the same section does not hold for the
+quantized tables. After rounding, B sums to between 2047/2048 and 2049/2048
+and B' sums to exactly zero in every entry, but the magnitudes of B' sum to
+between 1.0 at k = 0 and 1.5 at k = 63 and 64 (the exact derivative at t = 0.5 is
+(-1/8, -5/8, 5/8, 1/8)). Two effects follow.
+
+* R can reach 32783 and -32784, so it saturates where the four points of a
+  row all lie within 16 of the point limits.
+* R', Pu and Pv can reach 0.75 times the spread of the points, so they
+  saturate for a patch whose points span more than 43,690.
+
+Saturation is defined in both cases, so the model and the RTL still agree bit
+for bit and no exact sum overflows. Only the claim that R and R' stay within
+the range of the points is affected. The short, workload, random, hazards
+and reset cases keep every point within -20,300 to 19,600 and saturate
+nowhere, which the model's saturation counters confirm.
+
+4 Test cases
+============
+
+``model/gen_cases.py`` writes every case into ``tests/cases/`` in the format
+of ``doc/verification.rst`` section 1. Every case loads each weight entry and
+patch that it reads and writes WEIGHT_INDEX and LOAD_TARGET before it uses
+them, except reset_b, which starts from the reset values. The cases are
+listed below with their counts at L = 3.
+
+=========  =======  =========  ========  =========================================
+Case       Packets  Evaluates  Vertices  Content
+=========  =======  =========  ========  =========================================
+short      84       4          12        Weight table, two patches of set 0 and
+                                         four evaluates. A smoke test.
+workload   269      63         189       Weight table and eight patches in each
+                                         set, then an uninterrupted stream of
+                                         evaluates with a set switch.
+random     261      40         120       Seeded mix of loads, register writes
+                                         and evaluates for the backpressure
+                                         runs.
+hazards    265      36         108       Meetings M1 to M8 of
+                                         ``doc/interface.rst`` section 7, and
+                                         back-to-back evaluates of one patch.
+edges      222      49         147       Extreme weights, points, indices,
+                                         slots and exponent offsets.
+reset_a    144      12         36        Ordinary traffic sent before a reset.
+reset_b    86       8          24        Traffic sent after the reset.
+=========  =======  =========  ========  =========================================
+
+4.1 workload
+------------
+
+After the weight table and eight patches in each set (slots 0 and 84
+included), 63 evaluates follow with at most one other packet between two of
+them. The first 24 read set 0 while a new patch of set 1 (slot 31) and a new
+patch of set 0 (slot 45) are loaded at one packet per window. The next 24
+read set 1, and the packets that refill slots 0 and 84 of set 0 follow the
+first of them at one packet per window. The last 15 read the refilled and new
+patches of set 0. Every evaluate uses a new combination of patch contents, u
+and v, and both indices include 0, 1, 63, 64, 65, 127 and 128. Exponent
+offsets are between -1 and 2.
+
+4.2 random
+----------
+
+Four patches in each set are loaded first. Before each of the 40 evaluates,
+zero to eight packets are drawn from LOAD_TARGET writes to any slot and set,
+single patch-load beats, WEIGHT_INDEX writes, weight loads (a B-spline entry
+changed by one in one B and one B' weight, or random values above entry 64)
+and writes to unused addresses. Each evaluate reads a patch whose words have
+all been written, with u and v from 0 to 255 and an offset from -3 to 3.
+
+4.3 hazards
+-----------
+
+The meetings of ``doc/interface.rst`` section 7 are sent as the directed
+sequences below.
+
+=====  ======================================================================
+Case   Sequence
+=====  ======================================================================
+M1     An evaluate of set 0, slot 3 is followed by the six beats of a new
+       patch for that slot and by the same evaluate again.
+M2     An evaluate follows a complete load of its slot. Another follows three
+       beats of the next load (mixed words), and a third follows the rest.
+M3     Seven packets that load set 1, slot 5 alternate with evaluates of set 0.
+M4     Seven packets that load set 0, slot 7 alternate with evaluates of
+       set 0, slot 6.
+M5     A weight load of entry 12 directly follows an evaluate that reads it.
+       Evaluates with u = 12 and u = 116 then read the new entry.
+M6     A weight load of entry 33 directly precedes an evaluate that reads it.
+M7     LOAD_TARGET is written after two beats for set 1, slot 2, and six
+       beats for slot 6 follow.
+M8     WEIGHT_INDEX is written between two evaluates that read the entry it
+       names, and a weight load follows.
+=====  ======================================================================
+
+Six evaluates of one patch follow back to back, of which the first two are
+identical.
+
+4.4 edges
+---------
+
+The edges case writes entries 10, 20, 40 and 41 with contents that are not
+B-spline weights, including -2048 and 2047 in B and B', and loads patches
+with points of -32768 and 32767. It covers the following.
+
+* u and v of 0, 1, 63, 64, 65, 127, 128, 129, 200 and 255, on both axes.
+* Negation of a stored -2048 to +2047 by the mirror fold.
+* Saturation of R, R', Pu and Pv, and the largest row and lane sums.
+* Zero normals of a constant patch and of a flat patch, and an all-zero
+  patch, all of which give +0.0.
+* Exponent offsets -128, -1, 0, 1 and 127, and offsets chosen so that one
+  component lands exactly on biased exponent 255, 254, 1 and 0.
+* Small constant positions at the flush and overflow limits, with signed
+  zeros and infinities.
+* Rounding carries into infinity for N (N_z = 4 (2^26 - 1), offset 52) and
+  for P (P_z = 2^26 - 2, offset 115), with the offsets one below.
+* Slots above 84 in LOAD_TARGET (100) and in evaluates (85, 127), and the
+  slot wrap from 84 to 0 after beat 5.
+* Writes to register addresses 2, 3, 4, 8, 9 and 15, and set bits in every
+  ignored field of register writes, weight loads and evaluates.
+* The WEIGHT_INDEX wrap from 127 to 0, seen through a new entry 0.
+
+4.5 reset_a and reset_b
+-----------------------
+
+reset_a is ordinary traffic. It loads the weight table and five patches,
+mixes partial patch loads and weight reloads between its evaluates, and
+ends with a partial load and a WEIGHT_INDEX write. All its vertices are
+written to the expected file, and the testbench checks the prefix that
+leaves before the reset. reset_b relies on LOAD_TARGET and WEIGHT_INDEX
+being 0 after the reset. It loads the whole weight table from entry 0 and a
+patch into set 0, slot 0 without writing either register, then loads set 1,
+slot 0 and evaluates both patches. The model runs reset_b from an empty store,
+so the generator fails if part b reads anything that it did not load itself.
+
+5 Regeneration and self-tests
+=============================
+
+The cases are regenerated and the model is tested with the commands below.
+Both need NumPy and pytest (``model/requirements.txt``).
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+   python3 -m pytest -q model/test_model.py
+
+The generator uses fixed seeds of the Python ``random`` module, so every run
+gives byte-identical files. It prints the packet, evaluate and vertex counts
+of each case, and ``--lanes`` writes the cases for another lane count. The
+workload generator also checks that no two other packets stand between
+evaluates of its stream, and the edges generator checks that its carry
+patch gives the intended exact values.
+
+The self-tests are listed below.
+
+=====================================  =========================================
+Test                                   Check
+=====================================  =========================================
+``test_rne``, ``test_sat``             Ties to even and saturation
+``test_check_width``                   Width checks of exact values
+``test_table_entry_zero``              Entry 0 of the B-spline table
+``test_mirror_*``                      Mirror fold against the basis, reversal,
+                                       and saturating negation of -2048
+``test_fp32_against_numpy``            20,000 random values against NumPy's
+                                       float32 rounding of the exact value
+``test_fp32_ties_and_carries``         Ties and carries into the next binade
+``test_fp32_zero_infinity_and_flush``  +0.0, infinity, flush and the exponent
+                                       limits
+``test_evaluate_by_hand``              One evaluate worked by hand, including
+                                       R, R', Pu, Pv and N
+``test_load_target_*``                 Clamp, wrap and beat counter
+``test_weight_index_wrap_and_*``       Index wrap and unused addresses
+``test_unwritten_read``                A read of an unwritten word raises
+``test_lanes_from_package``            LANES is read from the package
+``test_edges_coverage``                The edges case reaches every saturation,
+                                       flush, infinity, carry, clamp and wrap
+``test_command_line_matches_case``     The runner reproduces a vertex file
+``test_cases_are_current``             The committed files match the generator
+=====================================  =========================================
+
+The NumPy comparison is valid because float64 holds every value of up to 37
+bits exactly, so one cast to float32 gives the correctly rounded result. It
+is restricted to results in the normal range. Each test was made to fail once
+with a deliberately broken model, table or expected value before it was kept.
