@@ -110,13 +110,16 @@ for any table content.
 
 * A row sum has four products of at most 2^15 x 2^11 = 2^26 in magnitude,
   so it lies within 2^28 and fits 30 bits.
-* For tables built from the B-spline basis, B sums to one and is never
-  negative, and B' sums to zero with |B'| summing to at most one. R and R'
-  then lie within the range of the points (-32768 to 32767.5), which 18 bits
-  with 2 fraction bits hold. Other table contents saturate at R.
+* For tables built from the B-spline basis, B is never negative and sums to
+  one within 1/2048, so R lies within the range of the points, which 18 bits
+  with 2 fraction bits hold, except within 16 of the limits. B' sums to zero,
+  and its positive and its negative weights each sum to at most 0.75, so
+  |R'| is at most 0.75 times the span of the points. R' fits while a patch
+  spans at most 43,690, and saturates beyond. Other table contents saturate
+  alike.
 * A lane sum has four products of at most 2^17 x 2^11 = 2^28, so it lies
   within 2^30 and fits 32 bits.
-* The tangents obey the same argument as R and saturate alike.
+* The tangents obey the same argument as R' and saturate alike.
 * A cross-product term is at most 2^17 x 2^17 = 2^34 in magnitude and a
   difference of two terms at most 2^35, which fits 37 bits.
 
