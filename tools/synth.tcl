@@ -36,6 +36,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef \
          $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
          $platform/lef/fakeram_256x64.lef \
          $platform/lef/fakeram7_128x64.lef
+flow_source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Cells
