@@ -201,20 +201,21 @@ Cycle    Stage
 1        decode, window start (phase 0), bank and table address registers
 2        macro read: x word, row weights, lane weights
 3        read registers (once per window for weights), set select
-4, 5     row multiply, two stages (phase 0)
-6        row 4-term sum, rounding to 18 bits
-7        broadcast registers at every lane
-8 to 10  lane multiply, two stages, 4-term sums; P_x and Pv_x at the end of 10
+4 to 6   row multiply in split products, pair sums, 4-term sum and rounding
+7        broadcast registers at every lane, lane weights into hold registers
+8 to 10  lane split products, pair sums, 4-term sums; P_x and Pv_x at the end of 10
 11 to 15 the other phases; Pu_z at the end of 15
-14 to 19 cross product, two time-shared multipliers of three products each
-20, 21   FP32 conversion of N; P is converted as it arrives and held
-22       serializer and output register; lane 0 on vtx_valid in cycle 22
+11 to 16 FP32 conversion of P_x, P_y and P_z as they arrive
+14 to 18 cross product, two time-shared multipliers; N_z at the end of 16, N_x and N_y at the end of 18
+17 to 20 FP32 conversion of N; lane result registers complete at the end of 20
+21       serializer takes the lane results; output register loads at the end of 21
+22       lane 0 on vtx_valid
 =======  ====================================================================
 
 The bank word of y is read in cycle 4 and that of z in cycle 6, and each
 read register holds its word for two cycles, so the banks of the active set
 are read in every other cycle only. The odd cycles are left for patch-load
-writes to that set (section 6 of ``doc/interface.rst``).
+writes to that set (``doc/interface.rst`` section 7, case M4).
 
 Every macro output is registered at the first clock edge after its read,
 because the macro does not hold its output. The row weights and each lane's
@@ -227,7 +228,7 @@ product has taken them.
 The front end accepts the next evaluate in the last two cycles of a window,
 so back-to-back evaluates leave no gap. An evaluate accepted in the
 second-last cycle waits one cycle for its window, so the largest latency is
-23 cycles against the bound of 24.
+23 cycles against the bound of 24, and one stage of the budget is spare.
 
 6 Stall
 =======
