@@ -73,12 +73,13 @@ module command_front_end #(
   logic         first_phase;
   logic         last_phase;
   logic         patch_blocked;
+  logic         leave;
   logic         pop;
   logic         accept;
   logic         refill;
   logic         head_load;
   logic         second_load;
-  logic         next_head_valid;
+  logic         moving_refill;
   logic [1:0]   next_head_type;
   logic         next_head_evaluate;
   logic         next_second_valid;
@@ -110,7 +111,8 @@ module command_front_end #(
 
   // An evaluate leaves the buffer in its phase-0 cycle. Nothing else can be
   // at the head then, so weight loads never meet a table read.
-  assign pop = advance & head_valid & (head_evaluate ? first_phase : ~(head_patch & patch_blocked));
+  assign leave = head_valid & (head_evaluate ? first_phase : ~(head_patch & patch_blocked));
+  assign pop   = advance & leave;
 
   // --------------------------------------------------------------------------
   // Input buffer
@@ -124,11 +126,15 @@ module command_front_end #(
   assign head_load   = refill & (second_valid | accept);
   assign second_load = accept & ~refill;
 
-  // Buffer after this cycle
-  assign next_head_valid    = refill ? (second_valid | accept) : 1'b1;
-  assign next_head_type     = refill ? (second_valid ? second_type : cmd_type) : head_type;
-  assign next_head_evaluate = next_head_valid & (next_head_type == CMD_EVALUATE);
-  assign next_second_valid  = second_valid & ~pop | second_load;
+  // The sequencer and cmd_ready change only in advancing cycles, so their
+  // view of the buffer after this cycle assumes that the head leaves, and
+  // advance comes in last. That keeps the stall path, which crosses the
+  // block, short.
+  assign moving_refill      = leave | ~head_valid;
+  assign next_head_type     = moving_refill ? (second_valid ? second_type : cmd_type) : head_type;
+  assign next_head_evaluate = (moving_refill ? (second_valid | accept) : 1'b1)
+                              & (next_head_type == CMD_EVALUATE);
+  assign next_second_valid  = second_valid & ~leave | accept & ~moving_refill;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -146,8 +152,8 @@ module command_front_end #(
       second_valid <= 1'b0;
       cmd_ready    <= 1'b0;
     end else begin
-      head_valid   <= next_head_valid;
-      second_valid <= next_second_valid;
+      head_valid   <= refill ? (second_valid | accept) : 1'b1;
+      second_valid <= second_valid & ~pop | second_load;
       cmd_ready    <= advance & ~rst_next & ~next_second_valid & ~next_head_evaluate
                       & (~seq_valid | seq_phase >= OPEN_PHASE);
     end
