@@ -81,6 +81,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
+# Port budgets count from the mean clock arrival at the registers. A zero
+# latency keeps them so here, where a real clock would shift inputs by the
+# depth of the tree.
+set_clock_latency 0 [get_clocks core_clk]
+
 # Clock gates with a constant enable would otherwise be removed.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
