@@ -112,7 +112,8 @@ module vertex_output #(
 
   // The pipeline sees vtx_ready one cycle late, so one vertex can arrive
   // after the output register has stopped. The skid takes it, and the
-  // output register reloads from the skid first.
+  // output register reloads from the skid first. vtx_ready itself steers
+  // only these two registers, beside its pin.
   assign output_free = ~vtx_valid | vtx_ready;
 
   clock_gate u_output_gate (
