@@ -177,7 +177,8 @@ M2     patch load before an evaluate, same set    The evaluate returns the new p
 M3     patch load to the other set during a       Proceeds in the next free write cycle of that
        window                                     set and does not wait for the window.
 M4     patch load to the active set during a      Written in an odd cycle of the window, between
-       window                                     the reads of two evaluates (no wait).
+       window                                     the reads of two evaluates. A load taken in
+                                                  phase 4 during a stall waits one cycle.
 M5     weight-table load after an evaluate        The load waits until no accepted evaluate has a
                                                   table read left to issue. The evaluate uses the
                                                   old entry.
@@ -189,9 +190,11 @@ M9     backpressure in any cycle of a window      The pipeline holds. The vertic
                                                   do not change, and none is lost or repeated.
 M10    evaluate of a slot or entry never loaded   The vertex is computed from whatever the macros
                                                   hold, which is undefined after power-up.
-M11    reset during traffic                       Every packet accepted before the internal reset
-                                                  and every vertex not yet transferred is
-                                                  discarded. Macro contents are kept.
+M11    reset during traffic                       No packet accepted before the internal reset
+                                                  gives a vertex, and every vertex not yet
+                                                  transferred is discarded. Macro contents are
+                                                  kept, including words that a load accepted in
+                                                  the last cycles before the reset has written.
 =====  =========================================  =================================================
 
 8 Reset

@@ -265,9 +265,13 @@ skid and the output valid. Datapath registers and macro contents are not
 reset, so loaded patches and weights survive a reset.
 
 The internal reset reaches every unit in the third rising edge after
-core_rst_n is sampled low, and is released alike. While it is asserted,
-cmd_ready and vtx_valid are low. A packet that is accepted after
-core_rst_n falls and before the internal reset arrives is discarded. The
+core_rst_n is sampled low, and is released alike. cmd_ready and vtx_valid
+are low from the first cycle of the internal reset, because the front end
+and vertex_output also take the synchronizer output directly. A packet that
+is accepted after core_rst_n falls and before the internal reset arrives
+never gives a vertex. A register write among them is cleared by the reset,
+but a patch or weight load may already have written its macro word, which
+the reset keeps. The
 minimum reset length is 8 cycles of core_clk: three for the synchronizer
 and the reset registers, one to clear every stage, and four of margin for
 the command handshake in flight. After release cmd_ready rises in the
