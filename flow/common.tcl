@@ -1,0 +1,244 @@
+# ============================================================================
+# common.tcl
+# Technology, libraries, corners and stage helpers
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach name {BUILD_DIR THREADS} {
+  if {![info exists ::env($name)]} {
+    error "environment variable $name is not set"
+  }
+}
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir $build_dir/logs
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The macros have one typical view, read at both corners. The SDC derates
+# them.
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+proc corner_libraries {process} {
+  global platform_dir vt_library_tags library_dates macro_masters
+  set files {}
+  foreach tag $vt_library_tags {
+    dict for {group date} $library_dates {
+      set name asap7sc7p5t_${group}_${tag}_${process}_nldm_$date.lib
+      if {[file exists $platform_dir/lib/NLDM/$name.gz]} {
+        lappend files $platform_dir/lib/NLDM/$name.gz
+      } else {
+        lappend files $platform_dir/lib/NLDM/$name
+      }
+    }
+  }
+  foreach master $macro_masters {
+    lappend files $platform_dir/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach file [corner_libraries $process] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+
+proc timing_setup {} {
+  global platform_dir dont_use_cells clock_wire_layer
+  if {![info exists ::env(SDC)]} {
+    error "environment variable SDC is not set"
+  }
+  read_sdc $::env(SDC)
+  source $platform_dir/setRC.tcl
+  # The kit's clock wire value is that of M2 to M4. The tree is routed on
+  # M5 and above, whose resistance is less than half.
+  set_wire_rc -clock -layer $clock_wire_layer
+  global hold_cells
+  set_dont_use $dont_use_cells
+  unset_dont_use $hold_cells
+}
+
+proc routing_setup {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Behind the clock tree the constraints are read with clock_tree_built
+# set, so that port budgets count from the mean clock arrival, and the
+# clocks are propagated.
+proc load_checkpoint {name {timing 1}} {
+  global build_dir cts_max_slew
+  read_db $build_dir/$name.odb
+  if {$timing} {
+    set tree [expr {[lsearch -exact {4_cts 5_1_grt 5_2_route 6_final} $name] >= 0}]
+    if {$tree} {
+      set ::clock_tree_built 1
+    }
+    timing_setup
+    if {$tree} {
+      set_propagated_clock [all_clocks]
+      set_max_transition $cts_max_slew -clock_path [all_clocks]
+    }
+  }
+  routing_setup
+}
+
+proc save_checkpoint {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+proc report_file {stage kind} {
+  global report_dir
+  return $report_dir/${stage}_$kind.rpt
+}
+
+proc report_timing_summary {stage} {
+  set file [report_file $stage timing]
+  with_output_to_variable text {
+    foreach corner {slow fast} {
+      puts "corner $corner"
+      puts [format "  setup wns %8.1f  tns %10.1f" \
+        [worst_slack -max -corner $corner] \
+        [total_negative_slack -max -corner $corner]]
+      puts [format "  hold  wns %8.1f  tns %10.1f" \
+        [worst_slack -min -corner $corner] \
+        [total_negative_slack -min -corner $corner]]
+    }
+    report_checks -path_delay max -corner slow -group_path_count 5 \
+      -fields {slew cap fanout} -format full_clock_expanded -digits 1
+    report_checks -path_delay min -corner fast -group_path_count 5 \
+      -fields {slew cap fanout} -format full_clock_expanded -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+}
+
+proc report_area_summary {stage} {
+  set file [report_file $stage area]
+  with_output_to_variable text {
+    report_design_area
+    report_cell_usage
+  }
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+}
+
+# Registers whose D input an input port drives through buffers alone, by
+# instance name
+proc registers_behind_port {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found [$inst getName]
+        }
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The stall path has two segments: from the vtx_ready pin to the stall
+# register, and from that register to every clock-gate enable.
+proc report_stall_path {stage} {
+  set registers [registers_behind_port vtx_ready]
+  if {[llength $registers] != 1} {
+    error "vtx_ready reaches [llength $registers] registers through buffers, not one stall register"
+  }
+  set stall [get_cells [lindex $registers 0]]
+  set stall_d [get_pins -of_objects $stall -filter "name == D"]
+  set gates [get_cells -filter "ref_name =~ ICG*" *]
+  set enables [get_pins -of_objects $gates -filter "direction == input && name == ENA"]
+
+  set file [report_file $stage stall]
+  with_output_to_variable text {
+    puts "stall register [get_full_name $stall], [llength $enables] clock-gate enables"
+    foreach corner {slow fast} {
+      foreach delay {max min} {
+        set pin_path [find_timing_paths -from [get_ports vtx_ready] -to $stall_d \
+          -path_delay $delay -corner $corner]
+        set gate_path [find_timing_paths -from $stall -to $enables \
+          -path_delay $delay -corner $corner]
+        puts [format "%-5s %-4s  pin to register %8.1f  register to enables %8.1f" \
+          $corner $delay [get_property $pin_path slack] [get_property $gate_path slack]]
+      }
+    }
+    foreach corner {slow fast} {
+      report_checks -from [get_ports vtx_ready] -to $stall_d -corner $corner \
+        -path_delay min_max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+      report_checks -from $stall -to $enables -corner $corner \
+        -path_delay min_max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+  }
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+# Insertion delay, skew and the slew at every pin of the clock network
+proc report_clock_summary {stage} {
+  set file [report_file $stage clock]
+  with_output_to_variable text {
+    foreach corner {slow fast} {
+      report_clock_latency -corner $corner -digits 1
+      report_clock_skew -corner $corner -digits 1
+    }
+    set pins [get_fanout -from [get_ports core_clk] -trace_arcs all]
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "clock network: %d pins, worst slew %.1f at %s" $count $worst $worst_pin]
+  }
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+  puts $text
+}

@@ -1,0 +1,52 @@
+# ============================================================================
+# cts.tcl
+# Clock tree from core_clk, then setup and hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 3_3_place
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Every SRAM clock pin hangs on its own clock gate and stays connected, so
+# the tree builder balances it with its 25 fF against the flops from the
+# start. The skew bound keeps the builder from spending skew on slack.
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+clock_tree_synthesis \
+  -buf_list  $cts_buffers \
+  -root_buf  $cts_root_buffer \
+  -max_slew  $cts_target_slew \
+  -max_skew  $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the mean clock arrival once the tree is built, so
+# the constraints are read again before repair.
+set ::clock_tree_built 1
+timing_setup
+set_propagated_clock [all_clocks]
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_timing_summary 4_cts
+report_clock_summary 4_cts
+report_stall_path 4_cts
+report_area_summary 4_cts
+
+save_checkpoint 4_cts

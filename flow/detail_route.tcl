@@ -1,0 +1,19 @@
+# ============================================================================
+# detail_route.tcl
+# Detailed route and the router's own rule check
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 5_1_grt
+
+detailed_route \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer    [lindex [split $signal_layers -] 1] \
+  -output_drc           [report_file 5_2_route drc] \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations left"
+
+save_checkpoint 5_2_route

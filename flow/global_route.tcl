@@ -1,0 +1,41 @@
+# ============================================================================
+# global_route.tcl
+# Global route on M2 to M7 and repair on routed wires
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 4_cts
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route \
+  -congestion_report_file [report_file 5_1_grt congestion] \
+  -critical_nets_percentage 10
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_timing_summary 5_1_grt
+report_clock_summary 5_1_grt
+report_stall_path 5_1_grt
+report_area_summary 5_1_grt
+
+save_checkpoint 5_1_grt

@@ -1,0 +1,38 @@
+# ============================================================================
+# place.tcl
+# Port buffers, repair and legal placement of the stitched netlist
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 3_2_stitch
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_timing_summary 3_3_place
+report_area_summary 3_3_place
+report_stall_path 3_3_place
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+save_checkpoint 3_3_place
+write_def $build_dir/3_3_place.def
