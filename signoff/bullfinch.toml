@@ -1,0 +1,60 @@
+# ============================================================================
+# bullfinch.toml
+# Sign-off configuration of the bullfinch block
+# ============================================================================
+
+include = "signoff/bullfinch.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/bullfinch/synth/bullfinch.v"
+def   = "build/bullfinch/6_final.def"
+gds   = "build/bullfinch/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships only an empty stub for the table macro.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Reset and scan
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core_rst_n is asynchronous to the block and enters a two-flop synchronizer"
+
+# In shift mode the synchronizer flops are links of a scan chain, whose
+# scan multiplexer passes the chain past the reset input.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "the synchronizer flops shift scan data while scan_en is high"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
