@@ -6,7 +6,7 @@
 package bullfinch_pkg;
 
   // Sizing
-  localparam int LANES = 3;
+  localparam int LANES = 4;
 
   // Packet types
   localparam logic [1:0] CMD_REG_WRITE  = 2'd0;
