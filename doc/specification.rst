@@ -319,4 +319,7 @@ expected outputs into ``tests/cases/``. The testbench is listed in
 =========
 
 The lane count is set to the value whose placed cell count comes nearest to
-86,000. The counts measured for each L are recorded in ``runs/``.
+86,000. The trial synthesis at L = 1 to 4 (``runs/synthesis.rst``) gave
+about 12,400 cells a lane and 13,800 for the rest of the block, so even
+L = 4 places about 70,000 cells. L is therefore 4, with 18 macros and a
+throughput of two thirds of a vertex per cycle.
