@@ -150,8 +150,8 @@ proc report_area_summary {stage} {
   close $channel
 }
 
-# Registers whose D input an input port drives through buffers alone, by
-# instance name
+# Registers whose D input an input port drives through buffers and
+# inverters alone, by instance name
 proc registers_behind_port {port} {
   set block [ord::get_db_block]
   set found {}
@@ -169,7 +169,7 @@ proc registers_behind_port {port} {
         if {[[$iterm getMTerm] getName] eq "D"} {
           lappend found [$inst getName]
         }
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

@@ -40,13 +40,16 @@ proc output_net {inst pin} {
 # Flops and synchronizer stages
 # ----------------------------------------------------------------------------
 
+# Each flop is listed with its place and its clock branch, the net on its
+# clock pin: core_clk itself or the output of a clock gate.
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst \
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 
@@ -68,7 +71,9 @@ if {[dict size $first_stages] == 0} {
 # Chain k takes the k-th band of flops from the south, by count, so that
 # chains are balanced within one flop. Each band is walked west to east in
 # columns, up one column and down the next, from scan_in on the west side
-# of the south edge towards scan_out on the east side.
+# of the south edge towards scan_out on the east side. Within a column the
+# flops of one clock branch follow each other, because a hop between
+# branches is where the tree's skew meets the hold check.
 set count [llength $flops]
 set base  [expr {$count / $scan_chains}]
 set extra [expr {$count % $scan_chains}]
@@ -81,14 +86,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $by_y $start [expr {$start + $size - 1}]]
   set start [expr {$start + $size}]
 
-  set keyed {}
+  # Columns, and the mean height of each branch within a column
+  set columns [dict create]
   foreach flop $band {
-    lassign $flop inst x y
+    lassign $flop inst x y branch
     set column [expr {int(floor($x / $scan_column_width))}]
-    set key [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
+    set direction [expr {$column % 2 ? -1 : 1}]
+    dict lappend columns $column [list $inst [expr {$direction * $y}] $branch]
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+
+  set ordered {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set members [dict get $columns $column]
+    set heights [dict create]
+    foreach member $members {
+      lassign $member inst key branch
+      dict lappend heights $branch $key
+    }
+    set branches {}
+    dict for {branch keys} $heights {
+      lappend branches [list $branch [expr {[tcl::mathop::+ {*}$keys] / [llength $keys]}]]
+    }
+    foreach entry [lsort -real -index 1 $branches] {
+      set branch [lindex $entry 0]
+      set group [lsearch -all -inline -exact -index 2 $members $branch]
+      foreach member [lsort -real -index 1 $group] {
+        lappend ordered [lindex $member 0]
+      }
+    }
+  }
 
   if {[dict exists $first_stages [[lindex $ordered end] getName]]} {
     set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
