@@ -375,7 +375,7 @@ module bullfinch_tb;
     // Walk every offset in turn after an evaluate, so each is covered
     after_evaluate = packet_type[packet_index] == CMD_EVALUATE;
     if (after_evaluate && packet_type[next_index] == CMD_EVALUATE) begin
-      offset = 1 + (evaluate_offset_turn + random_below(2)) % 7;
+      offset = 1 + evaluate_offset_turn % 7;
       evaluate_offset_turn++;
       return offset - 1;
     end
