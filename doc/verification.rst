@@ -38,3 +38,251 @@ Column       Content
 A case that contains a reset is split in two parts, NAME_a and NAME_b. The
 packets of part b are sent after the reset. Part b loads every patch and
 weight entry that it reads.
+
+2 Testbench
+===========
+
+The testbench ``tb/bullfinch_tb.sv`` (module ``bullfinch_tb``) holds one
+instance of the block, ``dut``, and drives its ports as the patch fetch unit
+and the vertex cache would. It sends the packets of a case in file order,
+offers each packet until it is accepted, and compares every transferred
+vertex with the next line of the expected file. One evaluate gives
+``bullfinch_pkg::LANES`` vertices. The bench overrides no parameter, reads
+no signal inside the design and writes no file. scan_en and scan_in are held
+at 0.
+
+The bench acts once a cycle, at the falling edge of core_clk. It reads the
+outputs there, sets the inputs for the next rising edge, and counts a
+transfer at that edge when valid and ready are both high. Cycle n is the
+cycle that ends at the n-th rising edge, and every latency and figure is
+counted in these cycles. While cmd_valid is low, cmd_type and cmd_data carry
+random values. The random stimulus comes from a generator of the bench's own,
+seeded by ``+seed``, so that a run takes the same course in every simulator.
+
+2.1 Clock and reset
+-------------------
+
+core_clk has the period given by ``+period_ns``, with both half periods
+rounded to whole picoseconds, so that 0.703 ns gives 351 and 352 ps. Every
+run starts with a reset of the minimum length, core_rst_n low for exactly 8
+rising edges, with cmd_valid and vtx_ready low. The first packet is offered
+in the cycle in which core_rst_n rises.
+
+2.2 Plusargs
+------------
+
+The bench reads the plusargs below.
+
+================  ===============  ===============================================
+Plusarg           Default          Meaning
+================  ===============  ===============================================
+``+test=NAME``    ``workload``     run (section 4), or any case sent with
+                                   vtx_ready high
+``+case=NAME``    set by the run   case in the case folder, without suffix
+``+seed=N``       1                seed of the bench's random generator
+``+cases=DIR``    ``tests/cases``  folder of the case files
+``+period_ns=T``  0.703            core_clk period in ns
+================  ===============  ===============================================
+
+3 Checks
+========
+
+Every run applies the checks below. A failure prints a line that starts with
+``ERROR`` and gives the cycle and the time. The run ends with ``BENCH PASS``,
+or with ``BENCH FAIL`` and the first failure.
+
+==================  ===========================================================
+Check               Rule
+==================  ===========================================================
+Vertex data         The tag and all 192 data bits of every transferred vertex
+                    equal the next expected vertex.
+Vertex count        Exactly the expected vertices arrive, and none in the 40
+                    cycles after the last one.
+Hold                After a cycle with vtx_valid high and vtx_ready low,
+                    vtx_valid is still high and vtx_data and vtx_tag are
+                    unchanged.
+Known outputs       vtx_valid and cmd_ready are 0 or 1 from the third cycle of
+                    the first reset on (four-state runs).
+Reset               vtx_valid and cmd_ready are low from the third cycle after
+                    the cycle in which core_rst_n falls to the second cycle
+                    after the cycle in which it rises. cmd_ready is also low
+                    in the next cycle and high in the one after that.
+Vertex origin       After a reset, vtx_valid stays low until an evaluate has
+                    been accepted.
+Stall rule          cmd_ready is low in the cycle after a stall cycle, which
+                    is one with vtx_valid high after a cycle with vtx_ready low.
+Window rule         cmd_ready is low until four unstalled cycles have passed
+                    after an evaluate accept, because the window of that
+                    evaluate cannot reach phase 4 sooner.
+Latency             In runs without backpressure every evaluate gives its
+                    first vertex within 24 cycles (section 5).
+Watchdog            A run fails after 400 cycles without a transfer while
+                    packets or vertices are outstanding, and after 100,000
+                    cycles.
+==================  ===========================================================
+
+The reset window counts the three edges of the synchronizer and the reset
+registers from the first edge that samples core_rst_n low, so the internal
+reset can act from the third cycle after the fall and ends two cycles after
+the rise. cmd_ready may rise only when the internal reset was also not
+asserted in the cycle before, which keeps it low one cycle longer, and it
+must rise by the fourth cycle after core_rst_n rises, when no stall or
+packet holds it. The hold check includes vtx_valid, because a vertex that is
+withdrawn before its transfer is lost.
+
+4 Runs
+======
+
+The bench entry of ``design.json`` lists the eleven runs below. Each runs
+from the project root with ``+period_ns=0.703`` added last. The last column
+names the design review finding (``doc/design_review.rst``) or the meeting
+of requests (``doc/interface.rst`` section 7) that the run covers.
+
+=====================================  ==========  ==========================================  =================================
+Plusargs                               Case        Stimulus                                    Covers
+=====================================  ==========  ==========================================  =================================
+``+test=workload``                     workload    cmd_valid high while packets remain,        DR-1, DR-5, DR-10, figures
+                                                   vtx_ready high
+``+test=random +seed=1``               random      idle gaps of 1 to 10 cycles before 40% of   M9, no vertex lost or repeated
+                                                   packets, vtx_ready random (section 4.2)
+``+test=random +seed=2``               random      as above, other seed                        M9
+``+test=patterns +case=workload``      workload    every non-zero vtx_ready pattern of         M9, DR-4
+                                                   period 1 to 4, 12 cycles each
+``+test=stalls +case=random``          random      vtx_ready low for 1, then 2 cycles,         DR-4
+                                                   starting 0 to 5 cycles after an
+                                                   evaluate accept, each trial on a new one
+``+test=late_ready +case=workload``    workload    vtx_ready raised only after vtx_valid has   R2-1, vtx_ready waits for
+                                                   been high for 1 to 3 cycles, lowered        vtx_valid, must not hang
+                                                   after every transfer
+``+test=hazards``                      hazards     vtx_ready high, no gaps                     M1 to M8, every bit
+``+test=edges``                        edges       vtx_ready high, no gaps                     DR-6, every bit
+``+test=reset +seed=1``                reset_a, b  section 4.1                                 DR-3, M11, access in the first
+                                                                                               cycle after reset
+``+test=reset +seed=2``                reset_a, b  as above, other reset points                DR-3, M11
+``+test=gaps +case=workload +seed=1``  workload    idle gaps that offer loads and evaluates    DR-1, latency at every offset
+                                                   1 to 7 cycles after an evaluate accept,
+                                                   vtx_ready high (section 4.3)
+=====================================  ==========  ==========================================  =================================
+
+DR-1 is covered by the largest latency over every evaluate, with loads
+between back-to-back evaluates. DR-5 is covered by a new patch, u and v in
+every back-to-back window of the workload, and DR-10 by its set switch
+inside the measured interval. The stall trials use the random case because
+under back-to-back evaluates the output register is occupied at fixed phases
+of every window, and a stall can only start while it holds a vertex. The
+random spacing of the evaluates moves that relation.
+
+4.1 Reset run
+-------------
+
+The reset run goes through the steps below.
+
+1. reset_a is sent with vtx_ready high until a random number of its
+   vertices, from one to half of them, has arrived. Packets must still
+   remain, or the run fails.
+2. vtx_ready falls 1 to 3 cycles before core_rst_n falls, and stays low
+   until 10 cycles after the cycle in which core_rst_n rises. core_rst_n is
+   low for 8 cycles. The next reset_a packet is still offered in the first
+   three cycles of the reset.
+3. reset_b is offered from the cycle in which core_rst_n rises.
+4. With vtx_ready random, a second reset of 8 cycles falls at a random point
+   of reset_b, which is then sent again from its start.
+
+The vertices before the first reset must be a prefix of ``reset_a.vtx``,
+those between the resets a prefix of ``reset_b.vtx``, and those after the
+second reset exactly ``reset_b.vtx``.
+
+4.2 Random backpressure
+-----------------------
+
+vtx_ready is drawn in spans of 20 to 80 cycles, each with one of the rates
+1/4, 1/2, 3/4, 7/8 and 1, and spans of 4 to 19 cycles are held low. Gaps in
+the command stream are drawn for each packet.
+
+4.3 Command gaps
+----------------
+
+After an evaluate, the gap before the next load or evaluate steps through 0
+to 6 cycles in turn, so the packet is offered 1 to 7 cycles after the accept
+and meets every phase of the window. The run fails unless loads and
+evaluates were both offered at every distance from 1 to 6 cycles. Other gaps
+are 0 to 3 cycles, and one in 16 is 12 to 23 cycles, which lets the block go
+idle. Because cmd_ready opens only in phases 4 and 5 of a running window, a
+packet offered early in a window waits, and it is accepted where the block
+allows.
+
+5 Figures
+=========
+
+The workload run prints the figures below, and every run prints the cycle
+count. Sign-off reads the lines ``FIGURE name value``, and takes
+``cycles`` as bench_cycles.
+
+=======================  =====================================================  ==============
+Figure                   Definition                                             Limit
+=======================  =====================================================  ==============
+``vertices_per_kcycle``  1000 (V - 1) divided by the cycles from the first to   at least 500
+                         the last vertex beat, rounded down, for V vertices
+``eval_latency_cycles``  largest, over every evaluate, of the cycles from its   at most 24
+                         accept to the first cycle with its lane 0 vertex on
+                         vtx_valid
+``cycles``               cycles simulated in the run                            none
+=======================  =====================================================  ==============
+
+The workload run fails when a figure misses its limit.
+
+6 Running the bench
+===================
+
+``scripts/run_bench.sh`` builds the bench with Verilator (``--binary
+--timing``) in ``build/bench`` and runs every run of ``design.json``. It
+prints one line a run with its time and figures, and a closing line with the
+counts of passed and failed runs. ``--only TEXT`` keeps the runs whose
+plusargs contain TEXT. A run passes when its last line of its own is
+``BENCH PASS`` and it prints no failure, error or failed assertion.
+
+The simulation uses the models below.
+
+=====================  =========================================================
+Cell or macro          Model
+=====================  =========================================================
+fakeram_256x64         the PDK's model, copied into ``build/bench`` with its
+                       write changed from an OR into the old word to a plain
+                       write, as in the sign-off simulation
+fakeram7_128x64        ``tb/models/fakeram7_128x64.sv``
+ICGx1_ASAP7_75t_R      the PDK's standard-cell model
+=====================  =========================================================
+
+The four-state runs use the same file list and are started from ``tools/``
+(``tools/README.rst``).
+
+7 Results
+=========
+
+The table below gives the runs on the RTL and cases at four lanes of commit
+``96519c1``. Every run passed in Verilator and in the four-state simulator,
+with the same cycle counts, and the eleven runs took 0.5 s together in
+Verilator.
+
+=====================================  ======  ======  =================================
+Run                                    Result  Cycles  Figures
+=====================================  ======  ======  =================================
+``+test=workload``                     pass    628     vertices_per_kcycle 669,
+                                                       eval_latency_cycles 23
+``+test=random +seed=1``               pass    1107
+``+test=random +seed=2``               pass    988
+``+test=patterns +case=workload``      pass    663
+``+test=stalls +case=random``          pass    507
+``+test=late_ready +case=workload``    pass    1402
+``+test=hazards``                      pass    493
+``+test=edges``                        pass    535
+``+test=reset +seed=1``                pass    534
+``+test=reset +seed=2``                pass    503
+``+test=gaps +case=workload +seed=1``  pass    1148
+=====================================  ======  ======  =================================
+
+The bench sees only the ports, so the reset term in the clock-gate enables
+of the front end, the row stage and the lanes cannot be told from its
+absence. vtx_valid falls at the start of the internal reset, the stall then
+ends, and every gate opens while the reset is still asserted. The output
+register's own reset is observed by the reset run.
