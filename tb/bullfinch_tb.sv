@@ -70,10 +70,16 @@ module bullfinch_tb;
   real high_ns;
   real low_ns;
 
+  function automatic real period_plusarg();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value))
+      value = 0.703;
+    return value;
+  endfunction
+
   initial begin
-    core_clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.703;
+    core_clk  = 1'b0;
+    period_ns = period_plusarg();
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns  = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
     forever begin
@@ -793,7 +799,7 @@ module bullfinch_tb;
                     test_name == "edges" || test_name == "gaps" || test_name == "short";
     $display("test %s, case %s, seed %0d, lanes %0d, period %0.3f ns",
              test_name, test_name == "reset" ? "reset_a and reset_b" : case_name,
-             seed, LANES, period_ns);
+             seed, LANES, period_plusarg());
 
     if (test_name == "reset")
       run_reset();
