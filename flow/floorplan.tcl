@@ -174,28 +174,26 @@ foreach channel $channels {
 # Weight tables
 # ----------------------------------------------------------------------------
 
-# The two tables of a pair stand one on the other, pins inward, and are
-# read together. They are one grid step apart, so that a wire to a pin at
-# the corner of one clears the other. The row stage's pair heads the west column at the west
-# end of the row stage. Lane pairs stand below it and on the east edge,
-# the east lanes there, so that every pair is beside its own slice or one
-# slice from it.
-set pairs [list row]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend pairs lane$lane
+# The plan in the settings lists, for the west and east edges from the top,
+# each pair and how it stands. A stacked pair is one table on the other,
+# pins inward. A pair side by side has its outer table's pins facing a
+# channel and the inner table's back, and the inner table's pins facing
+# the core. Every pair of the netlist must be in the plan once.
+set planned {}
+foreach {side column} $table_plan {
+  foreach {pair form} [dict get $column pairs] {
+    lappend planned $pair
+  }
 }
-set west_count [expr {($lanes + 2) / 2}]
-set west_pairs [lrange $pairs 0 [expr {$west_count - 1}]]
-set east_pairs [lreverse [lrange $pairs $west_count end]]
+set found [lsort -unique [lmap key [dict keys $tables] {lindex [split $key /] 0}]]
+if {[lsort $planned] ne $found} {
+  error "the table plan lists {[lsort $planned]}, the netlist has {$found}"
+}
 
-set pair_height [expr {2 * $table_height + $macro_grid_y}]
 set east_x      [snap [expr {$core_x1 - $table_width}] $core_x0 $site_width]
 set table_pitch [expr {$table_width + $channel_width}]
 
-# A column that is too short for its pairs takes its last pair side by
-# side in the south corner: the outer table's pins face a channel and the
-# inner table's back, the inner table's pins face the core.
-foreach side {west east} column [list $west_pairs $east_pairs] {
+foreach {side column} $table_plan {
   if {$side eq "west"} {
     set x $core_x0
     set orientation MY
@@ -205,31 +203,23 @@ foreach side {west east} column [list $west_pairs $east_pairs] {
     set orientation R0
     set inward -1
   }
-  set top [expr {$band_y - $macro_grid_y}]
-  set needed [expr {[llength $column] * ($pair_height + $macro_grid_y)}]
-  set stacked [expr {$top - $needed >= $core_y0}]
-  set index 0
-  foreach pair $column {
-    incr index
-    if {$stacked || $index < [llength $column]} {
-      set y [snap [expr {$top - $pair_height}] 0 $macro_grid_y]
+  set top [expr {$band_y - $macro_grid_y - [dict get $column drop]}]
+  foreach {pair form} [dict get $column pairs] {
+    if {$form eq "stacked"} {
+      set y [snap [expr {$top - 2 * $table_height - $macro_grid_y}] 0 $macro_grid_y]
       place_fixed [dict get $tables $pair/bd] $x $y $orientation
       place_fixed [dict get $tables $pair/b] $x [expr {$y + $table_height + $macro_grid_y}] $orientation
-      set top [expr {$y - $macro_grid_y}]
-      if {$y < $core_y0} {
-        error "the $side column of weight tables does not fit below the band"
-      }
     } else {
-      set y [snap [expr {$core_y0 + $macro_grid_y - 1e-6}] 0 $macro_grid_y]
-      if {$y + $table_height > $top} {
-        error "the last $side pair of weight tables does not fit in the corner"
-      }
+      set y [snap [expr {$top - $table_height}] 0 $macro_grid_y]
       set inner_x [snap [expr {$x + $inward * $table_pitch}] $core_x0 $site_width]
       place_fixed [dict get $tables $pair/b] $x $y $orientation
       place_fixed [dict get $tables $pair/bd] $inner_x $y $orientation
     }
+    if {$y < $core_y0} {
+      error "the $side column of weight tables does not fit below the band"
+    }
+    set top [expr {$y - $macro_grid_y}]
   }
-  puts "weight tables, $side column: $column, [expr {$stacked ? {stacked} : {last pair side by side}}]"
 }
 
 # ============================================================================

@@ -12,9 +12,8 @@ load_checkpoint 4_cts
 # ----------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route \
-  -congestion_report_file [report_file 5_1_grt congestion] \
-  -critical_nets_percentage 10
+global_route -verbose \
+  -congestion_report_file [report_file 5_1_grt congestion]
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires

@@ -25,6 +25,12 @@ check_placement
 # Reports
 # ----------------------------------------------------------------------------
 
+# A trial global route gives the congestion of this placement. The clock
+# tree stage routes again from its own placement.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -verbose \
+  -congestion_report_file [report_file 3_3_place congestion]
+
 estimate_parasitics -placement
 report_timing_summary 3_3_place
 report_area_summary 3_3_place

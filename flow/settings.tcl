@@ -42,6 +42,16 @@ set macro_halo       2.0
 set channel_width    10.044
 set back_gap         0.540
 set mouth_depth      4.32
+
+# Weight table pairs on the west and east edges, from the top. The row
+# stage's pair stands stacked at the west end of the row stage, narrow
+# enough to leave the mouth of channel 0 clear. The east column drops
+# below the strip that the row stage takes under the band, so that its
+# pairs, side by side, leave channel 3 clear.
+set table_plan {
+  west {drop 0     pairs {row stacked lane0 side}}
+  east {drop 15.12 pairs {lane3 side lane2 side lane1 side}}
+}
 set band_side_min    16.5
 
 # Macro queries on master and instance names. A bank's name gives the
