@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 set_max_transition $cts_max_slew -clock_path [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

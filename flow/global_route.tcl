@@ -20,7 +20,7 @@ global_route -verbose \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -start_incremental

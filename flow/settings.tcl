@@ -116,6 +116,8 @@ set scan_column_width 10.0
 # ----------------------------------------------------------------------------
 
 set place_density    0.68
+# Setup repair aims past zero by this much, for what extraction adds
+set setup_margin     10
 set hold_buffer      BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
@@ -128,7 +130,7 @@ set cts_max_slew     60
 set cts_target_slew  48
 set cts_max_skew     30
 set hold_margin      5
-set route_hold_margin 3
+set route_hold_margin 5
 set clock_wire_layer M5
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,204 @@
+..
+   ===========================================================================
+   floorplan.rst
+   Bullfinch outline, macros, pins, power grid and clock
+   ===========================================================================
+
+==========================
+Bullfinch floorplan
+==========================
+
+Bullfinch is one flat ASAP7 block with 18 SRAM macros at four lanes: eight
+store banks (fakeram_256x64) and five weight-table pairs (fakeram7_128x64).
+The data enter at the command pins in the south-west, go north to the
+store banks, down through the row stage into the four lanes, and leave at
+the vertex pins in the south-east. The floorplan follows that flow. It is
+written in ``flow/floorplan.tcl``, with its values in ``flow/settings.tcl``,
+and ``scripts/check_floorplan.py`` holds the layout to it. The figures
+below come from the netlist of commit ``96519c1`` (four lanes), recorded
+in ``runs/place_route_2.rst``.
+
+1 Outline
+=========
+
+The outline is computed from the netlist when the floorplan is made.
+Standard cells are summed with each flop counted at the size of the SDFH
+scan flop that replaces it, the macros are added, and the sum is divided
+by the starting utilization. The core is then made 1.6 times as wide as it
+is high, in whole rows (0.270 um) and sites (0.054 um). The die adds
+2.160 um north and south and 3.456 um east and west, so that die and core
+share the ratio and the macro grid of section 2 starts at the die origin.
+
+The derivation for the four-lane netlist is given below.
+
+==========================  =====================================
+Figure                      Value
+==========================  =====================================
+Standard cells              63,324 cells, 10,368 flops
+Cell area after scan swap   9,641.0 um2
+Macro area                  9,229.4 um2 (8 x 702.2, 10 x 361.2)
+Starting utilization        62 %
+Core area                   30,434.8 um2
+Core                        220.590 x 137.970 um, at (3.456, 2.160)
+Die                         227.502 x 142.290 um
+Aspect ratio                1.599, long edge south
+==========================  =====================================
+
+2 Macros
+========
+
+Every macro has all its signal pins on one side edge, on M4, and its
+supply bars across its width on M4. A macro is placed only in orientation
+N or FN (mirrored), so that its pins stay on the M4 tracks, and only at
+multiples of 2.160 um in y from the die origin, where the rows
+(0.270 um) and the M4 tracks (0.048 um) meet. In x it sits on the site
+grid. Each macro has a halo of 2.0 um, within which no row is left.
+
+2.1 North band
+--------------
+
+The eight store banks stand along the north edge in four facing pairs.
+Pair i holds row i of the patch: bank A_i (set 0) is mirrored with its
+pins east, bank B_i (set 1) has its pins west, and the 10.04 um channel
+between them holds row i's address and write-data registers, set select,
+read registers, the banks' clock gates and their hold buffers. Pairs stand
+back to back 0.54 um apart, which clears the spacing of their M4
+obstructions and leaves no row. The band is 175.5 um wide and centred. A
+soft blockage 4.32 um deep covers the south mouth of each channel, so that
+the row stage does not close the way out.
+
+2.2 Weight tables
+-----------------
+
+Ten table macros do not fit two stacked columns below the band, whose
+height is 95 um at this size. The row stage's pair therefore stands
+stacked at the west end of the row stage, one macro on the other and
+narrow enough to leave channel 0 clear, and the lane pairs stand side by
+side. In a pair side by side the outer table's pins face a 10.04 um channel
+and the inner table's back, and the inner table's pins face the core. The
+east column starts 15.12 um lower than the west one, below the strip that
+the row stage takes under the band, so that it leaves channel 3 clear.
+Lanes 0 and 3 have their pairs beside their own slices. The pairs of
+lanes 1 and 2 stand one slice away on the east edge.
+
+The placement of every macro (lower-left corner) is listed below.
+
+=================================  ===============  ==================  ======
+Macro                              Master           Place (um)          Orient
+=================================  ===============  ==================  ======
+store row 0, set 0 (A_0)           fakeram_256x64   (25.920, 97.200)    FN
+store row 0, set 1 (B_0)           fakeram_256x64   (52.650, 97.200)    N
+store row 1, set 0 (A_1)           fakeram_256x64   (69.930, 97.200)    FN
+store row 1, set 1 (B_1)           fakeram_256x64   (96.660, 97.200)    N
+store row 2, set 0 (A_2)           fakeram_256x64   (113.940, 97.200)   FN
+store row 2, set 1 (B_2)           fakeram_256x64   (140.670, 97.200)   N
+store row 3, set 0 (A_3)           fakeram_256x64   (157.950, 97.200)   FN
+store row 3, set 1 (B_3)           fakeram_256x64   (184.680, 97.200)   N
+row stage B                        fakeram7_128x64  (3.456, 73.440)     FN
+row stage B'                       fakeram7_128x64  (3.456, 49.680)     FN
+lane 0 B                           fakeram7_128x64  (3.456, 25.920)     FN
+lane 0 B'                          fakeram7_128x64  (30.186, 25.920)    FN
+lane 3 B                           fakeram7_128x64  (207.306, 58.320)   N
+lane 3 B'                          fakeram7_128x64  (180.522, 58.320)   N
+lane 2 B                           fakeram7_128x64  (207.306, 34.560)   N
+lane 2 B'                          fakeram7_128x64  (180.522, 34.560)   N
+lane 1 B                           fakeram7_128x64  (207.306, 10.800)   N
+lane 1 B'                          fakeram7_128x64  (180.522, 10.800)   N
+=================================  ===============  ==================  ======
+
+Below the band the row stage lies under the channels, with row i's
+multipliers under channel i. The four lanes are vertical slices below it,
+lane 0 to the west. The front end sits in the south-west beside the
+command pins and vertex_output in the south-east beside the vertex pins.
+The placer is not fenced. It finds these regions from the macros, the pins
+and the netlist, and the placement picture in the run record shows them.
+
+Tap cells (TAPCELL_ASAP7_75t_L) stand at both ends of every row piece and
+every 25 um within it, so that even the 6 um row pieces of a channel have
+taps.
+
+3 Pins
+======
+
+All 369 ports are on the south edge, on M5, in the order of
+``doc/bullfinch.pins`` from west to east. core_clk is placed at the centre
+of the edge, and the pitch (0.480 um, ten M5 tracks) is the one at which
+the longer side of it, the vertex interface and scan_out, fits with 4 um
+kept clear at the corner. The pins then run as follows.
+
+======================================  ========================
+Pins                                    x (um)
+======================================  ========================
+scan_in[0] to scan_in[15]               42.684 to 49.884
+cmd_valid to cmd_data[127]              50.364 to 113.244
+core_clk, core_rst_n, scan_en           113.724 to 114.684
+vtx_valid to vtx_data[191]              115.164 to 211.644
+scan_out[0] to scan_out[15]             212.124 to 219.324
+======================================  ========================
+
+vtx_ready stands next to core_clk, and the stall register that it feeds is
+placed beside it, near the middle of the edge, from where it reaches every
+clock-gate enable.
+
+4 Power grid
+============
+
+The grid is built by ``flow/pdn.tcl``. M1 and M2 carry the rails of the
+rows. M5 and M6 straps run over the whole core and over the macros, whose
+M4 supply bars they cross with M4-to-M5 vias. M7 straps are the block's
+supply pins, which the top's M8 straps cross. M8 and M9 stay free for the
+top. The vias between M6 and M7 are placed at a cut pitch of 0.078 um,
+because the default array puts cuts 34 nm apart, under the 45 nm that the
+rule deck wants.
+
+The strap layers are listed below.
+
+=====  ==========  =========  ==========  ==========  ==============
+Layer  Direction   Width um   Spacing um  Pitch um    Role
+=====  ==========  =========  ==========  ==========  ==============
+M1     along rows  0.018      one row     0.540       rails
+M2     along rows  0.018      one row     0.540       rails
+M5     vertical    0.120      0.072       5.400       core, macros
+M6     horizontal  0.288      0.096       5.400       core, macros
+M7     vertical    0.544      0.480       10.800      supply pins
+=====  ==========  =========  ==========  ==========  ==============
+
+5 Clock
+=======
+
+core_clk enters at the centre of the south edge. Every pipeline stage and
+every macro has its own clock gate in the RTL, and every macro's clock pin
+(25 fF) is the only load of its gate. The pins stay connected when the
+tree is built, so the tree builder balances the macros with the flops and
+sees their load from the start. The tree is built from BUFx4, BUFx8 and
+BUFx12 (LVT) with a BUFx12 root, aimed at 48 ps of slew to keep under the
+60 ps limit at the slow corner, with a skew bound of 30 ps. The constraints
+are read again after the tree, so that the port budgets count from the
+mean clock arrival, and setup and hold are repaired at both corners.
+
+The tree of the four-lane run is summarized below.
+
+============================  ========================================
+Figure                        Value
+============================  ========================================
+Sinks                         10,386 (10,368 flops, 18 macros)
+Clock buffers                 621, 8 levels
+Insertion delay, SS           214.5 to 283.2 ps at the flops
+Skew, SS                      68.7 ps with OCV derates, 28.9 ps in the tree
+Worst slew, SS                49.7 ps (extracted, final layout)
+============================  ========================================
+
+6 Scan chains
+=============
+
+The scan swap replaces each flop by its SDFH twin of the same drive and
+flavour, keeping the instance name, with SE on scan_en. After the first
+global placement the 10,368 flops are cut into 16 bands from south to
+north, of equal count within one flop, and chain k takes band k. Each band
+is walked west to east in 10 um columns, up one and down the next, and
+within a column the flops of one clock branch follow each other, because a
+hop between branches is where the tree's skew meets the hold check.
+scan_in[k] drives the first flop and the last flop drives scan_out[k]
+through the buffer that held the port low in the RTL. A chain never ends
+on the first stage of the reset synchronizer. SDFH has only QN, so every
+hop inverts.

@@ -1,0 +1,41 @@
+..
+   ===========================================================================
+   README.rst
+   Table of the layout runs
+   ===========================================================================
+
+==========================
+Bullfinch layout runs
+==========================
+
+Each run below took the netlist named in its record through the stage
+scripts of ``flow/`` with six threads. Timing is from the flow's own
+reports (``build/bullfinch/reports``): setup at SS with the flow SDC (5 %
+derates, 21 ps uncertainty, scan flops and clock gates in), hold at FF,
+on estimated wires up to global routing and on the router's extraction of
+the finished layout after it. These are not sign-off figures. Overflow is
+that of the global route, DRC the router's own count after detailed
+routing, and area the standard-cell area without fillers and taps against
+the core.
+
+The runs are listed below in the order in which they were made. Runs 1
+to 4 are at three lanes, before the lane count was set to four.
+
+=====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
+Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  Area
+=====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
+1      place_route_1    global route  -18.1   -848.6  6.7      not logged  --   core 26,476 um2
+2      place_route_1    detail route  9.1     0.0     5.7      not logged  5    core 26,476 um2
+3      place_route_2    finish        10.8    0.0     6.8      not logged  0    cells 8,552 um2, 60,171 cells
+4      place_route_2    finish        11.9    0.0     5.8      not logged  0    cells 8,517 um2, 59,145 cells
+5      place_route_3    finish        -2.6    -3.8    3.2      0           0    core 30,435 um2
+6      place_route_3    finish        13.0    0.0     -4.4     0           0    SLVT 31.6 % of cells
+7      place_route_3    finish        21.9    0.0     6.0      0           0    cells 10,589 um2, 73,938 cells
+=====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
+
+Runs 1 and 2 give the timing of the global route, the last stage that
+they timed. Overflow was first logged from run 5 on. Runs 3 and 4 reached
+GDS and a DRC-clean route, so their global routes had no overflow that
+the router could not clear. No run has been through the sign-off command
+yet, and the clock-pin slew and IR drop have not been measured by the own
+scripts.
