@@ -63,6 +63,30 @@ foreach corner {slow fast} process {SS FF} {
 }
 
 # ----------------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------------
+
+# Hook files give the place-and-route tool's own options beyond
+# OpenROAD's, as procs named hook_POINT. A stage asks for them at that
+# point, and gets nothing where no hook is given. PNR_HOOKS names the
+# files, by default every tools/hooks_*.tcl.
+if {[info exists ::env(PNR_HOOKS)]} {
+  set hook_files $::env(PNR_HOOKS)
+} else {
+  set hook_files [lsort [glob -nocomplain tools/hooks_*.tcl]]
+}
+foreach hook_file $hook_files {
+  source $hook_file
+}
+
+proc run_hook {point args} {
+  if {[llength [info commands hook_$point]] == 0} {
+    return {}
+  }
+  return [hook_$point {*}$args]
+}
+
+# ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
 

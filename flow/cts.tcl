@@ -13,13 +13,11 @@ load_checkpoint 3_3_place
 
 # Every SRAM clock pin hangs on its own clock gate and stays connected, so
 # the tree builder balances it with its 25 fF against the flops from the
-# start. The skew bound keeps the builder from spending skew on slack.
+# start.
 set_max_transition $cts_max_slew -clock_path [all_clocks]
-clock_tree_synthesis \
-  -buf_list  $cts_buffers \
-  -root_buf  $cts_root_buffer \
-  -max_slew  $cts_target_slew \
-  -max_skew  $cts_max_skew
+set cts_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer]
+lappend cts_options {*}[run_hook cts_options]
+clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -21,8 +21,13 @@ check_placement
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer sees the extraction once it is read back, once for each corner,
+# since ASAP7 has one set of extraction rules.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 report_timing_summary 6_final
 report_clock_summary 6_final
 report_stall_path 6_final
