@@ -266,3 +266,26 @@ proc report_clock_summary {stage} {
   close $channel
   puts $text
 }
+
+# Setup at SS and hold at FF at the inputs of every macro, whose clock pin
+# hangs on its own gate, with the worst hold path of each in full
+proc report_macro_timing {stage} {
+  set summary {}
+  set details {}
+  foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == false"]
+    set setup [find_timing_paths -to $inputs -path_delay max -corner slow]
+    set hold  [find_timing_paths -to $inputs -path_delay min -corner fast]
+    lappend summary [format "%-60s setup SS %7.1f  hold FF %7.1f" [get_full_name $macro] \
+      [get_property $setup slack] [get_property $hold slack]]
+    append details [with_output_to_variable text {
+      report_checks -to $inputs -path_delay min -corner fast \
+        -format full_clock_expanded -digits 1
+    }]
+  }
+  set channel [open [report_file $stage macros] w]
+  puts $channel [join $summary \n]
+  puts $channel $details
+  close $channel
+  puts [join $summary \n]
+}

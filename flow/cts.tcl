@@ -45,6 +45,7 @@ estimate_parasitics -placement
 report_timing_summary 4_cts
 report_clock_summary 4_cts
 report_stall_path 4_cts
+report_macro_timing 4_cts
 report_area_summary 4_cts
 
 save_checkpoint 4_cts

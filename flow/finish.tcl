@@ -31,6 +31,7 @@ foreach corner {slow fast} {
 report_timing_summary 6_final
 report_clock_summary 6_final
 report_stall_path 6_final
+report_macro_timing 6_final
 report_area_summary 6_final
 
 # ----------------------------------------------------------------------------
