@@ -17,3 +17,4 @@ set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations left"
 
 save_checkpoint 5_2_route
+write_def $build_dir/5_2_route.def

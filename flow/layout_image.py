@@ -8,8 +8,9 @@ import sys
 
 import pya
 
-source = os.environ["LAYOUT_IMAGE"]
-target = os.environ["LAYOUT_PICTURE"]
+build_dir = os.environ["BUILD_DIR"]
+source = os.path.join(build_dir, "layout_full.png")
+target = os.path.join(build_dir, "layout.png")
 width = 800
 
 image = pya.QImage(source)

@@ -3,9 +3,14 @@
 # Picture of a layout DEF for the documents
 # ============================================================================
 
+# The final DEF, or another one named by LAYOUT_DEF, such as a placement
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set def_file     $::env(LAYOUT_DEF)
-set image_file   $::env(LAYOUT_IMAGE)
+set def_file     $::env(BUILD_DIR)/6_final.def
+set image_file   $::env(BUILD_DIR)/layout_full.png
+if {[info exists ::env(LAYOUT_DEF)]} {
+  set def_file $::env(LAYOUT_DEF)
+}
+
 # Cells narrower than a pixel are not drawn, so the picture is made three
 # times wider than it is shown, and layout_image.py scales it down.
 set image_width  2400
