@@ -66,7 +66,7 @@ plan and is fixed in the specification.
 =====  ========  ==========================================  ====================================================  ==========================================
 ID     Severity  Failing case                                Fix                                                   Covered by
 =====  ========  ==========================================  ====================================================  ==========================================
-R2-1   high      A vertex cache that raises vtx_ready only   The stall is the registered ready low while the       bench ``ready_after_valid``
+R2-1   high      A vertex cache that raises vtx_ready only   The stall is the registered ready low while the       bench ``late_ready``
                  after vtx_valid holds the stall register    output register holds a vertex (specification
                  at 0 from reset, so nothing is accepted     section 6), so the pipeline fills the output
                  and the block hangs.                        register first.
