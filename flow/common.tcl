@@ -55,8 +55,17 @@ proc corner_libraries {process} {
   return $files
 }
 
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
+# The stages time SS and FF together. A session for one corner's view
+# names it in CORNER (SS, TT or FF) and loads that corner alone.
+if {[info exists ::env(CORNER)]} {
+  set corners   [list [string tolower $::env(CORNER)]]
+  set processes [list $::env(CORNER)]
+} else {
+  set corners   {slow fast}
+  set processes {SS FF}
+}
+define_corners {*}$corners
+foreach corner $corners process $processes {
   foreach file [corner_libraries $process] {
     read_liberty -corner $corner $file
   }
@@ -90,12 +99,15 @@ proc run_hook {point args} {
 # Stage helpers
 # ----------------------------------------------------------------------------
 
-proc timing_setup {} {
+proc timing_setup {{sdc ""}} {
   global platform_dir dont_use_cells clock_wire_layer
-  if {![info exists ::env(SDC)]} {
-    error "environment variable SDC is not set"
+  if {$sdc eq ""} {
+    if {![info exists ::env(SDC)]} {
+      error "environment variable SDC is not set"
+    }
+    set sdc $::env(SDC)
   }
-  read_sdc $::env(SDC)
+  read_sdc $sdc
   source $platform_dir/setRC.tcl
   # The kit's clock wire value is that of M2 to M4. The tree is routed on
   # M5 and above, whose resistance is less than half.
@@ -113,7 +125,7 @@ proc routing_setup {} {
 # Behind the clock tree the constraints are read with clock_tree_built
 # set, so that port budgets count from the mean clock arrival, and the
 # clocks are propagated.
-proc load_checkpoint {name {timing 1}} {
+proc load_checkpoint {name {timing 1} {sdc ""}} {
   global build_dir cts_max_slew
   read_db $build_dir/$name.odb
   if {$timing} {
@@ -121,7 +133,7 @@ proc load_checkpoint {name {timing 1}} {
     if {$tree} {
       set ::clock_tree_built 1
     }
-    timing_setup
+    timing_setup $sdc
     if {$tree} {
       set_propagated_clock [all_clocks]
       set_max_transition $cts_max_slew -clock_path [all_clocks]
