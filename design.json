@@ -29,11 +29,11 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=patterns +case=workload",
-      "+test=stalls +case=random",
+      "+test=patterns +case=workload,leading",
+      "+test=stalls +case=random,reloads",
       "+test=late_ready +case=workload",
       "+test=hazards",
-      "+test=edges",
+      "+test=edges +case=edges,leading",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=gaps +case=workload +seed=1"

@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 import bspline
-from bullfinch_model import BullfinchModel, format_vertex, to_fp32
+from bullfinch_model import (NORMAL_SHIFT, POSITION_SHIFT, BullfinchModel, format_vertex,
+                             to_fp32)
 from packets import (EVALUATE, evaluate, load_target, patch_beat, patch_beats,
                      register_write, weight_index, weight_load)
 
@@ -460,6 +461,197 @@ def case_edges(lanes):
     return [case]
 
 # ----------------------------------------------------------------------------
+# leading
+# ----------------------------------------------------------------------------
+
+POSITION_BITS = 31
+NORMAL_BITS   = 35
+
+
+def power(k):
+    """A 16-bit point of magnitude 2^k, k = 0 to 15."""
+    return -(1 << 15) if k == 15 else 1 << k
+
+
+def leading_positions(model, set_index, slot, u, v):
+    """Leading-one positions of P, of N_z and N_x, and of N_y, from the model."""
+    position, _, _, normal = model.lane_values(*model.row_partials(set_index, slot, u), v)
+    return ([abs(p).bit_length() - 1 for p in position if p],
+            [abs(n).bit_length() - 1 for n in (normal[2], normal[0]) if n],
+            [abs(normal[1]).bit_length() - 1] if normal[1] else [])
+
+
+def case_leading(lanes):
+    case = Case("leading", lanes)
+    rng = random.Random(7)
+    tags = Tags(0x30)
+    model = case.model
+
+    # Entries that make R, R', Pu and Pv plain copies or multiples of points
+    row_copy, lane_copy, lane_small, lane_sum = 5, 6, 7, 8
+    case.weights([([-512, 0, 0, 0], [0, -512, 0, 0]),
+                  ([-2048, 0, 0, 0], [0, -2048, 0, 0]),
+                  ([-1, 0, 0, 0], [0, 0, 0, 0]),
+                  ([-2048, -2048, -2048, -2048], [0, 0, 0, 0])], row_copy)
+
+    def filled(first, tangent_u, tangent_v):
+        """Patch with P_00, P_01 and P_10 of each coordinate set, the rest random."""
+        points = [[[rng.randrange(-20000, 20000) for j in range(4)] for i in range(4)]
+                  for c in range(3)]
+        for c in range(3):
+            points[c][0][0] = first[c]
+            points[c][0][1] = tangent_u[c]
+            points[c][1][0] = tangent_v[c]
+        return points
+
+    # With u = 5 and v = 6, P = 2048 P_00, Pu = P_01 and Pv = P_10. With
+    # u = v = 6 all three are four times larger. Zero Pu_y and Pv_x leave
+    # one product in each normal component.
+    evaluations = []
+    for target in range(NORMAL_BITS):
+        k = target % 16
+        first = [(-1) ** (target + c) * power(k) if k < 15 else power(k) for c in range(3)]
+        if target <= 30:
+            a = min(target, 15)
+            b = target - a
+            tangent_u = [power(a), 0, power(a)]
+            tangent_v = [0, power(b), power(b)]
+            u = row_copy
+        elif target <= 32:
+            a = 14
+            b = target - 4 - a
+            tangent_u = [1 << a, 0, 1 << a]
+            tangent_v = [0, 1 << b, 1 << b]
+            first = [(-1) ** c * (1 << (14 - c)) for c in range(3)]
+            u = lane_copy
+        elif target == 33:
+            tangent_u = [-32767, 0, -32767]
+            tangent_v = [0, -32767, -32767]
+            first = [1 << (11 - c) for c in range(3)]
+            u = lane_copy
+        else:
+            # Pu = (A, A, -A) and Pv = (-A, A, -A) give N_z = N_y = 2 A^2
+            tangent_u = [32767, 32767, -32767]
+            tangent_v = [-32767, 32767, -32767]
+            first = [-(1 << (8 - c)) for c in range(3)]
+            u = lane_copy
+        evaluations.append((filled(first, tangent_u, tangent_v), u, lane_copy))
+
+    # Small P from a lane weight of -1, so P = P_00
+    for n in range(4):
+        first = [(-1) ** c * power(3 * n + c) for c in range(3)]
+        evaluations.append((filled(first, [0] * 3, [0] * 3), row_copy, lane_small))
+
+    # Large P from row sums of 2^15, so that R_i = -131072
+    rows = [[[1 << 14, 1 << 14, 0, 0]] * count + [[0] * 4] * (4 - count) for count in (1, 2, 4)]
+    evaluations.append((rows, lane_sum, lane_sum))
+
+    for n, (points, u, v) in enumerate(evaluations):
+        case.patch(n % 2, n // 2, points)
+
+    # Back to back, with a weight load to an unread entry in every window
+    case.add(weight_index(40))
+    position_seen = set()
+    normal_a_seen = set()
+    normal_b_seen = set()
+    for n, (points, u, v) in enumerate(evaluations):
+        if n:
+            basis = [rng.randrange(-2048, 2048) for j in range(4)]
+            derivative = [rng.randrange(-2048, 2048) for j in range(4)]
+            case.add(weight_load(basis, derivative))
+        case.point(n % 2, n // 2, u, n % 5 - 2, [v] * lanes, tags.take(lanes))
+        positions, normal_a, normal_b = leading_positions(model, n % 2, n // 2, u, v)
+        position_seen.update(positions)
+        normal_a_seen.update(normal_a)
+        normal_b_seen.update(normal_b)
+
+    # Every reachable position in each converter, |P| <= 2^30 and |N| < 2^35
+    assert position_seen == set(range(POSITION_BITS)), sorted(position_seen)
+    assert normal_a_seen == set(range(NORMAL_BITS)), sorted(normal_a_seen)
+    assert normal_b_seen == set(range(NORMAL_BITS)), sorted(normal_b_seen)
+    assert not case.model.events["flush"] and not case.model.events["infinity"]
+    return [case]
+
+# ----------------------------------------------------------------------------
+# reloads
+# ----------------------------------------------------------------------------
+
+
+def case_reloads(lanes):
+    case = Case("reloads", lanes)
+    rng = random.Random(8)
+    tags = Tags(0x58)
+
+    case.weights(bspline.table())
+    for set_index in (0, 1):
+        for slot in range(4):
+            case.patch(set_index, slot, smooth_patch(rng))
+
+    # Slot 2 of the set being read is reloaded at one packet per window,
+    # while back-to-back evaluates read slots 0 and 1
+    for set_index in (1, 0):
+        loads = [load_target(set_index, 2), *patch_beats(smooth_patch(rng))]
+        for n, packet in enumerate(loads):
+            vs = [rng.randrange(129) for lane in range(lanes)]
+            case.point(set_index, n % 2, rng.randrange(129), 0, vs, tags.take(lanes))
+            case.add(packet)
+        for slot in range(4):
+            vs = [rng.randrange(129) for lane in range(lanes)]
+            case.point(set_index, slot, rng.randrange(129), 0, vs, tags.take(lanes))
+    return [case]
+
+# ----------------------------------------------------------------------------
+# cut_a and cut_b
+# ----------------------------------------------------------------------------
+
+
+def vertex_words(row_model, lane_model, index):
+    """FP32 words of patch (0, 9) at u = v = index, the row and lanes from two models."""
+    position, _, _, normal = lane_model.lane_values(*row_model.row_partials(0, 9, index), index)
+    return ([to_fp32(p, POSITION_SHIFT, 0) for p in position]
+            + [to_fp32(n, NORMAL_SHIFT, 0) for n in normal])
+
+
+def case_cut(lanes):
+    rng = random.Random(9)
+    entry = 24
+
+    # The load that the reset cuts moves the weights of entry 24 up by one
+    # index. The patch is constant along its diagonals, so the old and the
+    # new entry give the same vertices, but a row table and lane tables that
+    # disagree do not.
+    old = weight_load([700, 1300, 0, 0], [-900, 600, 0, 0])
+    new = weight_load([0, 700, 1300, 0], [0, -900, 600, 0])
+    diagonals = [[rng.randrange(-12000, 12000) for d in range(7)] for c in range(3)]
+    points = [[[diagonals[c][j - i + 3] for j in range(4)] for i in range(4)] for c in range(3)]
+
+    first = Case("cut_a", lanes)
+    first.add(weight_index(entry), old)
+    first.patch(0, 9, points)
+    first.add(weight_index(entry), new)
+
+    # Part b reads what part a left, without and with its last load
+    without = BullfinchModel(lanes)
+    without.run(first.packets[:-1])
+    with_load = first.model
+    second = Case("cut_b", lanes)
+    second.model = without
+    for model in (without, with_load):
+        model.reset()
+
+    tags = Tags(0xA0)
+    for index in (entry, 128 - entry):
+        packet = evaluate(0, 9, index, 0, list(zip([index] * lanes, tags.take(lanes))))
+        second.add(packet)
+        assert with_load.packet(*packet) == second.vertices[-lanes:]
+
+        # A row table that disagrees with the lane tables changes the vertex
+        expected = vertex_words(without, without, index)
+        assert vertex_words(with_load, without, index) != expected
+        assert vertex_words(without, with_load, index) != expected
+    return [first, second]
+
+# ----------------------------------------------------------------------------
 # reset_a and reset_b
 # ----------------------------------------------------------------------------
 
@@ -504,7 +696,7 @@ def case_reset(lanes):
 # ----------------------------------------------------------------------------
 
 GENERATORS = [case_short, case_workload, case_random, case_hazards, case_edges,
-              case_reset]
+              case_leading, case_reloads, case_reset, case_cut]
 
 
 def main():

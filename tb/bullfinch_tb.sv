@@ -22,6 +22,7 @@ module bullfinch_tb;
   localparam int     OPEN_PHASE     = 4;
   localparam int     PATTERN_CYCLES = 12;
   localparam int     STALL_TRIALS   = 12;
+  localparam int     CUT_SETTLE     = 6;
   localparam int     REPORT_LIMIT   = 10;
   localparam int     CYCLE_LIMIT    = 100000;
   localparam int     NEVER          = 32'h7fff_ffff;
@@ -111,6 +112,7 @@ module bullfinch_tb;
 
   string       test_name;
   string       case_name;
+  string       case_list [$];
   string       case_folder;
   int          seed;
   ready_mode_t ready_mode    = READY_LOW;
@@ -255,6 +257,7 @@ module bullfinch_tb;
   bit     offer_enabled         = 1'b0;
   bit     offer_pending         = 1'b0;
   int     gap_left              = 0;
+  int     last_offer            = 0;
   int     packet_index          = 0;
   int     vertex_index          = 0;
   int     evaluates_since_reset = 0;
@@ -412,6 +415,8 @@ module bullfinch_tb;
       cmd_valid = 1'b0;
       if (gap_left > 0)
         gap_left--;
+      else if (packet_index == packet_type.size() - 1 && cycle < last_offer)
+        cmd_valid = 1'b0;
       else if (packet_index < packet_type.size()) begin
         offer_pending = 1'b1;
         cmd_valid     = 1'b1;
@@ -450,9 +455,11 @@ module bullfinch_tb;
   endfunction
 
   // Every non-zero pattern of period 1 to 4, each for a whole number of
-  // its periods and of the six-cycle window
+  // its periods and of the six-cycle window, from the first evaluate on
   function automatic bit pattern_ready();
     bit value;
+    if (evaluate_accept.size() == 0)
+      return 1'b1;
     value = pattern_mask[pattern_step % pattern_period];
     pattern_step++;
     if (pattern_step == PATTERN_CYCLES) begin
@@ -660,10 +667,28 @@ module bullfinch_tb;
       step();
   endtask
 
-  task automatic run_stream(string name);
-    ready_mode = READY_LOW;
-    pulse_reset(name);
-    ready_mode = READY_HIGH;
+  // A run may name several cases, which follow one another without a reset
+  function automatic void split_case_names(string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        case_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // vtx_ready of the test, with its patterns and stall trials from the start
+  function automatic void start_ready();
+    pattern_period = 1;
+    pattern_mask   = 1;
+    pattern_step   = 0;
+    patterns_done  = 1'b0;
+    stall_trial    = 0;
+    stall_waiting  = 1'b1;
+    stalls_done    = 1'b0;
+    ready_mode     = READY_HIGH;
     if (test_name == "random")
       ready_mode = READY_RANDOM;
     if (test_name == "late_ready")
@@ -672,11 +697,23 @@ module bullfinch_tb;
       ready_mode = READY_PATTERNS;
     if (test_name == "stalls")
       ready_mode = READY_STALLS;
-    run_to_end();
-    if (test_name == "patterns" && !patterns_done)
-      fail("the case ended before every vtx_ready pattern was applied");
-    if (test_name == "stalls" && !stalls_done)
-      fail($sformatf("the case ended after %0d of %0d stall trials", stall_trial, STALL_TRIALS));
+  endfunction
+
+  task automatic run_stream(string names);
+    split_case_names(names);
+    ready_mode = READY_LOW;
+    pulse_reset(case_list[0]);
+    for (int part = 0; part < case_list.size(); part++) begin
+      if (part > 0)
+        start_part(case_list[part]);
+      start_ready();
+      run_to_end();
+      if (test_name == "patterns" && !patterns_done)
+        fail($sformatf("%s ended before every vtx_ready pattern was applied", case_list[part]));
+      if (test_name == "stalls" && !stalls_done)
+        fail($sformatf("%s ended after %0d of %0d stall trials", case_list[part], stall_trial,
+                       STALL_TRIALS));
+    end
   endtask
 
   // Reset in mid-traffic with vtx_ready held low across it, then a second
@@ -712,6 +749,30 @@ module bullfinch_tb;
              packet_index, packet_type.size(), vertex_index, expect_tag.size());
     pulse_reset("reset_b");
     run_to_end();
+    run_cut_trials();
+  endtask
+
+  // The last load of cut_a is offered in each cycle from one before to
+  // three after the fall of core_rst_n, and cut_b then reads its entry.
+  // Either outcome of the load gives the expected vertices, but a load that
+  // only some table pairs took does not.
+  task automatic run_cut_trials();
+    ready_mode = READY_HIGH;
+    for (int offset = -1; offset <= 3; offset++) begin
+      start_part("cut_a");
+      last_offer = NEVER;
+      while (packet_index < packet_type.size() - 1)
+        step();
+      repeat (CUT_SETTLE)
+        step();
+
+      // core_rst_n falls in the second cycle from here
+      last_offer = cycle + 2 + offset;
+      step();
+      pulse_reset("cut_b");
+      last_offer = 0;
+      run_to_end();
+    end
   endtask
 
   // ==========================================================================
