@@ -58,3 +58,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Ports that the specification's limits leave open
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no data in functional mode. They keep the command
+# interface's 40% budget there, so that no endpoint is left unconstrained.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.281]
+output_ns = [0.0, 0.281]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+# The clock and the reset take only a driver. core_rst_n is bounded by its
+# set_max_delay into the synchronizer.
+[[timing.port]]
+name   = "core_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Shift mode runs at 5.0 ns with every port at 40% of the period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
