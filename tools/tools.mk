@@ -36,7 +36,8 @@ PLACE_ROUTE = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log
 # Simulation
 # ----------------------------------------------------------------------------
 
-SIMULATOR = $(POPPY)
+# Every run of the testbench in four states, or the runs given as plusargs.
+FOUR_STATE_BENCH = bash tools/bench_poppy.sh
 
 # ----------------------------------------------------------------------------
 # Equivalence
