@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: all synth place route finish gds handoff signoff bench cases eqcheck FORCE
+.PHONY: all synth place route finish gds handoff signoff bench bench-four-state cases eqcheck FORCE
 
 all: handoff
 
@@ -170,7 +170,11 @@ signoff: handoff
 
 bench:
 	@[ -f scripts/run_bench.sh ] || { echo "bench: scripts/run_bench.sh does not exist yet" >&2; exit 1; }
-	SIMULATOR='$(SIMULATOR)' bash scripts/run_bench.sh
+	bash scripts/run_bench.sh
+
+bench-four-state:
+	@[ -f scripts/run_bench.sh ] || { echo "bench-four-state: scripts/run_bench.sh does not exist yet" >&2; exit 1; }
+	$(FOUR_STATE_BENCH)
 
 cases:
 	@[ -f model/gen_cases.py ] || { echo "cases: model/gen_cases.py does not exist yet" >&2; exit 1; }
