@@ -100,7 +100,7 @@ proc run_hook {point args} {
 # ----------------------------------------------------------------------------
 
 proc timing_setup {{sdc ""}} {
-  global platform_dir dont_use_cells clock_wire_layer
+  global platform_dir dont_use_cells hold_cells clock_wire_layer
   if {$sdc eq ""} {
     if {![info exists ::env(SDC)]} {
       error "environment variable SDC is not set"
@@ -112,7 +112,6 @@ proc timing_setup {{sdc ""}} {
   # The kit's clock wire value is that of M2 to M4. The tree is routed on
   # M5 and above, whose resistance is less than half.
   set_wire_rc -clock -layer $clock_wire_layer
-  global hold_cells
   set_dont_use $dont_use_cells
   unset_dont_use $hold_cells
 }
@@ -125,21 +124,40 @@ proc routing_setup {} {
 # Behind the clock tree the constraints are read with clock_tree_built
 # set, so that port budgets count from the mean clock arrival, and the
 # clocks are propagated.
+proc constraints_setup {tree {sdc ""}} {
+  global cts_max_slew
+  if {$tree} {
+    set ::clock_tree_built 1
+  }
+  timing_setup $sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+    set_max_transition $cts_max_slew -clock_path [all_clocks]
+  }
+}
+
 proc load_checkpoint {name {timing 1} {sdc ""}} {
-  global build_dir cts_max_slew
+  global build_dir
   read_db $build_dir/$name.odb
   if {$timing} {
-    set tree [expr {[lsearch -exact {4_cts 5_1_grt 5_2_route 6_final} $name] >= 0}]
-    if {$tree} {
-      set ::clock_tree_built 1
-    }
-    timing_setup $sdc
-    if {$tree} {
-      set_propagated_clock [all_clocks]
-      set_max_transition $cts_max_slew -clock_path [all_clocks]
-    }
+    constraints_setup [expr {[lsearch -exact {4_cts 5_1_grt 5_2_route 6_final} $name] >= 0}] $sdc
   }
   routing_setup
+}
+
+# Hold repair with extra margin at the macros' inputs. A macro wants
+# 45 ps of hold on every input, its clock comes through its own gate up to
+# the tree's skew after its channel registers', and the routed wires into
+# it move hold by several picoseconds from the estimate. The margin is a
+# larger early derate on the macros' checks while the repair runs. All
+# derates are then cleared and the constraints read again.
+proc repair_hold {margin} {
+  global macro_masters macro_hold_derate
+  set memories [get_lib_cells [lmap master $macro_masters {string cat */ $master}]]
+  set_timing_derate -early -cell_check $macro_hold_derate $memories
+  repair_timing -hold -hold_margin $margin
+  unset_timing_derate
+  constraints_setup 1
 }
 
 proc save_checkpoint {name} {

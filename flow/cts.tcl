@@ -26,14 +26,11 @@ set_propagated_clock [all_clocks]
 
 # Port budgets follow the mean clock arrival once the tree is built, so
 # the constraints are read again before repair.
-set ::clock_tree_built 1
-timing_setup
-set_propagated_clock [all_clocks]
-set_max_transition $cts_max_slew -clock_path [all_clocks]
+constraints_setup 1
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

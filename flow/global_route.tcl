@@ -20,8 +20,8 @@ global_route -verbose \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_hold $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -17,7 +17,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement
 check_placement
 

@@ -131,6 +131,7 @@ set cts_target_slew  48
 set cts_max_skew     30
 set hold_margin      5
 set route_hold_margin 5
+set macro_hold_derate 1.40
 set clock_wire_layer M5
 
 # ----------------------------------------------------------------------------
