@@ -205,7 +205,8 @@ proc report_area_summary {stage} {
 }
 
 # Registers whose D input an input port drives through buffers and
-# inverters alone, by instance name
+# inverters alone, by instance name. A buffer or inverter is any cell of
+# one input and one output without state.
 proc registers_behind_port {port} {
   set block [ord::get_db_block]
   set found {}
@@ -218,13 +219,28 @@ proc registers_behind_port {port} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master]} {
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
         if {[[$iterm getMTerm] getName] eq "D"} {
           lappend found [$inst getName]
         }
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      set inputs {}
+      set outputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        } elseif {[$pin isOutputSignal]} {
+          lappend outputs $pin
+        }
+      }
+      if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![$master isBlock]
+          && ![regexp {^(DLL|DHL|ICG)} [$master getName]]} {
+        set output [[lindex $outputs 0] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       }
     }
   }

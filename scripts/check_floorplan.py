@@ -57,7 +57,7 @@ def read_lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": None, "pin_x": [], "outputs": set()}
+                    macros[name] = {"size": None, "pin_x": [], "outputs": set(), "inputs": set()}
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
@@ -66,6 +66,8 @@ def read_lef_macros(paths):
                     use = words[1]
                 elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     macros[name]["outputs"].add(pin)
+                elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                    macros[name]["inputs"].add(pin)
                 elif name and pin and words[0] == "RECT" and use in ("SIGNAL", "CLOCK"):
                     macros[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
                 elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -321,9 +323,17 @@ def check_layers(settings, routed, report):
                not high, high)
 
 
+def is_buffer(macros, master):
+    """A cell of one input and one output that holds no state: a buffer or
+    an inverter of any kind, which repair may put on any net."""
+    cell = macros.get(master)
+    return (cell is not None and len(cell["inputs"]) == 1 and len(cell["outputs"]) == 1
+            and not re.match(r"(SDF|DFF|DLL|DHL|ICG|TIE)", master))
+
+
 def trace_forward(design, macros, net_of, net):
     """Input pins and ports that a net reaches through buffers and
-    inverters, which repair may put on any net."""
+    inverters."""
     reached = []
     pending = [net] if net else []
     seen = set()
@@ -336,9 +346,10 @@ def trace_forward(design, macros, net_of, net):
             master = design["components"].get(inst, {}).get("master", "")
             if inst != "PIN" and pin in macros.get(master, {}).get("outputs", ()):
                 continue
-            if re.match(r"(BUF|HB|INV)", master) and pin == "A":
-                if (inst, "Y") in net_of:
-                    pending.append(net_of[(inst, "Y")])
+            if is_buffer(macros, master):
+                output = next(iter(macros[master]["outputs"]))
+                if (inst, output) in net_of:
+                    pending.append(net_of[(inst, output)])
             else:
                 reached.append((inst, pin))
     return reached
