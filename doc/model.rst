@@ -118,9 +118,10 @@ between 1.0 at k = 0 and 1.5 at k = 63 and 64 (the exact derivative at t = 0.5 i
 
 Saturation is defined in both cases, so the model and the RTL still agree bit
 for bit and no exact sum overflows. Only the claim that R and R' stay within
-the range of the points is affected. The short, workload, random, hazards
-and reset cases keep every point within -20,300 to 19,600 and saturate
-nowhere, which the model's saturation counters confirm.
+the range of the points is affected. The short, workload, random, hazards,
+reloads and reset cases keep every point within -20,300 to 19,600 and
+saturate nowhere, which the model's saturation counters confirm. The leading
+and cut cases use larger points and saturate nowhere either.
 
 4 Test cases
 ============
@@ -128,8 +129,9 @@ nowhere, which the model's saturation counters confirm.
 ``model/gen_cases.py`` writes every case into ``tests/cases/`` in the format
 of ``doc/verification.rst`` section 1. Every case loads each weight entry and
 patch that it reads and writes WEIGHT_INDEX and LOAD_TARGET before it uses
-them, except reset_b, which starts from the reset values. The cases are
-listed below with their counts at L = 3.
+them, except reset_b, which starts from the reset values, and cut_b, which
+reads what cut_a loaded. The cases are listed below with their counts at
+L = 3.
 
 =========  =======  =========  ========  =========================================
 Case       Packets  Evaluates  Vertices  Content
@@ -147,8 +149,15 @@ hazards    265      36         108       Meetings M1 to M8 of
                                          back-to-back evaluates of one patch.
 edges      222      49         147       Extreme weights, points, indices,
                                          slots and exponent offsets.
+leading    365      40         120       Every position of the leading one of
+                                         P and N, back to back.
+reloads    158      22         66        Back-to-back evaluates of each set
+                                         while a slot of that set is reloaded.
 reset_a    144      12         36        Ordinary traffic sent before a reset.
 reset_b    86       8          24        Traffic sent after the reset.
+cut_a      11       0          0         A patch and entry 24, then a new
+                                         entry 24 that a reset cuts.
+cut_b      2        2          6         Two evaluates that read entry 24.
 =========  =======  =========  ========  =========================================
 
 4.1 workload
@@ -238,6 +247,67 @@ being 0 after the reset. It loads the whole weight table from entry 0 and a
 patch into set 0, slot 0 without writing either register, then loads set 1,
 slot 0 and evaluates both patches. The model runs reset_b from an empty store,
 so the generator fails if part b reads anything that it did not load itself.
+
+4.6 leading
+-----------
+
+The leading case takes the FP32 converters of every lane through every
+position of the leading one that their inputs can reach, 0 to 30 for P and
+0 to 34 for each of the two normal converters. Position 31 of P and
+positions 35 and 36 of N are never reached, because the magnitude of P is
+at most 2^30 and that of N stays below 2^35. The case writes the four
+entries below, which make R, R', P, Pu and Pv plain copies or multiples of
+points.
+
+=====  =========================  ====================  =======================================
+Entry  B                          B'                    Effect
+=====  =========================  ====================  =======================================
+5      (-512, 0, 0, 0)            (0, -512, 0, 0)       as u: R_i = -P_i0, R'_i = -P_i1
+6      (-2048, 0, 0, 0)           (0, -2048, 0, 0)      as v: P = -2048 R_0, Pu = -R'_0,
+                                                        Pv = -R_1; as u: R_i = -4 P_i0,
+                                                        R'_i = -4 P_i1
+7      (-1, 0, 0, 0)              (0, 0, 0, 0)          as v: P = -R_0
+8      (-2048, -2048, -2048,      (0, 0, 0, 0)          as u: R_i = -4 (P_i0 + ... + P_i3);
+       -2048)                                           as v: P = -2048 (R_0 + ... + R_3)
+=====  =========================  ====================  =======================================
+
+With u = 5 and v = 6 each coordinate gives P = 2048 P_00, Pu = P_01 and
+Pv = P_10, and with u = v = 6 all three are four times larger. Evaluate n
+from 0 to 33 sets Pu_y = Pv_x = 0, so that each normal component is one
+product whose leading one is at position n. Evaluate 34 uses two products
+of tangents of 131,068, which give N_z = N_y = 2 x 131068^2. Four evaluates
+with v = 7 place P at positions 0 to 11, and one with u = v = 8 gives
+P = 2^28, 2^29 and 2^30. The other points are random, every lane has the
+same v, the offsets step from -2 to 2, and no result is flushed or
+infinite. The 40 evaluates run back to back, with a weight load to one of
+the unread entries 40 to 78 in every window. The generator checks the
+positions reached against the model.
+
+4.7 reloads
+-----------
+
+Four patches in each set are loaded first. Seven back-to-back evaluates of
+set 1, slots 0 and 1, then follow, each with one packet after it that
+reloads slot 2 of set 1 (a LOAD_TARGET write and six beats), and four
+evaluates read slots 0 to 3. Set 0 follows in the same way. In the stall run
+the trials with a stall in phase 4 fall on both sets, so that a load to the
+set being read is taken during a stall (M4 of ``doc/interface.rst``
+section 7) once in each set.
+
+4.8 cut_a and cut_b
+-------------------
+
+cut_a writes entry 24 with B = (700, 1300, 0, 0) and B' = (-900, 600, 0, 0),
+loads a patch into set 0, slot 9, and ends with a second load of entry 24
+whose weights are moved up by one index, B = (0, 700, 1300, 0) and
+B' = (0, -900, 600, 0). Each coordinate of the patch is constant along its
+diagonals (P_ij depends only on j - i). An evaluate with u = v = 24, or with
+the mirrored u = v = 104, then gives the same vertices from either content
+of entry 24, but different ones when the row stage's table holds one content
+and the lanes' tables the other. cut_b holds these two evaluates and writes
+no register. The generator checks cut_b against the model with and without
+the last load of cut_a, and checks that either disagreement changes the
+vertex.
 
 5 Regeneration and self-tests
 =============================

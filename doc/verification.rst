@@ -36,8 +36,9 @@ Column       Content
 ===========  =========================================================
 
 A case that contains a reset is split in two parts, NAME_a and NAME_b. The
-packets of part b are sent after the reset. Part b loads every patch and
-weight entry that it reads.
+packets of part b are sent after the reset. Part b of the reset case loads
+every patch and weight entry that it reads. cut_b instead reads what cut_a
+left, because the macro contents that survive a reset are its subject.
 
 2 Testbench
 ===========
@@ -78,7 +79,9 @@ Plusarg           Default          Meaning
 ================  ===============  ===============================================
 ``+test=NAME``    ``workload``     run (section 4), or any case sent with
                                    vtx_ready high
-``+case=NAME``    set by the run   case in the case folder, without suffix
+``+case=NAME``    set by the run   case in the case folder, without suffix, or
+                                   several separated by commas, which are sent
+                                   one after another without a reset
 ``+seed=N``       1                seed of the bench's random generator
 ``+cases=DIR``    ``tests/cases``  folder of the case files
 ``+period_ns=T``  0.703            core_clk period in ns
@@ -138,31 +141,34 @@ from the project root with ``+period_ns=0.703`` added last. The last column
 names the design review finding (``doc/design_review.rst``) or the meeting
 of requests (``doc/interface.rst`` section 7) that the run covers.
 
-=====================================  ==========  ==========================================  =================================
-Plusargs                               Case        Stimulus                                    Covers
-=====================================  ==========  ==========================================  =================================
-``+test=workload``                     workload    cmd_valid high while packets remain,        DR-1, DR-5, DR-10, figures
-                                                   vtx_ready high
-``+test=random +seed=1``               random      idle gaps of 1 to 10 cycles before 40% of   M9, no vertex lost or repeated
-                                                   packets, vtx_ready random (section 4.2)
-``+test=random +seed=2``               random      as above, other seed                        M9
-``+test=patterns +case=workload``      workload    every non-zero vtx_ready pattern of         M9, DR-4
-                                                   period 1 to 4, 12 cycles each
-``+test=stalls +case=random``          random      vtx_ready low for 1, then 2 cycles,         DR-4
-                                                   starting 0 to 5 cycles after an
-                                                   evaluate accept, each trial on a new one
-``+test=late_ready +case=workload``    workload    vtx_ready raised only after vtx_valid has   R2-1, vtx_ready waits for
-                                                   been high for 1 to 3 cycles, lowered        vtx_valid, must not hang
-                                                   after every transfer
-``+test=hazards``                      hazards     vtx_ready high, no gaps                     M1 to M8, every bit
-``+test=edges``                        edges       vtx_ready high, no gaps                     DR-6, every bit
-``+test=reset +seed=1``                reset_a, b  section 4.1                                 DR-3, M11, access in the first
-                                                                                               cycle after reset
-``+test=reset +seed=2``                reset_a, b  as above, other reset points                DR-3, M11
-``+test=gaps +case=workload +seed=1``  workload    idle gaps that offer loads and evaluates    DR-1, latency at every offset
-                                                   1 to 7 cycles after an evaluate accept,
-                                                   vtx_ready high (section 4.3)
-=====================================  ==========  ==========================================  =================================
+==========================================  ==================  ==========================================  =================================
+Plusargs                                    Cases               Stimulus                                    Covers
+==========================================  ==================  ==========================================  =================================
+``+test=workload``                          workload            cmd_valid high while packets remain,        DR-1, DR-5, DR-10, figures
+                                                                vtx_ready high
+``+test=random +seed=1``                    random              idle gaps of 1 to 10 cycles before 40% of   M9, no vertex lost or repeated
+                                                                packets, vtx_ready random (section 4.2)
+``+test=random +seed=2``                    random              as above, other seed                        M9
+``+test=patterns +case=workload,leading``   workload, leading   every non-zero vtx_ready pattern of         M9, DR-4
+                                                                period 1 to 4, 12 cycles each, from the
+                                                                first evaluate of each case
+``+test=stalls +case=random,reloads``       random, reloads     vtx_ready low for 1, then 2 cycles,         DR-4, M4 under a stall
+                                                                starting 0 to 5 cycles after an
+                                                                evaluate accept, each trial on a new
+                                                                one, in each case
+``+test=late_ready +case=workload``         workload            vtx_ready raised only after vtx_valid has   R2-1, vtx_ready waits for
+                                                                been high for 1 to 3 cycles, lowered        vtx_valid, must not hang
+                                                                after every transfer
+``+test=hazards``                           hazards             vtx_ready high, no gaps                     M1 to M8, every bit
+``+test=edges +case=edges,leading``         edges, leading      vtx_ready high, no gaps                     DR-6, every bit
+``+test=reset +seed=1``                     reset_a, b, cut_a,  section 4.1                                 DR-3, M11, access in the first
+                                            b                                                               cycle after reset
+``+test=reset +seed=2``                     reset_a, b, cut_a,  as above, other reset points                DR-3, M11
+                                            b
+``+test=gaps +case=workload +seed=1``       workload            idle gaps that offer loads and evaluates    DR-1, latency at every offset
+                                                                1 to 7 cycles after an evaluate accept,
+                                                                vtx_ready high (section 4.3)
+==========================================  ==================  ==========================================  =================================
 
 DR-1 is covered by the largest latency over every evaluate, with loads
 between back-to-back evaluates. DR-5 is covered by a new patch, u and v in
@@ -170,7 +176,13 @@ every back-to-back window of the workload, and DR-10 by its set switch
 inside the measured interval. The stall trials use the random case because
 under back-to-back evaluates the output register is occupied at fixed phases
 of every window, and a stall can only start while it holds a vertex. The
-random spacing of the evaluates moves that relation.
+random spacing of the evaluates moves that relation. The trials are then
+repeated on the reloads case, whose back-to-back evaluates hold the output
+register in phases 3, 4, 5 and 0, so that a patch load to the set being
+read is taken during a stall in phase 4 (M4), in each set. The vtx_ready
+patterns start at the first evaluate of each case, so that they meet the
+back-to-back evaluates of the workload and the weight load in every window
+of the leading case.
 
 4.1 Reset run
 -------------
@@ -187,10 +199,19 @@ The reset run goes through the steps below.
 3. reset_b is offered from the cycle in which core_rst_n rises.
 4. With vtx_ready random, a second reset of 8 cycles falls at a random point
    of reset_b, which is then sent again from its start.
+5. With vtx_ready high, five trials send cut_a up to its last packet, a
+   weight load of entry 24. The load is offered from the cycle before the
+   one in which core_rst_n falls, in the first trial, to the third cycle
+   after it, in the last, and a reset of 8 cycles follows. cut_b then reads
+   entry 24.
 
 The vertices before the first reset must be a prefix of ``reset_a.vtx``,
 those between the resets a prefix of ``reset_b.vtx``, and those after the
-second reset exactly ``reset_b.vtx``.
+second reset exactly ``reset_b.vtx``. Each trial must give exactly
+``cut_b.vtx``. A load accepted in the last cycles before the internal reset
+may or may not be written (``doc/specification.rst`` section 7), and cut_b
+gives the same vertices either way, but not when the row stage's table pair
+and the lanes' pairs disagree about the load.
 
 4.2 Random backpressure
 -----------------------
@@ -260,29 +281,159 @@ The four-state runs use the same file list and are started from ``tools/``
 =========
 
 The table below gives the runs on the RTL and cases at four lanes of commit
-``96519c1``. Every run passed in Verilator and in the four-state simulator,
-with the same cycle counts, and the eleven runs took 0.5 s together in
+``659c089``. Every run passed in Verilator and in the four-state simulator,
+with the same cycle counts, and the eleven runs took 0.6 s together in
 Verilator.
 
-=====================================  ======  ======  =================================
-Run                                    Result  Cycles  Figures
-=====================================  ======  ======  =================================
-``+test=workload``                     pass    628     vertices_per_kcycle 669,
-                                                       eval_latency_cycles 23
-``+test=random +seed=1``               pass    1107
-``+test=random +seed=2``               pass    988
-``+test=patterns +case=workload``      pass    663
-``+test=stalls +case=random``          pass    507
-``+test=late_ready +case=workload``    pass    1402
-``+test=hazards``                      pass    493
-``+test=edges``                        pass    535
-``+test=reset +seed=1``                pass    534
-``+test=reset +seed=2``                pass    503
-``+test=gaps +case=workload +seed=1``  pass    1148
-=====================================  ======  ======  =================================
+==========================================  ======  ======  =================================
+Run                                         Result  Cycles  Figures
+==========================================  ======  ======  =================================
+``+test=workload``                          pass    628     vertices_per_kcycle 669,
+                                                            eval_latency_cycles 23
+``+test=random +seed=1``                    pass    1107
+``+test=random +seed=2``                    pass    988
+``+test=patterns +case=workload,leading``   pass    1438
+``+test=stalls +case=random,reloads``       pass    835
+``+test=late_ready +case=workload``         pass    1402
+``+test=hazards``                           pass    493
+``+test=edges +case=edges,leading``         pass    1121
+``+test=reset +seed=1``                     pass    1039
+``+test=reset +seed=2``                     pass    1008
+``+test=gaps +case=workload +seed=1``       pass    1148
+==========================================  ======  ======  =================================
 
 The bench sees only the ports, so the reset term in the clock-gate enables
 of the front end, the row stage and the lanes cannot be told from its
 absence. vtx_valid falls at the start of the internal reset, the stall then
 ends, and every gate opens while the reset is still asserted. The output
 register's own reset is observed by the reset run.
+
+8 Mutation analysis
+===================
+
+Sign-off draws mutants of the RTL, 30 over all modules and 20 in the control
+logic, and counts a mutant as caught when a run of the bench fails on it.
+The bars are 26 of 30 and 14 of 20. A survivor is answered with a test that
+fails on it, or, where no sequence at the ports that the specification
+allows can show it, with the reason. The default draw and the draws of
+seeds 2 and 3 were run, and their scores are given below. Draws 1 and 2
+were first run with the bench of commit ``08cac5c``, and draw 3 with the
+leading case already in the edges run. The final column is for commit
+``659c089``.
+
+=====  =======  =============  =============  ===============  ===============
+Draw   Seed     All, first     All, final     Control, first   Control, final
+=====  =======  =============  =============  ===============  ===============
+1      default  25 of 30       26 of 30       17 of 20         17 of 20
+2      2        28 of 30       29 of 30       14 of 20         15 of 20
+3      3        26 of 30       27 of 30       20 of 20         20 of 20
+=====  =======  =============  =============  ===============  ===============
+
+8.1 Survivors
+-------------
+
+Each survivor is listed below with its number in the draw's mutant list. The
+mutant was rerun with its own command from the draw's output, on a bench
+built with the current testbench. A run named in the last column fails on
+the mutant and passes on the RTL. A weakness (section 8.2) gives the reason
+for a survivor that no allowed port sequence shows.
+
+=====  ======  ==================================================  ==================================
+Draw   Number  Mutant                                              Verdict
+=====  ======  ==================================================  ==================================
+1      5       ``row_stage.sv:119``, part_valid set during reset   W2
+1      14      ``lane.sv:103``, lane 3 product_valid set during    W1
+               reset
+1      17      ``weight_table.sv:51``, lane 2 read_done stuck at   W4
+               1
+1      23      ``lane.sv:103``, lane 1 cross_valid set in every    W1
+               cycle outside reset
+1      32      ``fp32_convert.sv:35``, lane 1 normal converter A,  caught by ``+test=edges
+               leading one at bit 15 counted 4 too few             +case=edges,leading`` and
+                                                                   ``+test=patterns
+                                                                   +case=workload,leading``
+1      90      ``lane.sv:103``, lane 0 broadcast_valid set during  W1
+               reset
+1      107     ``lane.sv:103``, lane 2 convert_valid not reset     W1, W3
+1      108     ``row_stage.sv:119``, half_valid set during reset   W2
+2      0       ``weight_table.sv:52``, lane 1 read_done set        W4
+               during reset
+2      10      ``bullfinch.sv:78``, rst_row stuck at 0             caught by both ``+test=reset``
+                                                                   runs, in the cut trial whose
+                                                                   load is offered two cycles
+                                                                   after core_rst_n falls
+2      91      ``weight_table.sv:51``, lane 3 read_done inverted   W4
+2      97      ``command_front_end.sv:216``, window_set loads      caught by ``+test=stalls
+               only during reset                                   +case=random,reloads``
+2      98      ``lane.sv:102``, lane 2 cross_valid stuck at 1      W1
+2      100     ``lane.sv:500``, lane 0 cross-product operands      W5
+               loaded in every phase
+2      102     ``row_stage.sv:119``, pair_valid set during reset   W2
+2      108     ``row_stage.sv:119``, half_valid not reset          W3
+3      1       ``row_stage.sv:62``, quotient bit 15 stuck at 1 in  W6
+               the low saturation compare
+3      5       ``bank_channel.sv:114``, row 0 capture_valid not    W3
+               reset
+3      9       ``bullfinch.sv:78``, rst_store stuck at 0           W7
+3      25      ``weight_table.sv:175``, lane 2 table output        caught by ``+test=patterns
+               register loads in every cycle                       +case=workload,leading``
+=====  ======  ==================================================  ==================================
+
+8.2 Weaknesses
+--------------
+
+The remaining survivors cannot be shown at the ports, for the reasons below.
+
+W1
+   A valid bit of one lane. A vertex leaves only in a cycle in which the
+   res_valid of every lane is high, so a token that one lane alone carries
+   never leaves. The registers that it loads belong to that lane, and every
+   window loads each of them in its own phases before it reads it.
+
+W2
+   A row-stage valid bit set during reset. The reset clears the window phase
+   ahead of the valid bits, so after a reset of 8 cycles the extra token
+   carries phase 0. Its loads are those of a phase-0 cycle, which the next
+   window repeats before any use. It carries an older phase, and can give an
+   extra vertex, only after a reset of at most 6 cycles for part_valid, 5
+   for pair_valid and 4 for half_valid. A copy of the bench with shorter
+   resets showed exactly these limits, but the specification allows no
+   reset shorter than 8 cycles.
+
+W3
+   A valid bit that has lost its reset, but whose source the reset clears in
+   its first cycle. The bit is clear from the second reset cycle on.
+
+W4
+   The output register of a lane's weight table. The lane takes the table
+   output into its weight registers at the end of cycle 7 of the window
+   (``doc/specification.rst`` section 5). The macro is read at the end of
+   cycle 2, and its output changes next at the end of cycle 6 at the
+   earliest, by the write of a weight load taken during a stall in phase 4.
+   An output register that also loads in other cycles, but only while the
+   pipeline advances, therefore still holds the window's weights in
+   cycle 7. A copy of the RTL whose lane tables all load in every advancing
+   cycle passed every run, and also the leading case, with a weight load in
+   every window, under stall trials, patterns and random backpressure. The
+   same change in the row stage's table, which feeds the multipliers
+   directly until cycle 9, failed every run. A register that also loads
+   during stalls is caught (draw 3, number 25).
+
+W5
+   The operand registers of the cross product. An operand loaded in phases
+   0 to 2 is replaced in phase 3, and the cross multiply takes operands only
+   in the cycle after phases 3, 4 and 5.
+
+W6
+   The low saturation compare of a row partial. Whether the 21-bit quotient
+   is below -2^17 depends only on its bits 20 to 17, so bit 15 cannot change
+   the result. The mutant is equivalent, but sign-off did not prove it
+   within its time limit.
+
+W7
+   The control-point store without reset. It then still writes a patch beat
+   that the front end hands over in the first cycle of the internal reset.
+   That beat was accepted in the last cycle before the internal reset, and
+   such a load may already have written its words (``doc/specification.rst``
+   section 7). Both banks of the beat are written together, so the outcome
+   is never partial, unlike the weight load of the cut trials.
