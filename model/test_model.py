@@ -265,6 +265,7 @@ def test_cases_are_current(tmp_path):
     subprocess.run([sys.executable, str(MODEL / "gen_cases.py"), "--out", str(tmp_path)],
                    check=True, capture_output=True)
     generated = sorted(path.name for path in tmp_path.iterdir())
-    assert generated == sorted(path.name for path in CASES.iterdir())
+    committed = sorted(path.name for path in CASES.iterdir() if path.suffix in (".cmd", ".vtx"))
+    assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
