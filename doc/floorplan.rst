@@ -15,8 +15,8 @@ store banks, down through the row stage into the four lanes, and leave at
 the vertex pins in the south-east. The floorplan follows that flow. It is
 written in ``flow/floorplan.tcl``, with its values in ``flow/settings.tcl``,
 and ``scripts/check_floorplan.py`` holds the layout to it. The figures
-below come from the netlist of commit ``96519c1`` (four lanes), recorded
-in ``runs/place_route_2.rst``.
+below come from the netlist of commit ``96519c1`` (four lanes) and the
+layout recorded in ``runs/place_route_4.rst``.
 
 1 Outline
 =========
@@ -172,21 +172,22 @@ every macro has its own clock gate in the RTL, and every macro's clock pin
 tree is built, so the tree builder balances the macros with the flops and
 sees their load from the start. The tree is built from BUFx4, BUFx8 and
 BUFx12 (LVT) with a BUFx12 root, aimed at 48 ps of slew to keep under the
-60 ps limit at the slow corner, with a skew bound of 30 ps. The constraints
+60 ps limit at the slow corner, with a skew bound of 30 ps, which the
+tool's hook in ``tools/`` passes to the tree builder. The constraints
 are read again after the tree, so that the port budgets count from the
 mean clock arrival, and setup and hold are repaired at both corners.
 
 The tree of the four-lane run is summarized below.
 
-============================  ========================================
+============================  ==============================================
 Figure                        Value
-============================  ========================================
+============================  ==============================================
 Sinks                         10,386 (10,368 flops, 18 macros)
-Clock buffers                 621, 8 levels
-Insertion delay, SS           214.5 to 283.2 ps at the flops
-Skew, SS                      68.7 ps with OCV derates, 28.9 ps in the tree
-Worst slew, SS                49.7 ps (extracted, final layout)
-============================  ========================================
+Clock buffers                 614, 8 levels
+Insertion delay, SS           221.2 to 286.7 ps at the sinks
+Skew, SS                      65.6 ps with OCV derates, 25.3 ps in the tree
+Worst slew                    48.7 ps (extracted, final layout)
+============================  ==============================================
 
 6 Scan chains
 =============

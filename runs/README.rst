@@ -31,11 +31,13 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 5      place_route_3    finish        -2.6    -3.8    3.2      0           0    core 30,435 um2
 6      place_route_3    finish        13.0    0.0     -4.4     0           0    SLVT 31.6 % of cells
 7      place_route_3    finish        21.9    0.0     6.0      0           0    cells 10,589 um2, 73,938 cells
+8      place_route_4    finish        10.0    0.0     6.2      0           0    cells 10,832 um2, 76,685 cells
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
 they timed. Overflow was first logged from run 5 on. Runs 3 and 4 reached
 GDS and a DRC-clean route, so their global routes had no overflow that
-the router could not clear. No run has been through the sign-off command
-yet, and the clock-pin slew and IR drop have not been measured by the own
-scripts.
+the router could not clear. The sign-off command's placement, grid,
+macros, routing and DRC checks passed on run 7. Its timing, power, IR drop
+and LVS checks have not been run on any layout, nor have the own scripts
+for clock-pin slew. Run 8 is the current layout in ``build/bullfinch``.

@@ -4,35 +4,31 @@
    Port budgets and hold behind the clock tree
    ===========================================================================
 
-==========================================
-Run 1: port budgets behind the clock tree
-==========================================
+====================================
+Port budgets behind the clock tree
+====================================
 
 1 Run
 =====
 
 The first three-lane RTL, as it stood just before commit ``7c2642f``, was
 synthesized with ``tools/synth.tcl`` into a scratch folder and taken
-through the stages one at a time while the scripts were written. After the clock tree the
-global route stage read the SDC again without ``clock_tree_built``, so the
-port budgets of ``constraints/ports.sdc`` counted from an ideal clock at
-0 ps while the registers were clocked 230 to 290 ps later.
+through the stages one at a time while the scripts were written. After the
+clock tree the global route stage read the SDC again without
+``clock_tree_built``, so the port budgets of ``constraints/ports.sdc``
+counted from an ideal clock at 0 ps while the registers were clocked 230
+to 290 ps later.
 
 2 Failure
 =========
 
 Hold repair at the global route started from 8,902 failing endpoints,
-most of them SE pins behind scan_en and the SI pins behind scan_in::
-
-   [INFO RSZ-0046] Found 8902 endpoints with hold violations.
-       0 |  0 |    0 | 0 | +0.0% | -242.909 | -1344574.942 | u_store.g_row\[0\].u_channel.row_data\[59\]$_DFF_P_/SI
-   final | 28 | 3471 | 0 | +1.8% |    6.665 |        0.000 | u_vertex_output.vtx_data\[149\]$_DFF_P_/SI
-
-and setup failed at the vertex outputs, which launched late against an
-output delay at the ideal edge::
-
-   [INFO LPN-0116] The worst path runs from u_vertex_output.vtx_data\[145\]$_DFF_P_/CLK
-     to vtx_data[145], with slack -18.134.
+most of them SE pins behind scan_en and the SI pins behind scan_in. The
+worst was -242.9 ps at the SI pin of
+``u_store.g_row[0].u_channel.row_data[59]``, and the repair put in 3,471
+buffers to reach +6.7 ps. Setup failed at the vertex outputs, which
+launched late against an output delay at the ideal edge, the worst by
+-18.1 ps on vtx_data[145].
 
 3 Fix
 =====
@@ -54,4 +50,4 @@ Hold WNS, FF              6.7 ps        5.7 ps
 
 The 1,748 buffers of the repaired run pad ends that met hold by less than
 the 5 ps margin. The detailed route of this run left five violations,
-which record 2 treats.
+which ``place_route_2.rst`` treats.

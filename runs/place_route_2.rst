@@ -4,22 +4,23 @@
    Macro spacing and scan chain order
    ===========================================================================
 
-======================================
-Run 2: macro spacing and chain order
-======================================
+====================================
+Macro spacing and scan chain order
+====================================
 
 1 Run
 =====
 
-The three-lane netlist of record 1 went from the floorplan to the
-finished layout in about 80 s on six threads, and to GDS in 14 s more. Two faults of the first floorplan and one of
+The three-lane netlist of ``place_route_1.rst`` went from the floorplan
+to the finished layout in about 80 s on six threads, and to GDS in 14 s
+more. Two faults of the first floorplan and one of
 the first stitch were mended in this run.
 
 2 Router violations at macro edges
 ==================================
 
-The detailed route of record 1 ended with five violations, all at macro
-edges on M4::
+The detailed route of ``place_route_1.rst`` ended with five violations,
+all at macro edges on M4::
 
    violation type: Metal Spacing
      srcs: inst:u_store.g_row\[0\].u_channel.g_set\[1\].u_bank.u_macro

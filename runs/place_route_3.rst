@@ -4,9 +4,9 @@
    Four lanes: table plan and repair margins
    ===========================================================================
 
-==========================================
-Run 3: four lanes, table plan and margins
-==========================================
+===========================================
+Four lanes: table plan and repair margins
+===========================================
 
 1 Run
 =====
@@ -14,7 +14,8 @@ Run 3: four lanes, table plan and margins
 The RTL of commit ``96519c1`` sets four lanes. It was synthesized with
 ``tools/synth.tcl`` of that commit to 63,324 cells and 18 macros, and
 taken from the floorplan to the finished layout in ``build/bullfinch`` in
-81 s on six threads, then to GDS and the picture. The floorplan is described in ``doc/floorplan.rst``.
+81 s on six threads, then to GDS and the picture. The floorplan is
+described in ``doc/floorplan.rst``.
 
 2 Weight tables
 ===============
@@ -25,14 +26,9 @@ gaps, so ten table macros cannot stand in two stacked columns. The plan in
 ``flow/settings.tcl`` stands the row stage's pair stacked under the west
 end of the band and all lane pairs side by side, the east column dropped
 by 15.12 um so that it leaves the mouth of channel 3 clear. The trial
-global route after placement then read::
-
-   [INFO GRT-0096] Final congestion report:
-   Total          3762505        695818           18.49%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (181.3, 29.6) (183.5, 31.9) um: 91% of what
-     detailed routing can fill; 0.0% of the die is above 100%.
-
-The tightest place lies in the channel between the east column's tables.
+global route after placement used 18.5 % of the routing resources with no
+overflow, and its tightest place, at 91 % of what the detailed router can
+fill, lies in the channel between the east column's tables.
 
 3 Repair margins
 ================
