@@ -22,7 +22,7 @@ export BUILD_DIR NETLIST SDC THREADS
 
 RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS)
 
 .PHONY: all synth place route finish gds handoff signoff bench bench-four-state cases eqcheck FORCE
 
@@ -47,8 +47,8 @@ if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
   echo "$(1): inputs unchanged, kept"; \
 else \
   rm -f $@; \
-  echo "$(1): running, log in $(LOGS)/$(1).log"; \
-  $(4) && echo "$$sum" > $@; \
+  echo "$(1): running, logs in $(LOGS)"; \
+  $(4) && echo "$$sum" > $@ && echo "$(1): done"; \
 fi
 endef
 
