@@ -150,20 +150,24 @@ $(STAMPS)/handoff: $(STAMPS)/gds FORCE
 # Checks
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs first, then every own script named
-# scripts/check_*, and the target fails if any of them failed.
-SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
+# The sign-off command runs first, then the four-state testbench runs and
+# every own script named scripts/check_*, and the target fails if any of
+# them failed.
+SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*.sh scripts/check_*.py scripts/check_*.tcl))
 
 signoff: handoff
 	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
 	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
 	@failed=0; \
 	signoff run signoff/bullfinch.toml || failed=1; \
+	echo "signoff: four-state testbench runs"; \
+	$(FOUR_STATE_BENCH) || failed=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$script"; \
 	  case $$script in \
-	    *.py) python3 $$script || failed=1 ;; \
-	    *.sh) bash $$script || failed=1 ;; \
+	    *.py)  python3 $$script || failed=1 ;; \
+	    *.sh)  bash $$script || failed=1 ;; \
+	    *.tcl) $(PLACE_ROUTE) $(LOGS)/$$(basename $$script .tcl).log $$script || failed=1 ;; \
 	  esac; \
 	done; \
 	exit $$failed
