@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS)
 
-.PHONY: all synth place route finish gds handoff signoff bench bench-four-state cases eqcheck FORCE
+.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases eqcheck FORCE
 
 all: handoff
 
@@ -123,6 +123,12 @@ $(STAMPS)/finish: $(STAMPS)/detail_route FORCE
 $(STAMPS)/gds: $(STAMPS)/finish FORCE
 	$(call stage,gds,$(STAMPS)/finish flow/gds.py,$(BUILD_DIR)/6_final.gds, \
 	  klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1)
+
+# OpenROAD draws the final DEF, since it cannot read the flow's checkpoints.
+picture: $(STAMPS)/finish
+	@[ -f flow/layout_image.tcl ] || { echo "picture: flow/layout_image.tcl does not exist yet" >&2; exit 1; }
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/layout_image.py >> $(LOGS)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
