@@ -72,9 +72,11 @@ set_output_delay {*}$outside -min 0    $functional_outputs
 # ----------------------------------------------------------------------------
 
 # core_rst_n is asynchronous and enters a two-flop synchronizer. The input
-# delay only gives the port a clock. The bound keeps the first stage near its
-# pin, and hold is not checked because the synchronizer absorbs any arrival.
+# delay only gives the port a clock, without a reference pin, whose clock
+# arrival would count against the bound. The bound keeps the first stage
+# near its pin, and hold is not checked because the synchronizer absorbs
+# any arrival.
 set reset_sample [get_cells {u_reset_sync.sample_n*}]
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_sample 350
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_sample 150
 set_false_path -hold -from [get_ports core_rst_n] -to $reset_sample
