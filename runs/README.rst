@@ -38,6 +38,14 @@ Runs 1 and 2 give the timing of the global route, the last stage that
 they timed. Overflow was first logged from run 5 on. Runs 3 and 4 reached
 GDS and a DRC-clean route, so their global routes had no overflow that
 the router could not clear. The sign-off command's placement, grid,
-macros, routing and DRC checks passed on run 7. Its timing, power, IR drop
-and LVS checks have not been run on any layout, nor have the own scripts
-for clock-pin slew. Run 8 is the current layout in ``build/bullfinch``.
+macros, routing and DRC checks passed on runs 7 and 8, and its slack,
+clocks and electrical checks on run 8 (setup +16.1 ps at SS, hold +6.0 ps
+at FF). Its power, IR drop and LVS checks have not been run on any layout.
+Run 8 is the current layout in ``build/bullfinch``.
+
+The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
+12 of its checks on run 8. Run on the small layout
+``tests/cases/check_floorplan_bad.def`` (a square die, one macro without a
+halo whose pins face the edge, three pins out of order, one on M8 and on
+the north edge), it fails eight checks, stops where no flop samples
+core_rst_n, and exits with 1.

@@ -89,8 +89,30 @@ register to enables, SS max    207.7 ps        112.9 ps
 register to enables, FF min    86.4 ps         93.3 ps
 =============================  ==============  ==============
 
+6 Sign-off checks
+=================
+
 The sign-off command's placement, grid, macros, routing and DRC checks
-passed on the layout of ``place_route_3.rst`` (DRC on 69 of 345 windows),
-and its early run passed placement, constrained and exceptions on that
-placed DEF. They were not run again on this layout, and neither were the
-timing, power, IR drop and LVS checks.
+passed on this layout, as on that of ``place_route_3.rst`` (DRC on 69 of
+345 windows). Its slack, clocks and electrical checks, on its own
+extraction in both modes at SS, TT and FF, passed too, with the figures
+below. Paths that touch the macros are estimates, since the macros have a
+typical view only.
+
+=====================  =====================
+Figure                 Sign-off
+=====================  =====================
+Setup slack, func, SS  16.1 ps
+Hold slack, func, FF   6.0 ps
+Hold slack, func, TT   11.7 ps
+Setup slack, shift     301.2 ps at SS
+Hold slack, shift, FF  6.0 ps
+Clock latency, SS      255.1 ps (mean)
+Clock skew             26.9 ps
+Port register skew     9.7 ps
+Clock slew             33.1 ps
+=====================  =====================
+
+Its early run passed placement, constrained and exceptions on the placed
+DEF of ``place_route_3.rst``. The power, IR drop, LVS and logic checks were
+not run on this layout.
