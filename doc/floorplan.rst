@@ -78,8 +78,10 @@ side. In a pair side by side the outer table's pins face a 10.04 um channel
 and the inner table's back, and the inner table's pins face the core. The
 east column starts 15.12 um lower than the west one, below the strip that
 the row stage takes under the band, so that it leaves channel 3 clear.
-Lanes 0 and 3 have their pairs beside their own slices. The pairs of
-lanes 1 and 2 stand one slice away on the east edge.
+Lanes 0 and 3 have their pairs beside their own slices. On the east edge
+the pair of lane 2 stands one slice from its lane and that of lane 1 two
+slices, over 100 um away. Their weights leave the tables through the tables'
+output registers and meet timing without a further stage.
 
 The placement of every macro (lower-left corner) is listed below.
 
