@@ -39,8 +39,9 @@ they timed. Overflow was first logged from run 5 on. Runs 3 and 4 reached
 GDS and a DRC-clean route, so their global routes had no overflow that
 the router could not clear. The sign-off command's placement, grid,
 macros, routing and DRC checks passed on runs 7 and 8, and its slack,
-clocks and electrical checks on run 8 (setup +16.1 ps at SS, hold +6.0 ps
-at FF). Its power, IR drop and LVS checks have not been run on any layout.
+clocks, electrical, power and IR drop checks on run 8 (setup +16.1 ps at
+SS, hold +6.0 ps at FF, 0.77 % drop). Its LVS check has not been run on
+any layout.
 Run 8 is the current layout in ``build/bullfinch``.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all

@@ -111,8 +111,13 @@ Clock latency, SS      255.1 ps (mean)
 Clock skew             26.9 ps
 Port register skew     9.7 ps
 Clock slew             33.1 ps
+Power, workload        69.3 mW
+Static IR drop         0.77 % (5.4 mV)
 =====================  =====================
 
-Its early run passed placement, constrained and exceptions on the placed
-DEF of ``place_route_3.rst``. The power, IR drop, LVS and logic checks were
-not run on this layout.
+The power and IR drop checks passed as well. The drop was computed with
+each supply fed over all 21 of its M7 pin shapes, so it shows the grid
+from M7 down, not the feed from the top's M8 straps, which was not given.
+The macros' power is an estimate. Its early run passed placement,
+constrained and exceptions on the placed DEF of ``place_route_3.rst``. The
+LVS and logic checks were not run on this layout.
