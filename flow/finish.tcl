@@ -21,8 +21,8 @@ check_placement
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# The timer sees the extraction once it is read back, once for each corner,
-# since ASAP7 has one set of extraction rules.
+# The timer sees the extraction only once it is read back as SPEF. ASAP7
+# has one set of extraction rules, so both corners read the same file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
