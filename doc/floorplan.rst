@@ -165,6 +165,11 @@ M6     horizontal  0.288      0.096       5.400       core, macros
 M7     vertical    0.544      0.480       10.800      supply pins
 =====  ==========  =========  ==========  ==========  ==============
 
+Each supply has 21 M7 pins. With every pin fed and 69.3 mW of workload
+power, sign-off read a static drop of 0.77 % (5.4 mV). The drop with the
+feed at the crossings of the top's M8 straps alone has not been computed,
+since the top's strap pitch is not yet known.
+
 5 Clock
 =======
 
