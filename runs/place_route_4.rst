@@ -118,6 +118,8 @@ Static IR drop         0.77 % (5.4 mV)
 The power and IR drop checks passed as well. The drop was computed with
 each supply fed over all 21 of its M7 pin shapes, so it shows the grid
 from M7 down, not the feed from the top's M8 straps, which was not given.
-The macros' power is an estimate. Its early run passed placement,
-constrained and exceptions on the placed DEF of ``place_route_3.rst``. The
-LVS and logic checks were not run on this layout.
+The macros' power is an estimate. The early run passed lock, placement,
+sdc, constrained and exceptions on this layout's placed DEF with the
+constraints of commit ``f4f284f``, which bound core_rst_n to its first
+synchronizer stage at 150 ps (100.9 ps of slack on the finished layout).
+The LVS and logic checks were not run on this layout.
