@@ -34,7 +34,7 @@ The derivation for the four-lane netlist is given below.
 ==========================  =====================================
 Figure                      Value
 ==========================  =====================================
-Standard cells              63,324 cells, 10,368 flops
+Netlist                     63,306 standard cells, 10,368 of them flops
 Cell area after scan swap   9,641.0 um2
 Macro area                  9,229.4 um2 (8 x 702.2, 10 x 361.2)
 Starting utilization        62 %
