@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS)
 
-.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases eqcheck FORCE
+.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases eqcheck ci FORCE
 
 all: handoff
 
@@ -142,7 +142,7 @@ handoff: $(STAMPS)/handoff
 
 $(STAMPS)/handoff: $(STAMPS)/gds FORCE
 	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
-	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.lef $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.spef \
+	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.lef $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.spef $(HANDOFF)/bullfinch.sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bullfinch_$(corner).lib), \
 	  mkdir -p $(HANDOFF) && \
 	  cp $(BUILD_DIR)/6_final.gds $(HANDOFF)/bullfinch.gds && \
@@ -208,3 +208,10 @@ eqcheck: $(if $(filter $(BUILD_DIR)/6_final.v,$(EQUIV_NETLIST)),$(STAMPS)/finish
 	cp -r $(BUILD_DIR)/synth/stages $$folder/in/stages && \
 	$(EQUIV_JOB) < tools/eqcheck.yaml > $$folder/job.yaml && \
 	cd $$folder && $(EQUIV)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh

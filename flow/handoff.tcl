@@ -20,6 +20,9 @@ write_timing_model -library_name bullfinch_$::env(CORNER) -cell_name bullfinch \
 
 # The abstract and the parasitics do not depend on the corner.
 if {$::env(CORNER) eq "SS"} {
+  # The committed SDC needs the sign-off helper for the mean clock arrival,
+  # so the top also gets the constraints as read, with every number resolved.
+  write_sdc -no_timestamp $handoff_dir/bullfinch.sdc
   write_abstract_lef $handoff_dir/bullfinch.lef
   file copy -force $build_dir/6_final.spef $handoff_dir/bullfinch.spef
 }

@@ -3,7 +3,7 @@
 # Sign-off configuration of the bullfinch block
 # ============================================================================
 
-include = "signoff/bullfinch.limits.toml"
+include = ["signoff/bullfinch.limits.toml", "signoff/bullfinch.power.toml"]
 design  = "design.json"
 
 [files]
