@@ -96,6 +96,212 @@ proc run_hook {point args} {
 }
 
 # ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+
+# A gate prints one line on standard error, which make shows although the
+# tool's own output goes to the log, and ends the stage with an error.
+proc gate_fail {message} {
+  puts stderr "gate failed: $message"
+  error $message
+}
+
+# A row of signoff/pending is a key, NAME:CHECK or NAME:CHECK:ITEM with *
+# allowed in NAME and ITEM, and then its reason. A row without an item
+# covers the whole check. Keys without a colon belong to the project's own
+# scripts. A missing file lists nothing.
+set pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
+
+proc pending_lists {check item} {
+  global pending_file design_top
+  if {![file exists $pending_file]} {
+    return 0
+  }
+  set channel [open $pending_file r]
+  set rows [split [read $channel] \n]
+  close $channel
+  foreach row $rows {
+    if {![regexp {^\s*([^\s#]\S*)} $row -> key]} {
+      continue
+    }
+    set parts [split $key :]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set name      [lindex $parts 0]
+    set row_check [lindex $parts 1]
+    set row_item  [join [lrange $parts 2 end] :]
+    if {![string match $name $design_top] || $row_check ne $check} {
+      continue
+    }
+    if {$row_item eq "" || [string match $row_item $item]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every kind of finding of check_setup counts, unconstrained endpoints
+# first among them. Its lines are a count line per kind and the objects,
+# indented. Tagged messages of the tools, such as the timer's note that
+# no parasitics are loaded yet, are no findings. Any other line fails the
+# gate.
+proc gate_endpoints {} {
+  utl::teeStringBegin
+  set failed [catch {check_setup -verbose} result]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    gate_fail "check_setup: $result"
+  }
+  set findings {}
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count kind]} {
+      lappend findings "$count $kind"
+    } elseif {$line ne "" && ![string match "  *" $line]
+              && ![regexp {^\[(INFO|WARNING) [A-Z]+-\d+\] } $line]} {
+      gate_fail "check_setup: unparsed line '$line'"
+    }
+  }
+  if {[llength $findings] > 0} {
+    gate_fail "check_setup: [join $findings {, }]"
+  }
+  if {$result ne "1"} {
+    gate_fail "check_setup: failed without a finding"
+  }
+  puts "gate: check_setup clean"
+}
+
+# Every macro must be placed inside the core, in orientation N or FN, at
+# a multiple of the macro grid in y and of the site in x from the die
+# origin, and clear of every other macro.
+proc gate_macros {} {
+  global macro_grid_y site_width
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set step_x [expr {round($site_width * $dbu)}]
+  set step_y [expr {round($macro_grid_y * $dbu)}]
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] == 0} {
+    gate_fail "macros: the design has no macro"
+  }
+
+  set faults [dict create]
+  foreach macro $macros {
+    set name [$macro getName]
+    set box  [$macro getBBox]
+    if {![$macro isPlaced]} {
+      dict lappend faults $name "not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      dict lappend faults $name "outside the core"
+    }
+    if {[$box xMin] % $step_x != 0 || [$box yMin] % $step_y != 0} {
+      dict lappend faults $name "off the grid at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
+    }
+    if {[$macro getOrient] ni {R0 MY}} {
+      dict lappend faults $name "in orientation [$macro getOrient]"
+    }
+  }
+
+  set count [llength $macros]
+  for {set i 0} {$i < $count} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])
+          && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])} {
+        dict lappend faults [[lindex $macros $i] getName] "overlaps [[lindex $macros $j] getName]"
+        dict lappend faults [[lindex $macros $j] getName] "overlaps [[lindex $macros $i] getName]"
+      }
+    }
+  }
+
+  dict for {name reasons} $faults {
+    puts "gate: macro $name [join $reasons {, }]"
+  }
+  if {[dict size $faults] > 0} {
+    gate_fail "macros: [dict size $faults] of $count macros illegal"
+  }
+  puts "gate: $count macros legal"
+}
+
+# Legal placement of every instance, macros included, once all are placed
+proc gate_placement {} {
+  gate_macros
+  utl::teeStringBegin
+  set failed [catch {check_placement -verbose} result]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    puts "gate: placement legal"
+    return
+  }
+  set total 0
+  set kinds {}
+  foreach {line kind count} [regexp -all -inline -line {^\[WARNING DPL-\d+\] (.+) check failed \((\d+)\)\.$} $text] {
+    incr total $count
+    lappend kinds "[string tolower $kind] $count"
+  }
+  if {$total == 0} {
+    gate_fail "check_placement: $result"
+  }
+  gate_fail "check_placement: $total violations ([join $kinds {, }])"
+}
+
+# Every supply pin of every instance must be on VDD or VSS, and each of
+# the two nets must be one piece that reaches every instance on it.
+# check_power_grid sees only the instances that a net holds, so a pin
+# left off the net is counted here.
+proc gate_supplies {} {
+  set block [ord::get_db_block]
+  set pins  0
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER   { set wanted VDD }
+        GROUND  { set wanted VSS }
+        default { continue }
+      }
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        incr loose
+        if {$loose <= 20} {
+          puts "gate: [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+        }
+      }
+    }
+  }
+  if {$pins == 0} {
+    gate_fail "supply: the design has no supply pin"
+  }
+  if {$loose > 0} {
+    gate_fail "supply: $loose of $pins supply pins not on VDD or VSS"
+  }
+
+  foreach net {VDD VSS} {
+    utl::teeStringBegin
+    set failed [catch {check_power_grid -net $net} result]
+    set text [utl::teeStringEnd]
+    if {$failed || $result ne "1"} {
+      set instances [regexp -all -line {^\[WARNING PSM-\d+\] Unconnected instance } $text]
+      set shapes    [regexp -all -line {^\[WARNING PSM-\d+\] Unconnected shape } $text]
+      gate_fail "supply: $net grid not connected, $instances instances and $shapes shapes cut off ($result)"
+    }
+  }
+  puts "gate: all $pins supply pins on VDD or VSS, both grids connected"
+}
+
+# ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
 
@@ -107,7 +313,19 @@ proc timing_setup {{sdc ""}} {
     }
     set sdc $::env(SDC)
   }
-  read_sdc $sdc
+  # A query that matches nothing only warns, and the command that it feeds
+  # then constrains nothing, so every such warning of the read fails the
+  # stage.
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} result]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error $result
+  }
+  set unmatched [regexp -all -line {^\[WARNING [A-Z]+-\d+\] .*(not found|does nothing)} $text]
+  if {$unmatched > 0} {
+    gate_fail "constraints: $unmatched queries or commands in $sdc match nothing"
+  }
   source $platform_dir/setRC.tcl
   # The kit's clock wire value is that of M2 to M4. The tree is routed on
   # M5 and above, whose resistance is less than half.

@@ -16,6 +16,7 @@ load_checkpoint 5_2_route
 filler_placement $fill_cells
 global_connect
 check_placement
+gate_supplies
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -41,3 +42,39 @@ report_area_summary 6_final
 save_checkpoint 6_final
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [concat $fill_cells TAPCELL*] $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+# The outputs stand before this gate, so that a failing layout can be
+# timed again. Setup at SS and hold at FF must not be negative unless
+# signoff/pending lists them under slack, as setup/flow/slow and
+# hold/flow/fast.
+set failures {}
+foreach {check delay corner} {setup max slow hold min fast} {
+  set slack [worst_slack -$delay -corner $corner]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    gate_fail "slack: no $check slack at the $corner corner ($slack)"
+  }
+  if {$slack >= 0} {
+    puts [format "gate: %s slack %.1f ps at the %s corner" $check $slack $corner]
+    continue
+  }
+  set endpoints 0
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property $path slack] < 0} {
+      incr endpoints
+    }
+  }
+  if {[pending_lists slack $check/flow/$corner]} {
+    puts [format "gate: %s slack %.1f ps at the %s corner on %d endpoints, listed in signoff/pending" \
+      $check $slack $corner $endpoints]
+  } else {
+    lappend failures [format "%s %.1f ps at the %s corner on %d endpoints" $check $slack $corner $endpoints]
+  }
+}
+if {[llength $failures] > 0} {
+  gate_fail "slack: [join $failures { and }], not listed in signoff/pending"
+}

@@ -284,5 +284,6 @@ tapcell \
 # Checkpoint
 # ============================================================================
 
+gate_macros
 save_checkpoint 2_1_floorplan
 report_area_summary 2_1_floorplan

@@ -54,7 +54,6 @@ pdngen
 # Checks
 # ----------------------------------------------------------------------------
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+gate_supplies
 
 save_checkpoint 2_3_pdn

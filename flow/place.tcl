@@ -19,7 +19,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement
-check_placement
+gate_placement
+gate_endpoints
 
 # ----------------------------------------------------------------------------
 # Reports
