@@ -1,0 +1,200 @@
+..
+   ===========================================================================
+   checks.rst
+   Own sign-off scripts, their limits and latest figures
+   ===========================================================================
+
+==========================
+Bullfinch own checks
+==========================
+
+1 Scripts
+=========
+
+The sign-off command checks timing, electrical rules, the physical layout
+and the testbench. Six scripts of the project measure the targets that it
+does not. Each reads the final layout in ``build/bullfinch`` and the
+hand-off views in ``build/handoff`` by default, and takes other files as
+arguments, so that it can be pointed at a bad input. Each prints its
+figures, ends with a line that counts the passed and failed items, and
+exits with a non-zero status on a miss. A missing tool, file or report
+section, an unreadable line, a crash or a time-out is a failure.
+
+The scripts and their limits are listed below.
+
+===============================  ======================================  ==========================================
+Script                           Measures                                Limit
+===============================  ======================================  ==========================================
+``scripts/check_scan_shift.py``  shift through the 16 chains             every chain shifts its traced length, chains within one flop
+``tools/check_reset.sh``         control outputs after reset             cmd_ready and vtx_valid never unknown after release
+``scripts/check_pin_order.py``   pin order of the hand-off LEF           order of ``doc/bullfinch.pins``, all on the south edge
+``scripts/check_slvt_share.py``  SLVT share of the placed cells          35 %
+``scripts/check_clock_slew.sh``  slew at every clock-tree pin            60 ps, both modes, SS, TT and FF
+``scripts/check_stall_path.sh``  slack of both stall-path segments       no negative slack, setup and hold, SS and FF
+===============================  ======================================  ==========================================
+
+``make signoff`` runs every ``scripts/check_*`` after the sign-off command.
+The reset check names the simulator and therefore stands in ``tools/``,
+where the sign-off target does not look for it. It is run as
+``bash tools/check_reset.sh``.
+
+2 Methods
+=========
+
+2.1 Scan shift
+--------------
+
+The script traces each chain in ``6_final.v`` from scan_in[k] through
+buffers and inverters to scan_out[k], which gives the flops of the chain in
+order. It then builds the netlist in Verilator with the kit's cell models and
+the macros as black boxes, holds scan_en at 1, and shifts random bits into
+all chains for twice the longest chain plus 200 cycles. For each chain it
+finds every delay and polarity with which scan_out repeats scan_in once the
+chain has filled. A chain passes when exactly one is found, equal to its
+traced length and inverted when that length is odd. The chains must also
+hold every scan flop of the netlist.
+
+The kit's scan flop model is replaced by one that writes with a
+non-blocking assignment. In Verilator the kit's table primitive updates
+before the later branches of the clock tree fire, so a hop onto a gated
+branch shifts through two flops at one edge. The clock gates keep the kit's
+model, which ``scripts/cell_models.py`` copies for each cell flavour.
+
+2.2 Reset
+---------
+
+The reset check runs ``6_final.v`` in the four-state simulator with the same
+cell models and with macros whose outputs are unknown. Every flop starts
+unknown and core_rst_n is unknown for four cycles. core_rst_n is then low for
+the minimum reset length of 8 cycles (specification, section 7) and high
+for 32 cycles, while vtx_ready and cmd_valid are held at 0. cmd_ready and
+vtx_valid are read at every falling edge of core_clk, and an X or Z after
+release fails the check.
+
+2.3 Pin order
+-------------
+
+The script reads the signal pins of the macro ``bullfinch`` from the LEF.
+Every pin must touch the south edge (y = 0), and the pins sorted by the
+centre of their shapes must follow ``doc/bullfinch.pins`` from west to east,
+with each bus line expanded bit by bit. A pin that only one of the two files
+holds, a pin listed twice and two pins at one place fail the check.
+
+2.4 SLVT share
+--------------
+
+The script counts the components of ``6_final.def`` by the flavour suffix of
+their master (``_L``, ``_SL``, ``_R``). Fill, tap and decap cells and the 18
+macros are not counted. Tie cells, clock buffers, clock gates and hold
+buffers are. A master without a known flavour fails the check.
+
+2.5 Clock-pin slew
+------------------
+
+OpenROAD reads ``6_final.def`` and ``6_final.spef`` with the kit's NLDM
+Liberty at each corner and the macros' typical view at all three. The
+clock-tree pins are the fanout of core_clk through every arc, up to the
+register and macro clock pins, so that a pin behind a gate that a mode
+holds off is still read. The worst late slew of each pin, rise or fall, is
+compared with the limit in every corner and mode, and a pin without a slew
+fails. Each mode runs in its own session, because with two modes in one
+session the timer dropped the port drivers of the mode read first.
+
+2.6 Stall path
+--------------
+
+The layout is read as for the slew, in mode ``func`` at SS and FF. The
+first segment runs from the vtx_ready port to the D pin of the stall
+register ``u_vertex_output.ready_sample``. The second runs from that
+register to the ENA pin of every clock gate. The worst setup and hold slack
+of each segment is reported with the full path.
+
+The stall register reaches 189 of the 190 gates. The exception is the
+output register's gate (``u_vertex_output.u_output_gate``), whose enable
+(vtx_valid or a vertex arriving) does not depend on the stall register once
+simplified, so the netlist holds no path from it.
+
+3 Results on the current layout
+===============================
+
+The figures below were taken on run 8 of ``runs/README.rst``, the layout in
+``build/bullfinch`` made with the flow scripts of commit ``12dc1ca``. Run
+times are wall-clock times on the shared machine.
+
+==============  ======================================================  ======  ======
+Check           Figure                                                  Result  Time
+==============  ======================================================  ======  ======
+Scan shift      16 chains of 648 flops, each shifting 648 cycles        pass    113 s
+                without inversion, 10,368 of 10,368 flops in chains
+Reset           cmd_ready and vtx_valid known in 32 of 32 cycles,       pass    1 s
+                cmd_ready high from the fourth cycle after release
+Pin order       369 of 369 pins on the south edge and in order,         pass    1 s
+                x = 42.684 to 219.324 um
+SLVT share      11,700 of 76,685 cells, 15.26 %                         pass    1 s
+Clock slew      worst 48.7 ps at SS (table below)                       pass    124 s
+Stall path      worst 19.5 ps, hold at FF from vtx_ready (table below)  pass    127 s
+==============  ======================================================  ======  ======
+
+The hand-off views of run 8 had not been written when the pin order was
+checked. The figure is that of the hand-off LEF of an earlier layout with
+the same floorplan, whose 369 pin places were compared with the DEF of
+run 8 and are equal.
+
+The worst clock-tree slew of each corner is given below. Both modes gave
+the same figure at every corner.
+
+======  =========  =================================================================
+Corner  Worst ps   Pin
+======  =========  =================================================================
+SS      48.7       ``g_lane[2].u_lane.weight_bd[3][10]$_DFF_P_/CLK``
+TT      34.5       ``g_lane[1].u_lane.u_weights.u_output_gate.u_icg/CLK``
+FF      28.9       ``clkbuf_leaf_15__011653_/A``
+======  =========  =================================================================
+
+The slack of each stall-path segment is given below, in ps.
+
+==================================  =======  =======
+Segment and check                   SS       FF
+==================================  =======  =======
+vtx_ready to stall register, setup  148.3    235.7
+vtx_ready to stall register, hold   46.6     19.5
+stall register to enables, setup    112.9    390.1
+stall register to enables, hold     183.9    88.6
+==================================  =======  =======
+
+4 Bad inputs
+============
+
+Each script was seen to fail on the small inputs in ``tests/cases`` listed
+below. The two timing scripts share one layout, a BUFx2 that drives an
+80 fF clock net to the stall register and one clock gate.
+
+=====================  ===================================================  =============================================
+Check                  Bad input                                            Outcome
+=====================  ===================================================  =============================================
+Scan shift             ``scan_shift_bad.v``: chain 3 of three flops,        chains 6, 9 and 12 fail, chains of 1 to 3
+                       chain 6 ending in an inverter, chain 9 with its      flops, 18 of 19 flops in chains, exit 1
+                       scan enable tied low, chain 12 behind a gate that
+                       never opens, one flop in no chain
+Reset                  ``reset_bad.v``: vtx_valid from a flop that          vtx_valid unknown in 32 of 32 cycles, exit 1
+                       toggles on its own output
+Pin order              ``pin_order_bad.lef`` with ``pin_order_bad.pins``:   one pin missing and one extra, one pin at
+                       two pins swapped, one on the north edge, one         y = 19.916, 2 pins out of place, exit 1
+                       missing and one extra
+SLVT share             ``slvt_share_bad.def``: 4 of 10 cells SLVT, with     40.00 % of 10 cells, exit 1
+                       18 fill and tap cells
+Clock slew             ``timing_bad.def``, ``.spef`` and ``.sdc``           504.3 ps at SS, every corner and mode fails,
+                                                                            exit 1
+Stall path             ``timing_bad.def``, ``.spef`` and ``.sdc``           hold slack of -271.1 ps at SS and -127.7 ps
+                                                                            at FF from vtx_ready, exit 1
+=====================  ===================================================  =============================================
+
+5 Limits of the checks
+======================
+
+The timing scripts take one extraction of the routed layout at every
+corner, and the macros have a typical view only, so the figures at the
+macro pins are estimates. The scan shift runs without delays and in two
+states, and the timing of shift is left to the sign-off command. The reset
+check runs the final netlist only, and the RTL is run in four states by the
+four-state testbench runs.
