@@ -39,6 +39,9 @@ PLACE_ROUTE = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log
 # Every run of the testbench in four states, or the runs given as plusargs.
 FOUR_STATE_BENCH = bash tools/bench_poppy.sh
 
+# Four-state reset of the final netlist, an own sign-off check.
+FOUR_STATE_RESET = bash tools/check_reset.sh
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
