@@ -22,7 +22,7 @@ export BUILD_DIR NETLIST SDC THREADS
 
 RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
 .PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases eqcheck ci FORCE
 
@@ -156,9 +156,9 @@ $(STAMPS)/handoff: $(STAMPS)/gds FORCE
 # Checks
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs first, then the four-state testbench runs and
-# every own script named scripts/check_*, and the target fails if any of
-# them failed.
+# The sign-off command runs first, then the four-state testbench runs, the
+# four-state reset check and every own script named scripts/check_*, and
+# the target fails if any of them failed.
 SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*.sh scripts/check_*.py scripts/check_*.tcl))
 
 signoff: handoff
@@ -168,6 +168,8 @@ signoff: handoff
 	signoff run signoff/bullfinch.toml || failed=1; \
 	echo "signoff: four-state testbench runs"; \
 	$(FOUR_STATE_BENCH) || failed=1; \
+	echo "signoff: four-state reset of the final netlist"; \
+	$(FOUR_STATE_RESET) || failed=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$script"; \
 	  case $$script in \

@@ -45,14 +45,6 @@ from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "core_rst_n is asynchronous to the block and enters a two-flop synchronizer"
 
-# In shift mode the synchronizer flops are links of a scan chain, whose
-# scan multiplexer passes the chain past the reset input.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "the synchronizer flops shift scan data while scan_en is high"
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
