@@ -50,9 +50,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# The outline is fixed since RTL freeze. The sum above still gives the
+# starting utilization that the outline report and the floorplan check read.
 set core_area   [expr {($cell_area + $macro_area) / $target_util}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists frozen_core_width]} {
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+} else {
+  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+  set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -32,6 +32,9 @@ set site_width        0.054
 
 set target_util       0.62
 set aspect_ratio      1.6
+# Core frozen at RTL freeze, from the four-lane netlist at 62 %
+set frozen_core_width  220.590
+set frozen_core_height 137.970
 # Core-to-die margins in the aspect ratio, so die and core share it
 set core_margin_y     2.160
 set core_margin_x     3.456
