@@ -27,12 +27,14 @@ DR-1   high      A registered cmd_ready that is high during  cmd_ready stays reg
                  1, whose first beat then comes at 28. A     evaluate is taken (interface section 1.1).             every evaluate, loads accepted at every
                  decoded cmd_ready leaves 120 ps port to                                                            offset
                  port, against 116 to 127 ps of cells.
-DR-2   high      Copies of the ready register beside the     One stall register beside the vtx_ready pin,          placed STA of both stall-path segments at
-                 clock gates stand up to 205 um from the     buffered to every gate enable in the same cycle.      SS and FF (``runs/``), port-register
-                 pin and miss the 279 ps input budget.                                                              skew in sign-off
+DR-2   high      Copies of the ready register beside the     One stall register beside the vtx_ready pin,          placed and routed STA of both stall-path
+                 clock gates stand up to 205 um from the     buffered to every gate enable in the same cycle.      segments at SS and FF
+                 pin and miss the 279 ps input budget.                                                             (``scripts/check_stall_path.sh``), port-
+                                                                                                                   register skew in sign-off ``clocks``
 DR-3   high      With vtx_ready low during reset every gate  The local reset is ORed into every gate enable, and   bench ``reset`` with vtx_ready low from
                  enable is 0, so valid bits survive and an   the synchronizer, reset registers and stall register  before assertion to 10 cycles after
-                 old vertex appears after release.           run on the ungated clock.                             release, and the four-state reset run
+                 old vertex appears after release.           run on the ungated clock.                             release, and ``tools/check_reset.sh``
+                                                                                                                   (four states, final netlist)
 DR-4   high      A read issued while stalled loses its       Each macro is clocked through the clock gate of its   bench ``stalls`` (stalls of one and two
                  word, because the macro sees the edge and   access stage, so rd_out holds until the pipeline      cycles in each cycle of a window) with the
                  rereads or drives X.                        moves.                                                kit's bank model
@@ -42,15 +44,17 @@ DR-5   high      Back-to-back evaluates overwrite the        Macro outputs are r
 DR-6   medium    A mirrored B' of -2048 negates to +2048,    Every encodable packet has a defined result:          bench ``edges`` (weights -2048 and 2047,
                  four weights of -1.0 on -32768 exceed 18    saturating negation, saturating narrowing, index      extreme points, indices 0 to 255)
                  bits, and an index of 200 wraps to 56.      clamp at 128 (specification section 3).
-DR-7   medium    With scan_en at 1 the timer passes no       The flow's SDC leaves scan_en free, and only the      sign-off timing, hold in ``shift`` at FF,
-                 edge through an ICG, so gated registers     sign-off modes fix it.                                after the first route (open)
+DR-7   medium    With scan_en at 1 the timer passes no       The flow's SDC leaves scan_en free, and only the      sign-off ``slack``, hold in ``shift`` at FF
+                 edge through an ICG, so gated registers     sign-off modes fix it.                                (+6.0 ps, ``runs/signoff_1.rst``)
                  go untimed in shift while sign-off times
                  them.
 DR-8   medium    Four bank pairs and the row-weight pair     The row-weight pair stands south of the band beside   floorplan check on the measured outline
                  make 217 um, the whole core width.          the row stage.                                        (``scripts/check_floorplan.py``)
-DR-9   medium    A 25 fF SRAM clock pin on a leaf sized for  Each macro clock pin is a sink of its own clock gate, clock-pin slew script at SS, TT and FF,
-                 12 fF gives 75 ps of slew and 21 ps of      seen by the tree builder with its capacitance.        macro clock skew and FF hold on the SRAM
-                 extra delay.                                                                                      pins (open)
+DR-9   medium    A 25 fF SRAM clock pin on a leaf sized for  Each macro clock pin is a sink of its own gate,       ``scripts/check_clock_slew.sh`` at SS, TT
+                 12 fF gives 75 ps of slew and 21 ps of      seen by the tree builder with its capacitance.        and FF (48.7 ps worst), FF hold at every
+                 extra delay.                                                                                      macro input in the finish reports; a skew
+                                                                                                                   report of each macro against its channel
+                                                                                                                   registers is not yet made
 DR-10  medium    Counted from the first accept, the ideal    The figure counts from the first to the last beat,    bench ``workload`` with a set switch
                  rate is below 500 for any length, and a     and a set switch puts the new set's first evaluate    inside the measured interval
                  set switch with the refill first loses a    ahead of the refill loads.
@@ -70,7 +74,7 @@ R2-1   high      A vertex cache that raises vtx_ready only   The stall is the re
                  after vtx_valid holds the stall register    output register holds a vertex (specification
                  at 0 from reset, so nothing is accepted     section 6), so the pipeline fills the output
                  and the block hangs.                        register first.
-R2-2   medium    A clock pin with 58 ps of slew at TT meets  The tree is built to 60 ps at the slow corner, and    clock-slew script on every clock-tree pin
-                 the plan's target but exceeds 60 ps at SS.  the own script reads every clock-tree pin (buffers,  at SS, TT and FF in both modes (open)
-                                                             gates and clock pins) at every corner and mode.
+R2-2   medium    A clock pin with 58 ps of slew at TT meets  The tree is built to 60 ps at the slow corner, and    ``scripts/check_clock_slew.sh`` on every
+                 the plan's target but exceeds 60 ps at SS.  the own script reads every clock-tree pin (buffers,   clock-tree pin at SS, TT and FF in both
+                                                             gates and clock pins) at every corner and mode.       modes (48.7 ps worst, at SS)
 =====  ========  ==========================================  ====================================================  ==========================================

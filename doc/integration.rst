@@ -48,16 +48,16 @@ the centre of the edge.
 The port budgets of the block are given below. They count from the mean
 clock arrival at the block's registers.
 
-=============================  ===========  ==========  ======================
-Ports                          Direction    Budget      Load or driver
-=============================  ===========  ==========  ======================
-cmd_valid, cmd_type, cmd_data  input        281 ps      BUFx2_ASAP7_75t_R
-cmd_ready                      output       281 ps      4 fF
-vtx_ready                      input        352 ps      BUFx2_ASAP7_75t_R
-vtx_valid, vtx_data, vtx_tag   output       316 ps      8 fF
-core_rst_n                     input        asynchronous, 8 cycles at least
-scan_en, scan_in, scan_out     both         2.0 ns in shift at 5.0 ns
-=============================  ===========  ==========  ======================
+=============================  ==========  ============================  ==================
+Ports                          Direction   Budget                        Load or driver
+=============================  ==========  ============================  ==================
+cmd_valid, cmd_type, cmd_data  input       281 ps                        BUFx2_ASAP7_75t_R
+cmd_ready                      output      281 ps                        4 fF
+vtx_ready                      input       352 ps                        BUFx2_ASAP7_75t_R
+vtx_valid, vtx_data, vtx_tag   output      316 ps                        8 fF
+core_rst_n                     input       asynchronous, 8 cycles low    BUFx2_ASAP7_75t_R
+scan_en, scan_in, scan_out     both        2.0 ns in shift at 5.0 ns     4 to 8 fF
+=============================  ==========  ============================  ==================
 
 3 Clock and reset
 =================

@@ -143,17 +143,17 @@ are both high. vtx_valid is driven from a register. vtx_ready may be held
 low until vtx_valid is high, and it may change in any cycle. The vertex
 fields are given below.
 
-==============  =========================
-Bits            Field
-==============  =========================
-vtx_data 31:0   P_x, FP32
-vtx_data 63:32  P_y
-vtx_data 95:64  P_z
-vtx_data 127:96 N_x
-vtx_data 159:128 N_y
-vtx_data 191:160 N_z
-vtx_tag         tag of the lane
-==============  =========================
+=================  =========================
+Bits               Field
+=================  =========================
+vtx_data 31:0      P_x, FP32
+vtx_data 63:32     P_y
+vtx_data 95:64     P_z
+vtx_data 127:96    N_x
+vtx_data 159:128   N_y
+vtx_data 191:160   N_z
+vtx_tag            tag of the lane
+=================  =========================
 
 Vertices leave in the order of their evaluates, and within one evaluate in
 lane order. vtx_data and vtx_tag hold while vtx_valid is high and

@@ -114,7 +114,7 @@ for any table content.
   one within 1/2048, so R lies within the range of the points, which 18 bits
   with 2 fraction bits hold, except within 16 of the limits. B' sums to zero,
   and its positive and its negative weights each sum to at most 0.75, so
-  |R'| is at most 0.75 times the span of the points. R' fits while a patch
+  the magnitude of R' is at most 0.75 times the span of the points. R' fits while a patch
   spans at most 43,690, and saturates beyond. Other table contents saturate
   alike.
 * A lane sum has four products of at most 2^17 x 2^11 = 2^28, so it lies
@@ -134,7 +134,7 @@ offset k as follows. For a position s = -13 and k = e. For a normal
 s = -4 and k = 2e.
 
 1. X = 0 gives +0.0 (0x00000000).
-2. Otherwise let m = |X| and p the index of its highest set bit. The
+2. Otherwise let m be the magnitude of X and p the index of its highest set bit. The
    significand is m rounded to 24 significant bits, ties to even. If that
    rounding carries to 2^(p+1), p increases by one.
 3. The biased exponent is E = p + s + k + 127.
@@ -195,22 +195,22 @@ one u column therefore finish every six cycles.
 The latency table counts from the cycle in which the evaluate is accepted
 (cycle 0), for an evaluate accepted in the last cycle before its window.
 
-=======  ====================================================================
-Cycle    Stage
-=======  ====================================================================
-1        decode, window start (phase 0), bank and table address registers
-2        macro read: x word, row weights, lane weights
-3        read registers (once per window for weights), set select
-4 to 6   row multiply in split products, pair sums, 4-term sum and rounding
-7        broadcast registers at every lane, lane weights into hold registers
-8 to 10  lane split products, pair sums, 4-term sums; P_x and Pv_x at the end of 10
-11 to 15 the other phases; Pu_z at the end of 15
-11 to 16 FP32 conversion of P_x, P_y and P_z as they arrive
-14 to 18 cross product, two time-shared multipliers; N_z at the end of 16, N_x and N_y at the end of 18
-17 to 20 FP32 conversion of N; lane result registers complete at the end of 20
-21       serializer takes the lane results; output register loads at the end of 21
-22       lane 0 on vtx_valid
-=======  ====================================================================
+========  ================================================================================================
+Cycle     Stage
+========  ================================================================================================
+1         decode, window start (phase 0), bank and table address registers
+2         macro read: x word, row weights, lane weights
+3         read registers (once per window for weights), set select
+4 to 6    row multiply in split products, pair sums, 4-term sum and rounding
+7         broadcast registers at every lane, lane weights into hold registers
+8 to 10   lane split products, pair sums, 4-term sums; P_x and Pv_x at the end of 10
+11 to 15  the other phases; Pu_z at the end of 15
+11 to 16  FP32 conversion of P_x, P_y and P_z as they arrive
+14 to 18  cross product, two time-shared multipliers; N_z at the end of 16, N_x and N_y at the end of 18
+17 to 20  FP32 conversion of N; lane result registers complete at the end of 20
+21        serializer takes the lane results; output register loads at the end of 21
+22        lane 0 on vtx_valid
+========  ================================================================================================
 
 The bank word of y is read in cycle 4 and that of z in cycle 6, and each
 read register holds its word for two cycles, so the banks of the active set

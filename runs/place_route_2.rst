@@ -39,7 +39,7 @@ tables of a stacked pair 2.16 um apart. Both gaps lie within the halos, so
 no row is left in them. The route then ended with no violation.
 
 3 Hold buffers on scan hops
-==========================
+===========================
 
 Chains were first ordered by place alone. The hold repair then put 5,724
 delay cells into the layout, many on SI pins, where the next flop of a
