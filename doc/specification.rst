@@ -323,3 +323,20 @@ The lane count is set to the value whose placed cell count comes nearest to
 about 12,400 cells a lane and 13,800 for the rest of the block, so even
 L = 4 places about 70,000 cells. L is therefore 4, with 18 macros and a
 throughput of two thirds of a vertex per cycle.
+
+12 RTL freeze
+=============
+
+The RTL is frozen as of commit ``96519c1``, the four-lane design that the
+first whole sign-off run passed with. The outline is fixed with it, at the
+62% starting utilization of that netlist, and is given below.
+
+=========  ==============================  ====================
+Outline    Size (um)                       Origin (um)
+=========  ==============================  ====================
+Die        227.502 x 142.290               (0, 0)
+Core       220.590 x 137.970               (3.456, 2.160)
+=========  ==============================  ====================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``.
