@@ -52,9 +52,10 @@ DR-8   medium    Four bank pairs and the row-weight pair     The row-weight pair
                  make 217 um, the whole core width.          the row stage.                                        (``scripts/check_floorplan.py``)
 DR-9   medium    A 25 fF SRAM clock pin on a leaf sized for  Each macro clock pin is a sink of its own gate,       ``scripts/check_clock_slew.sh`` at SS, TT
                  12 fF gives 75 ps of slew and 21 ps of      seen by the tree builder with its capacitance.        and FF (48.7 ps worst), FF hold at every
-                 extra delay.                                                                                      macro input in the finish reports; a skew
-                                                                                                                   report of each macro against its channel
-                                                                                                                   registers is not yet made
+                 extra delay.                                                                                      macro input in the finish reports, and
+                                                                                                                   ``scripts/report_macro_skew.tcl`` (each
+                                                                                                                   macro 15 to 31 ps after its address
+                                                                                                                   register at FF, ``runs/signoff_2.rst``)
 DR-10  medium    Counted from the first accept, the ideal    The figure counts from the first to the last beat,    bench ``workload`` with a set switch
                  rate is below 500 for any length, and a     and a set switch puts the new set's first evaluate    inside the measured interval
                  set switch with the refill first loses a    ahead of the refill loads.

@@ -32,6 +32,7 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 6      place_route_3    finish        13.0    0.0     -4.4     0           0    SLVT 31.6 % of cells
 7      place_route_3    finish        21.9    0.0     6.0      0           0    cells 10,589 um2, 73,938 cells
 8      place_route_4    finish        10.0    0.0     6.2      0           0    cells 10,832 um2, 76,685 cells
+9      signoff_2        finish        17.7    0.0     5.8      0           0    76,208 cells, make at f3d6d63
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -42,7 +43,9 @@ macros, routing and DRC checks passed on runs 7 and 8, and its slack,
 clocks, electrical, power and IR drop checks on run 8 (setup +16.1 ps at
 SS, hold +6.0 ps at FF, 0.77 % drop). Its LVS check has not been run on
 any layout.
-Run 8 is the current layout in ``build/bullfinch``.
+Run 9 is the first layout that ``make`` built from the committed files
+alone, with the flow's gates in and the outline fixed, and the layout of
+the second whole sign-off run (``signoff_2.rst``).
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout
