@@ -14,7 +14,7 @@ macros and 76,208 placed cells.
 ## Targets and results
 
 The table compares the specification's targets with the results of layout
-run 9 (`runs/README.rst`), built by `make` from commit `COMMIT`, and of
+run 9 (`runs/README.rst`), built by `make` from commit `f3d6d63`, and of
 the whole sign-off run on it (`runs/signoff_2.rst`). Figures at the macros
 rest on their typical-only Liberty and are estimates.
 
