@@ -79,3 +79,6 @@ EQUIV_JOB = sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,
 
 # Run in the job's own folder, which must be a real path.
 EQUIV = $(EQCHECK) --config job.yaml
+
+# Job template, filled by EQUIV_JOB
+EQUIV_TEMPLATE = tools/eqcheck.yaml
