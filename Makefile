@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
-.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases eqcheck ci FORCE
+.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases equivalence ci FORCE
 
 all: handoff
 
@@ -199,16 +199,16 @@ cases:
 # The last netlist of the flow by default. The checker refuses symbolic
 # links, so it runs in the real path of its folder.
 EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v
-EQUIV_DIR     := $(BUILD_DIR)/eqcheck
+EQUIV_DIR     := $(BUILD_DIR)/equivalence
 
-eqcheck: $(if $(filter $(BUILD_DIR)/6_final.v,$(EQUIV_NETLIST)),$(STAMPS)/finish,$(STAMPS)/synth)
-	@[ -f $(EQUIV_NETLIST) ] || { echo "eqcheck: $(EQUIV_NETLIST) does not exist" >&2; exit 1; }
+equivalence: $(if $(filter $(BUILD_DIR)/6_final.v,$(EQUIV_NETLIST)),$(STAMPS)/finish,$(STAMPS)/synth)
+	@[ -f $(EQUIV_NETLIST) ] || { echo "equivalence: $(EQUIV_NETLIST) does not exist" >&2; exit 1; }
 	@mkdir -p $(LOGS) && folder=$$(realpath -m $(EQUIV_DIR)) && \
 	rm -rf $$folder && mkdir -p $$folder/in && \
-	$(EQUIV_REFERENCE) $$folder/in/reference.v $(RTL) > $(LOGS)/eqcheck_reference.log 2>&1 && \
+	$(EQUIV_REFERENCE) $$folder/in/reference.v $(RTL) > $(LOGS)/equivalence_reference.log 2>&1 && \
 	$(EQUIV_STRIP) $(EQUIV_NETLIST) $$folder/in/netlist.v && \
 	cp -r $(BUILD_DIR)/synth/stages $$folder/in/stages && \
-	$(EQUIV_JOB) < tools/eqcheck.yaml > $$folder/job.yaml && \
+	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
 	cd $$folder && $(EQUIV)
 
 # ----------------------------------------------------------------------------

@@ -16,9 +16,8 @@ The complete RTL was synthesized at L = 1, 2, 3 and 4 by overriding the
 (RTL as of ``7c2642f``), with the script and constraints of that commit:
 SS Liberty at 0.63 V and 100 C, LVT with SLVT, core_clk at 703 ps with
 ``constraints/flow.sdc``, registers kept by name. Each run took 5 to 9 s
-on four threads. The command was, for each L::
-
-   THREADS=4 gatesyn tools/synth.tcl build/synth_trials/L3 3
+on four threads, each from the synthesis script ``tools/synth.tcl`` with
+the lane count as its second argument.
 
 Synthesis reported the clock as met at every L, by its estimate of the
 layout (wires, clock tree and port buffers). At L = 3 it printed::

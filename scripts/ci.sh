@@ -56,7 +56,7 @@ step early signoff run signoff/bullfinch.toml \
 
 step floorplan python3 scripts/check_floorplan.py
 
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # ----------------------------------------------------------------------------
 # Result
