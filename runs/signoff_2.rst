@@ -25,6 +25,12 @@ The record check wrote ``runs/signoff.csv``, against which later runs are
 held within 2%. Every own check of ``doc/checks.rst`` passed on the same
 layout, as did the four-state runs of the testbench.
 
+``make signoff`` then repeated the whole run on the same layout, its
+stages kept by their stamps, followed by the four-state runs and every own
+check. It took 16 minutes on all cores and ended with
+``SIGNOFF PASS bullfinch: 29 passed``, the record check included, and
+every own check passed.
+
 2 Figures
 =========
 
