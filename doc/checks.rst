@@ -117,28 +117,23 @@ simplified, so the netlist holds no path from it.
 3 Results on the current layout
 ===============================
 
-The figures below were taken on run 8 of ``runs/README.rst``, the layout in
-``build/bullfinch`` made with the flow scripts of commit ``12dc1ca``. Run
-times are wall-clock times on the shared machine.
+The figures below were taken on run 9 of ``runs/README.rst``, the layout
+that ``make`` built from commit ``f3d6d63``, with its hand-off views.
+Run times are wall-clock times on the shared machine.
 
 ==============  ======================================================  ======  ======
 Check           Figure                                                  Result  Time
 ==============  ======================================================  ======  ======
-Scan shift      16 chains of 648 flops, each shifting 648 cycles        pass    113 s
+Scan shift      16 chains of 648 flops, each shifting 648 cycles        pass    94 s
                 without inversion, 10,368 of 10,368 flops in chains
 Reset           cmd_ready and vtx_valid known in 32 of 32 cycles,       pass    1 s
                 cmd_ready high from the fourth cycle after release
 Pin order       369 of 369 pins on the south edge and in order,         pass    1 s
                 x = 42.684 to 219.324 um
-SLVT share      11,700 of 76,685 cells, 15.26 %                         pass    1 s
-Clock slew      worst 48.7 ps at SS (table below)                       pass    124 s
-Stall path      worst 19.5 ps, hold at FF from vtx_ready (table below)  pass    127 s
+SLVT share      11,314 of 76,208 cells, 14.85 %                         pass    1 s
+Clock slew      worst 49.7 ps at SS (table below)                       pass    123 s
+Stall path      worst 34.3 ps, hold at FF from vtx_ready (table below)  pass    113 s
 ==============  ======================================================  ======  ======
-
-The hand-off views of run 8 had not been written when the pin order was
-checked. The figure is that of the hand-off LEF of an earlier layout with
-the same floorplan, whose 369 pin places were compared with the DEF of
-run 8 and are equal.
 
 The worst clock-tree slew of each corner is given below. Both modes gave
 the same figure at every corner.
@@ -146,20 +141,22 @@ the same figure at every corner.
 ======  =========  =================================================================
 Corner  Worst ps   Pin
 ======  =========  =================================================================
-SS      48.7       ``g_lane[2].u_lane.weight_bd[3][10]$_DFF_P_/CLK``
-TT      34.5       ``g_lane[1].u_lane.u_weights.u_output_gate.u_icg/CLK``
-FF      28.9       ``clkbuf_leaf_15__011653_/A``
+SS      49.7       ``g_lane[3].u_lane.bd_lower[1][15]$_DFF_P_/CLK``
+TT      35.5       ``clkbuf_2_0__f_core_clk/A``
+FF      31.2       ``clkbuf_2_0__f_core_clk/A``
 ======  =========  =================================================================
 
-The slack of each stall-path segment is given below, in ps.
+The slack of each stall-path segment is given below, in ps. The stall
+register reaches 189 of the 190 clock-gate enables. The enable of the
+output register's gate does not depend on it.
 
 ==================================  =======  =======
 Segment and check                   SS       FF
 ==================================  =======  =======
-vtx_ready to stall register, setup  148.3    235.7
-vtx_ready to stall register, hold   46.6     19.5
-stall register to enables, setup    112.9    390.1
-stall register to enables, hold     183.9    88.6
+vtx_ready to stall register, setup  110.2    220.0
+vtx_ready to stall register, hold   87.1     34.3
+stall register to enables, setup    101.8    372.0
+stall register to enables, hold     192.2    99.3
 ==================================  =======  =======
 
 4 Bad inputs
