@@ -29,7 +29,9 @@ layout, as did the four-state runs of the testbench.
 stages kept by their stamps, followed by the four-state runs and every own
 check. It took 16 minutes on all cores and ended with
 ``SIGNOFF PASS bullfinch: 29 passed``, the record check included, and
-every own check passed.
+every own check passed. A run with ``--release``, which applies the
+release bars and allows nothing open, passed alike
+(``SIGNOFF PASS bullfinch: 29 passed``).
 
 2 Figures
 =========

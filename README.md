@@ -42,7 +42,8 @@ rest on their typical-only Liberty and are estimates.
 ## Status
 
 The block is signed off. The whole sign-off run on layout run 9 gave
-SIGNOFF PASS in both modes at SS, TT and FF, and every own check in
+SIGNOFF PASS in both modes at SS, TT and FF, also under the release
+bars, and every own check in
 `doc/checks.rst` passed on the same layout (`runs/signoff_2.rst`). The
 RTL is frozen as of commit `96519c1`, with the outline of
 `doc/specification.rst` section 12.
