@@ -24,9 +24,9 @@ rest on their typical-only Liberty and are estimates.
 | Setup slack, SS 0.63 V 100 C, 5% OCV, both modes | >= 0 | +22.9 ps | sign-off `slack` |
 | Hold slack, SS, TT and FF, both modes | >= 0 | +5.9 ps at FF | sign-off `slack` |
 | Throughput, sustained workload | >= 500 vertices per kcycle | 669 | bench `workload` |
+| Latency, evaluate accept to first vertex | <= 24 cycles | 23 | bench `workload` |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 85% | sign-off `mutants` |
-| Latency, evaluate accept to first vertex | <= 24 cycles | 23 | bench `workload` |
 | Stall path, pin to stall register, SS and FF | >= 0 | +110.2 ps setup, +34.3 ps hold | `scripts/check_stall_path.sh` |
 | Stall path, stall register to 189 gate enables | >= 0 | +101.8 ps setup, +99.3 ps hold | `scripts/check_stall_path.sh` |
 | Clock-pin slew, every tree pin, SS, TT, FF, both modes | <= 60 ps | 49.7 ps at SS | `scripts/check_clock_slew.sh` |
@@ -43,8 +43,8 @@ rest on their typical-only Liberty and are estimates.
 
 The block is signed off. The whole sign-off run on layout run 9 gave
 SIGNOFF PASS in both modes at SS, TT and FF, also under the release
-bars, and every own check in
-`doc/checks.rst` passed on the same layout (`runs/signoff_2.rst`). The
+bars, and every own check in `doc/checks.rst` passed on the same layout
+(`runs/signoff_2.rst`). The
 RTL is frozen as of commit `96519c1`, with the outline of
 `doc/specification.rst` section 12.
 
