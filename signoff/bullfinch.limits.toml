@@ -83,3 +83,15 @@ min    = 500
 [[goal]]
 figure = "bench_eval_latency_cycles"
 max    = 24
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 1.6:1 with the long edge south, sized at 62% starting utilization of the
+# four-lane netlist: die 227.502 x 142.290 um. The window admits a few sites
+# of rounding but not one more row.
+[[goal]]
+figure = "die_area_um2"
+min    = 32360
+max    = 32385
