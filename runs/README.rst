@@ -41,8 +41,9 @@ GDS and a DRC-clean route, so their global routes had no overflow that
 the router could not clear. The sign-off command's placement, grid,
 macros, routing and DRC checks passed on runs 7 and 8, and its slack,
 clocks, electrical, power and IR drop checks on run 8 (setup +16.1 ps at
-SS, hold +6.0 ps at FF, 0.77 % drop). Its LVS check has not been run on
-any layout.
+SS, hold +6.0 ps at FF, 0.77 % drop). Its LVS check passed in the whole
+run on run 8 (``signoff_1.rst``, 27 of 34 checks passed) and again in the
+whole runs on run 9 (``signoff_2.rst``).
 Run 9 is the first layout that ``make`` built from the committed files
 alone, with the flow's gates in and the outline fixed, and the layout of
 the second whole sign-off run (``signoff_2.rst``).
