@@ -8,83 +8,194 @@
 Bullfinch integration notes
 ================================
 
+Bullfinch is delivered as a hard macro, ``bullfinch``, of 227.502 x
+142.290 um in ASAP7, placed with its long edge south. It has one clock,
+core_clk at 703 ps, one reset, core_rst_n, and 369 signal pins on the
+south edge. It uses M1 to M7 and leaves M8 and M9 to the top's power grid.
+The layout figures below come from layout run 9 (``runs/README.rst``) and
+the whole sign-off run on it, signoff_2 (``runs/signoff_2.rst``).
+
 1 Views
 =======
 
-Bullfinch is delivered as a hard macro of 227.502 x 142.290 um with its
-long edge south. ``make handoff`` writes the views below into
-``build/handoff``, each from the final layout.
+``make handoff`` writes the views listed below into ``build/handoff`` from
+the final layout. The LEF, Liberty and resolved SDC files are also
+committed in ``handoff/``, each with a header that names what wrote it.
 
-=======================  ====================================================
-File                     Content
-=======================  ====================================================
-bullfinch.gds            layout, standard cells and the kit's macro views merged
-bullfinch.lef            abstract with pins, obstructions on M1 to M7
-bullfinch_SS.lib         timing model at SS, 0.63 V, 100 C
-bullfinch_TT.lib         timing model at TT
-bullfinch_FF.lib         timing model at FF
-bullfinch.v              final netlist, with scan chains
-bullfinch.spef           parasitics of the final layout
-bullfinch.sdc            the functional constraints as read, numbers resolved
-func.sdc, shift.sdc      the constraints of the two modes as written
-bullfinch.pins           the pin order along the south edge
-=======================  ====================================================
+===================  ============================================  ===================
+File                 Content                                       Written by
+===================  ============================================  ===================
+bullfinch.lef        abstract, pins on M5 and M7, obstructions     flow/handoff.tcl
+bullfinch_SS.lib     timing model at SS, 0.63 V, 100 C             flow/handoff.tcl
+bullfinch_TT.lib     timing model at TT, 0.70 V, 25 C              flow/handoff.tcl
+bullfinch_FF.lib     timing model at FF, 0.77 V, 0 C               flow/handoff.tcl
+bullfinch.v          final netlist with the scan chains            flow/finish.tcl
+bullfinch.gds        layout with the kit's cell and macro layouts  flow/gds.py
+bullfinch_slow.spef  parasitics at the slow extraction corner      flow/handoff.tcl
+bullfinch_fast.spef  parasitics at the fast extraction corner      flow/handoff.tcl
+bullfinch_func.sdc   constraints of mode func, numbers resolved    flow/handoff.tcl
+bullfinch_shift.sdc  constraints of mode shift, numbers resolved   flow/handoff.tcl
+bullfinch.pins       pin order, copied from doc/bullfinch.pins     make handoff
+===================  ============================================  ===================
 
-Each Liberty view is written in a session with one corner loaded, and from
-constraints without driving cells, because a view would otherwise count
-the driver's delay into every arc. The written SDC files use the sign-off
-helper that places port budgets at the mean clock arrival, so a top that
-lacks it reads ``bullfinch.sdc`` instead.
+Each Liberty view is written with one corner loaded and without port
+drivers, which a view would count into every arc. It times the ports from
+the core_clk pin and holds the insertion delay as clock-tree path arcs.
+The top reads the resolved SDC, because the files in ``constraints/`` need
+a helper of the sign-off environment for the mean clock arrival.
 
 2 Pins
 ======
 
-All 369 signal pins are on M5 along the south edge, at a pitch of
-0.480 um, in the order of ``bullfinch.pins`` from west to east. The command
-interface lies in the west half, toward the patch fetch unit, and the
-vertex interface in the east half, toward the vertex cache. core_clk is at
-the centre of the edge.
+All 369 signal pins are 0.024 x 0.084 um shapes on M5 at the south edge,
+0.480 um apart, in the order of ``doc/bullfinch.pins`` from west to east.
+``scripts/check_pin_order.py`` fails on a pin of the hand-off LEF that is
+out of that order or off the south edge, and found all 369 in place on
+run 9. The pin groups of run 9 are listed below with the x of their first
+and last pin centre, the command interface toward the patch fetch unit in
+the west and the vertex interface toward the vertex cache in the east.
 
-The port budgets of the block are given below. They count from the mean
-clock arrival at the block's registers.
+=================================  =====  ==========  ==========
+Pins                               Count  First (um)  Last (um)
+=================================  =====  ==========  ==========
+scan_in[0] to scan_in[15]          16     42.684      49.884
+cmd_valid, cmd_ready               2      50.364      50.844
+cmd_type[0] to cmd_type[1]         2      51.324      51.804
+cmd_data[0] to cmd_data[127]       128    52.284      113.244
+core_clk, core_rst_n, scan_en      3      113.724     114.684
+vtx_valid, vtx_ready               2      115.164     115.644
+vtx_tag[0] to vtx_tag[7]           8      116.124     119.484
+vtx_data[0] to vtx_data[191]       192    119.964     211.644
+scan_out[0] to scan_out[15]        16     212.124     219.324
+=================================  =====  ==========  ==========
 
-=============================  ==========  ============================  ==================
-Ports                          Direction   Budget                        Load or driver
-=============================  ==========  ============================  ==================
-cmd_valid, cmd_type, cmd_data  input       281 ps                        BUFx2_ASAP7_75t_R
-cmd_ready                      output      281 ps                        4 fF
-vtx_ready                      input       352 ps                        BUFx2_ASAP7_75t_R
-vtx_valid, vtx_data, vtx_tag   output      316 ps                        8 fF
-core_rst_n                     input       asynchronous, 8 cycles low    BUFx2_ASAP7_75t_R
-scan_en, scan_in, scan_out     both        2.0 ns in shift at 5.0 ns     4 to 8 fF
-=============================  ==========  ============================  ==================
+3 Clock and port budgets
+========================
 
-3 Clock and reset
-=================
+The port budgets of ``constraints/ports.sdc`` are the specification's
+targets. Each is the top's share of the cycle (top clock edge to input
+pin, or output pin to top capturing edge), counted from the mean arrival
+of core_clk at the block's registers. The block's share carries the 21 ps
+setup uncertainty and the 5 % derates. Every minimum delay is 0 ps. The
+budgets are listed below with the least slack of signoff_2 on run 9 (setup
+at SS, hold at FF), as ``scripts/report_port_slack.py`` reads it.
 
-core_clk drives a tree of 614 buffers with about 255 ps of mean insertion
-delay at SS. The Liberty views carry the latency of each corner, and the
-top should balance its own registers on the command and vertex interfaces
-to that latency. core_rst_n is synchronized inside and must be held low for
-at least 8 cycles of core_clk.
+=============================  ===  =========  ===========  =================  ===============
+Ports                          Dir  Top share  Block share  Driver or load     Slack (ps)
+=============================  ===  =========  ===========  =================  ===============
+cmd_valid, cmd_type, cmd_data  in   281 ps     422 ps       BUFx2_ASAP7_75t_R  +34.0, +15.2
+cmd_ready                      out  281 ps     422 ps       4 fF               +214.5, +73.3
+vtx_ready                      in   352 ps     351 ps       BUFx2_ASAP7_75t_R  +34.9, +32.0
+vtx_valid, vtx_tag, vtx_data   out  316 ps     387 ps       8 fF               +77.4, +63.3
+scan_in, mode func             in   281 ps     422 ps       BUFx2_ASAP7_75t_R  +165.6, +18.1
+scan_out, mode func            out  281 ps     422 ps       8 fF               +141.3, +71.3
+data ports, mode shift         all  2,000 ps   3,000 ps     as in mode func    +2,612.0, +15.2
+=============================  ===  =========  ===========  =================  ===============
+
+core_clk is timed with a BUFx2_ASAP7_75t_R at its pin. Its insertion delay
+on run 9 is listed below in ps, from the pin to the clock pins of the
+10,368 registers and the 18 macros, each midway between its early and late
+arrival. ``scripts/report_clock_latency.tcl`` measured it, one session a
+corner, with the extraction of signoff_2, and its register figures equal
+the sign-off's. The macro figures are estimates.
+
+=================  ==============  =====  =====  ===========  =====  =====
+Corner             Registers mean  Min    Max    Macros mean  Min    Max
+=================  ==============  =====  =====  ===========  =====  =====
+SS, 0.63 V, 100 C  263.2           247.2  272.0  266.1        262.1  268.9
+TT, 0.70 V, 25 C   194.2           178.5  201.9  195.1        192.6  198.2
+FF, 0.77 V, 0 C    154.8           139.9  162.3  154.6        151.3  158.4
+=================  ==============  =====  =====  ===========  =====  =====
+
+The top must balance its registers on the command and vertex interfaces to
+the register mean of each corner. A top register clocked earlier or later
+than that moves the difference between its own share and the block's.
 
 4 Power
 =======
 
-The block's supply pins are M7 straps, 21 for VDD and 21 for VSS at a
-pitch of 10.8 um, running the height of the block. M8 and M9 are left to
-the top. The drop analysis feeds the grid at the crossings of the top's M8
-straps with these pins, with one VDD and one VSS strap every 43.2 um, the
-first VDD strap 10.8 um above the south edge and VSS half a pitch above it
-(``scripts/power_sources.py`` writes these points). A top with another M8
-plan must recompute the drop. The block's drop comes on top of the top's
-own, so the two levels share the 3% limit.
+The supply pins are 21 VDD and 21 VSS straps on M7 (``flow/settings.tcl``,
+``flow/pdn.tcl``), 0.544 um wide, from y = 2.151 to 140.139 um, with
+centres at x = 6.480 + 10.8 k um for VDD and 5.456 + 10.8 k um for VSS
+(k = 0 to 20), so each VSS strap stands 0.480 um west of a VDD strap.
 
-5 Scan
+The drop analysis assumes the top's M8 straps below and feeds the block
+only where they cross its M7 pins, at 63 points a net, which
+``scripts/power_sources.py`` writes into ``signoff/bullfinch.power.toml``.
+A top with another M8 plan must recompute the drop.
+
+=====  ==========  ========  ===========================
+Net    Direction   Pitch     Straps over the block, y
+=====  ==========  ========  ===========================
+VDD    horizontal  43.2 um   10.8, 54.0 and 97.2 um
+VSS    horizontal  43.2 um   32.4, 75.6 and 118.8 um
+=====  ==========  ========  ===========================
+
+The drops of the block and the top add, so the specification's 3 % per
+rail (21 mV at 0.70 V) is shared between the two levels. The block's share
+below is the worst static drop of the sign-off's ir check in signoff_2 on
+run 9, with 70.4 mW of workload power, and the top keeps the rest. That
+power holds 37.4 mW in the macros, their typical Liberty power plus
+1.5 mW per fakeram_256x64 and 0.8 mW per fakeram7_128x64, so both shares
+are estimates.
+
+=====  ================  ================
+Rail   Block (run 9)     Left for the top
+=====  ================  ================
+VDD    1.98 % (13.8 mV)  1.02 % (7.2 mV)
+VSS    1.34 % (9.4 mV)   1.66 % (11.6 mV)
+=====  ================  ================
+
+5 Reset
+=======
+
+core_rst_n is active low and asynchronous to core_clk. It enters a
+two-flop synchronizer, and since the scan flops have no reset pin, the
+internal reset is asserted and released at clock edges, so core_clk must
+run during reset. core_rst_n must be held low for at least 8 cycles of
+core_clk with scan_en low (``doc/specification.rst`` section 7).
+cmd_ready and vtx_valid are low from the first cycle of the internal
+reset, cmd_ready rises in the fourth cycle after release at the latest,
+and the macros keep their contents.
+
+The constraints bound the path from the pin to the first synchronizer flop
+to 150 ps without clock latency, to keep that flop beside its pin. On
+run 9 it takes 41.5 ps plus 34.1 ps of setup at SS, leaving 74.4 ps
+(signoff_2). The top needs no timing constraint on core_rst_n.
+
+6 Scan
 ======
 
-The 10,368 flops form 16 chains of 648 flops each, from ``scan_in[k]`` to
-``scan_out[k]``, with scan_en at 1. Every hop inverts, because the scan flop
-has only an inverted output, so a chain of 648 flops passes its input
-unchanged. The macros are not scanned, and their chip enables are off while
-scan_en is high.
+The 10,368 registers are scan flops in 16 chains of 648, from scan_in[k]
+to scan_out[k], that shift while scan_en is high. Every hop inverts,
+because the scan flop has only an inverted output, so a chain passes its
+input unchanged. ``scripts/check_scan_shift.py`` simulated the final
+netlist of run 9 through all 16 chains and found 648 flops in each, with
+that polarity (signoff_2). Shift runs at 5.0 ns (200 MHz), and capture
+uses the functional clock and constraints. Shift timing passed sign-off at
+every corner, the least hold slack being +5.9 ps at FF on a scan hop.
+
+scan_en must settle before the first shift edge and stay high through
+shift, and be low and settled before the capture edge and through capture.
+The sign-off modes hold it constant, and only the flow's constraints time
+it, at a 281 ps input delay (``constraints/flow.sdc``). It must therefore
+reach the pin 422 ps before the mean register arrival of the first edge
+that is to see it, and may change from that of the edge before. On run 9
+its paths meet this with +21.4 ps of setup slack at SS and +34.1 ps of
+hold slack at FF (``scripts/report_scan_enable.tcl``, extraction of
+signoff_2).
+
+The SRAM macros are not in the chains. scan_en opens their clock gates, but
+their wrappers hold every chip enable low while scan_en is high, so shift
+neither reads nor writes them and their contents survive. The kit's macro
+model drives unknown read data after an edge with the enable low, so the
+registers behind the macros capture unknown values in the first capture
+cycle after shift. Shift also overwrites the reset synchronizer, so the
+block must be reset before functional use.
+
+7 Estimates
+===========
+
+The macros have a typical Liberty view only, which every corner uses, so
+the slack at their pins (taken with a 10 % derate), the insertion delay at
+their clock pins, their power and the static drop are estimates.
