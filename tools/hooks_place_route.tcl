@@ -15,3 +15,14 @@
 proc hook_cts_options {} {
   return [list -max_skew $::cts_max_skew -max_slew $::cts_target_slew]
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# By default laypnr's hold repair also pads ends that already meet the
+# margin narrowly. On run 9, 1,253 of the 1,638 register inputs behind
+# hold cells had over 5 ps of extracted slack without them.
+proc hook_hold_repair_options {} {
+  return [list -hold_missed_only]
+}
