@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
-.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases equivalence ci FORCE
+.PHONY: all synth place route finish gds picture handoff signoff hold-report bench bench-four-state cases equivalence ci FORCE
 
 all: handoff
 
@@ -99,7 +99,7 @@ $(STAMPS)/place: $(STAMPS)/scan_stitch FORCE
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-route: $(STAMPS)/detail_route
+route: $(STAMPS)/hold_eco
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call layout,cts,place,$(BUILD_DIR)/4_cts.odb)
@@ -110,6 +110,11 @@ $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 $(STAMPS)/detail_route: $(STAMPS)/global_route FORCE
 	$(call layout,detail_route,global_route,$(BUILD_DIR)/5_2_route.odb)
 
+# Hold is repaired on the routed layout with extracted wires, and the
+# nets of the new cells are routed again.
+$(STAMPS)/hold_eco: $(STAMPS)/detail_route FORCE
+	$(call layout,hold_eco,detail_route,$(BUILD_DIR)/5_3_hold_eco.odb)
+
 # ----------------------------------------------------------------------------
 # Finish and GDS
 # ----------------------------------------------------------------------------
@@ -117,8 +122,8 @@ $(STAMPS)/detail_route: $(STAMPS)/global_route FORCE
 finish: $(STAMPS)/finish
 gds: $(STAMPS)/gds
 
-$(STAMPS)/finish: $(STAMPS)/detail_route FORCE
-	$(call layout,finish,detail_route,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v)
+$(STAMPS)/finish: $(STAMPS)/hold_eco FORCE
+	$(call layout,finish,hold_eco,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v)
 
 $(STAMPS)/gds: $(STAMPS)/finish FORCE
 	$(call stage,gds,$(STAMPS)/finish flow/gds.py,$(BUILD_DIR)/6_final.gds, \
@@ -179,6 +184,11 @@ signoff: handoff
 	  esac; \
 	done; \
 	exit $$failed
+
+# Hold cells of the final layout by the class of pin that they serve
+hold-report: $(STAMPS)/finish
+	$(PLACE_ROUTE) $(LOGS)/hold_report.log scripts/report_hold_cells.tcl > /dev/null
+	@cat $(BUILD_DIR)/reports/6_final_hold_cells.rpt | sed -n '1,25p'
 
 bench:
 	@[ -f scripts/run_bench.sh ] || { echo "bench: scripts/run_bench.sh does not exist yet" >&2; exit 1; }

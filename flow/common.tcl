@@ -171,6 +171,69 @@ proc gate_endpoints {} {
   puts "gate: check_setup clean"
 }
 
+# The router's report must hold exactly its count of violations. A marker
+# is the item rules/TYPE/LAYER of the routing check, with the spaces taken
+# out of TYPE, and passes only where signoff/pending lists it.
+proc gate_router_report {report violations} {
+  set channel [open $report r]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set markers  0
+  set unlisted 0
+  set type ""
+  foreach line $lines {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      incr markers
+    } elseif {[regexp {^\s+bbox = .* on Layer (\S+)$} $line -> layer]} {
+      if {![pending_lists routing rules/[string map {" " ""} $type]/$layer]} {
+        incr unlisted
+      }
+    } elseif {![regexp {^\s+srcs:} $line] && [string trim $line] ne ""} {
+      gate_fail "routing: unparsed line '$line' in $report"
+    }
+  }
+  if {$markers != $violations} {
+    gate_fail "routing: the router counts $violations violations, its report holds $markers"
+  }
+  if {$unlisted > 0} {
+    gate_fail "routing: $unlisted of $violations router violations not listed in signoff/pending"
+  }
+  if {$violations > 0} {
+    puts "gate: $violations router violations, all listed in signoff/pending"
+  } else {
+    puts "gate: no router violations"
+  }
+}
+
+# Every signal net with two or more pins must have wires
+proc gate_routed_nets {} {
+  set signal_nets 0
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    incr signal_nets
+    if {[$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {$signal_nets == 0} {
+    gate_fail "routing: no signal net with two or more pins"
+  }
+  foreach name [lrange $unrouted 0 19] {
+    puts "gate: net $name has no wires"
+  }
+  if {[llength $unrouted] > 0} {
+    gate_fail "routing: [llength $unrouted] of $signal_nets signal nets have no wires"
+  }
+  puts "gate: all $signal_nets signal nets routed"
+}
+
 # Every macro must be placed inside the core, in orientation N or FN, at
 # a multiple of the macro grid in y and of the site in x from the die
 # origin, and clear of every other macro.
@@ -358,24 +421,26 @@ proc load_checkpoint {name {timing 1} {sdc ""}} {
   global build_dir
   read_db $build_dir/$name.odb
   if {$timing} {
-    constraints_setup [expr {[lsearch -exact {4_cts 5_1_grt 5_2_route 6_final} $name] >= 0}] $sdc
+    constraints_setup [expr {[lsearch -exact {4_cts 5_1_grt 5_2_route 5_3_hold_eco 6_final} $name] >= 0}] $sdc
   }
   routing_setup
 }
 
-# Hold repair with extra margin at the macros' inputs. A macro wants
-# 45 ps of hold on every input, its clock comes through its own gate up to
-# the tree's skew after its channel registers', and the routed wires into
-# it move hold by several picoseconds from the estimate. The margin is a
-# larger early derate on the macros' checks while the repair runs. All
-# derates are then cleared and the constraints read again.
+# Hold repair to a margin. Tool options that bear on it, such as whether
+# ends that already meet the margin get padding, come from the hooks.
 proc repair_hold {margin} {
-  global macro_masters macro_hold_derate
-  set memories [get_lib_cells [lmap master $macro_masters {string cat */ $master}]]
-  set_timing_derate -early -cell_check $macro_hold_derate $memories
-  repair_timing -hold -hold_margin $margin
-  unset_timing_derate
-  constraints_setup 1
+  repair_timing -hold -hold_margin $margin {*}[run_hook hold_repair_options]
+}
+
+# The flow's extraction, with the kit's one set of rules, read back for
+# both corners
+proc extract_and_read {name} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
 }
 
 proc save_checkpoint {name} {

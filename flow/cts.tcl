@@ -30,7 +30,15 @@ constraints_setup 1
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_hold $hold_margin
+# The macros' data inputs are left to the hold ECO on the routed layout.
+# The estimate here is pessimistic at their pins, and with 45 ps hold
+# checks each of them then took a delay cell more than extraction asks.
+# The exception is taken off again at once.
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] \
+                    -filter "direction == input && is_clock == false"]
+set_false_path -hold -to $macro_inputs
+repair_hold $cts_hold_margin
+unset_path_exceptions -hold -to $macro_inputs
 detailed_placement
 check_placement
 

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 5_2_route
+load_checkpoint 5_3_hold_eco
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -24,11 +24,7 @@ gate_supplies
 
 # The timer sees the extraction only once it is read back as SPEF. ASAP7
 # has one set of extraction rules, so both corners read the same file.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+extract_and_read 6_final
 report_timing_summary 6_final
 report_clock_summary 6_final
 report_stall_path 6_final

@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route.tcl
-# Global route on M2 to M7 and repair on routed wires
+# Global route on M2 to M7 and setup repair on its wires
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -19,9 +19,10 @@ global_route -verbose \
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
+# Hold waits for the extracted wires of the routed layout, since the
+# global route's estimate of the gated clock branches is pessimistic.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_hold $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -133,11 +133,13 @@ set cts_target_slew   48
 set cts_max_skew      30
 set clock_wire_layer  M5
 
-# Hold repair behind the tree and at the global route, and the early
-# derate on the macros' hold checks while it runs
-set hold_margin       5
-set route_hold_margin 5
-set macro_hold_derate 1.40
+# Hold repair behind the tree, on estimated wires, takes the ends that
+# miss, the macros' data inputs aside. The ends that extraction then finds
+# under the ECO margin are repaired on the routed layout. The margin
+# covers the difference between the flow's extraction and the sign-off's,
+# and the wires that the ECO itself moves.
+set cts_hold_margin   0
+set eco_hold_margin   5
 
 # ----------------------------------------------------------------------------
 # Routing
