@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
 set placed_cells 0
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
-  if {$type in {CORE CORE_TIEHIGH CORE_TIELOW BLOCK} && ![string match FILLER* [[$inst getMaster] getName]]} {
+  if {$type in {CORE CORE_TIEHIGH CORE_TIELOW} && ![string match FILLER* [[$inst getMaster] getName]]} {
     incr placed_cells
   }
 }
