@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
-.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases equivalence ci FORCE
+.PHONY: all synth place route finish gds picture handoff signoff table-paths bench bench-four-state cases equivalence ci FORCE
 
 all: handoff
 
@@ -179,6 +179,17 @@ signoff: handoff
 	  esac; \
 	done; \
 	exit $$failed
+
+# Weight-table paths and channel routing of the final layout. TABLE_SPEF
+# names another extraction of it, such as the sign-off's, to time with.
+TABLE_SPEF ?=
+export TABLE_SPEF
+
+table-paths:
+	@[ -f $(BUILD_DIR)/6_final.odb ] || { echo "table-paths: $(BUILD_DIR)/6_final.odb does not exist yet" >&2; exit 1; }
+	@mkdir -p $(LOGS)
+	$(PLACE_ROUTE) $(LOGS)/table_paths.log scripts/report_table_paths.tcl > /dev/null
+	@cat $(BUILD_DIR)/reports/6_final_table_paths.rpt
 
 bench:
 	@[ -f scripts/run_bench.sh ] || { echo "bench: scripts/run_bench.sh does not exist yet" >&2; exit 1; }
