@@ -78,10 +78,13 @@ side. In a pair side by side the outer table's pins face a 10.04 um channel
 and the inner table's back, and the inner table's pins face the core. The
 east column starts 15.12 um lower than the west one, below the strip that
 the row stage takes under the band, so that it leaves channel 3 clear.
-Lanes 0 and 3 have their pairs beside their own slices. On the east edge
-the pair of lane 2 stands one slice from its lane and that of lane 1 two
-slices, over 100 um away. Their weights leave the tables through the tables'
-output registers and meet timing without a further stage.
+In the planned lane order, lanes 0 and 3 have their pairs beside their own
+slices, the pair of lane 2 stands one slice from its lane and that of lane 1
+two slices, over 100 um away. The placer is not fenced, and on run 9 it put
+lanes 1 and 3 one above the other in the east, beside their pairs, with
+lane 2 between them and lane 0 (section 7). The weights leave the tables
+through the tables' output registers and meet timing without a further
+stage.
 
 The placement of every macro (lower-left corner) is listed below.
 
@@ -210,3 +213,82 @@ scan_in[k] drives the first flop and the last flop drives scan_out[k]
 through the buffer that held the port low in the RTL. A chain never ends
 on the first stage of the reset synchronizer. SDFH has only QN, so every
 hop inverts.
+
+7 Table paths and channels
+==========================
+
+Each table pair's read data is taken by its output registers
+(``u_weights.b`` and ``u_weights.bd``), from which the lane's weight
+registers (``weight_b`` and ``weight_bd``) load once per window. On layout
+run 9 (commit ``f3d6d63``) the placer put the weight registers of every lane
+within 28 um of its pair's output registers. Lane 1's stand at
+(186.6, 24.3) um, beside its pair, and its multipliers fill the south-east
+corner. Only lane 2 stands away from its pair. Its output registers sit
+45 um from the tables' pins, at (154.9, 51.1) um, and its weight registers
+27 um further on.
+
+The worst setup slack of each step at SS on run 9 is listed below, first
+with the flow's extraction and constraints, then with the sign-off's
+extraction and the functional constraints. The block's worst setup slack in
+the same sessions is 17.7 ps and 22.8 ps (22.9 ps in the sign-off's own
+timing). The row stage has no weight registers, so its second step ends at
+the row multipliers. Distance is that between the mean pin locations of
+the two register groups.
+
+=========  ====================  ====================  ====================  ===========
+Pair       Read to outputs (ps)  Outputs to weights    Weights onward (ps)   Distance um
+=========  ====================  ====================  ====================  ===========
+lane 0     66.8, 65.9            492.3, 498.5          26.9, 30.3            17.6
+lane 1     79.0, 81.9            458.3, 461.9          22.8, 27.2            12.9
+lane 2     85.3, 85.2            468.3, 473.4          26.4, 30.7            27.2
+lane 3     78.8, 80.2            477.4, 482.4          28.2, 34.5            5.1
+row        69.4, 71.5            57.7, 60.1            --                    --
+=========  ====================  ====================  ====================  ===========
+
+The step from the output registers to the weight registers keeps over
+450 ps in every lane, which is the room that this floorplan leaves for a
+pair that stands further from its lane. The step after the weight
+registers is the lane multiply, a path of 14 to 18 cells within 34 um,
+whose slack does not depend on the distance to the tables.
+
+The routing use of each channel between facing macros, and of the area
+over each inner table of the east column, is listed below. It is the
+routed length of signal and clock wire on each layer over the track length
+that the supply wires and macro obstructions leave free, from the detailed
+routes of run 9. Peak is the highest total of any tile of 2.16 um, and
+layer peak the highest share of one layer in any tile where at least half
+of that layer's tracks are free.
+
+===============  ====  ====  ====  ====  ====  ====  =====  ====  ==========
+Area             M2    M3    M4    M5    M6    M7    Total  Peak  Layer peak
+===============  ====  ====  ====  ====  ====  ====  =====  ====  ==========
+store row 0      11.9  19.2  20.9  22.5  11.7  15.6  17.3   42.9  63.5 M5
+store row 1      9.3   14.2  19.3  15.8  10.2  11.4  13.6   45.0  78.4 M7
+store row 2      12.3  18.0  20.7  19.2  9.4   16.1  16.4   43.8  77.5 M7
+store row 3      11.6  12.3  17.3  11.2  6.3   7.5   11.6   42.2  61.9 M5
+lane 0 pair      10.6  20.3  15.3  23.2  12.0  12.7  16.2   31.0  51.8 M5
+lane 1 pair      12.0  17.5  14.4  13.5  7.6   7.4   12.9   29.4  50.6 M5
+lane 2 pair      7.4   9.2   17.3  14.0  7.6   14.9  11.5   27.5  41.9 M7
+lane 3 pair      12.7  18.5  18.7  20.9  13.7  14.1  16.8   33.0  52.2 M5
+east column      10.6  14.8  16.4  16.0  9.9   12.2  13.6   33.0  52.2 M5
+over lane 1 B'   --    --    --    5.9   28.8  4.6   12.0   24.9  69.7 M6
+over lane 2 B'   --    --    --    0.3   37.4  1.2   11.1   24.6  68.3 M6
+over lane 3 B'   --    --    --    1.3   44.6  1.6   13.7   21.6  63.7 M6
+===============  ====  ====  ====  ====  ====  ====  =====  ====  ==========
+
+The global route counts its own capacity per gcell, after the layer
+adjustment, and put its tightest gcell of run 9 (91 %) over lane 1's B'
+table, where only M5 to M7 cross. That of run 8 (89 %) lay over lane 2's B'.
+Both are outside the channels, which the detailed routes fill to 12 to
+17 %.
+
+``make table-paths`` gives these figures for the layout in
+``build/bullfinch``. It runs ``scripts/report_table_paths.tcl`` in the
+place-and-route tool on ``6_final.odb`` with the flow's extraction and
+constraints, prints the summary and writes it to
+``reports/6_final_table_paths.rpt``, with the worst paths in full in
+``reports/6_final_table_path_details.rpt``. Another extraction is named in
+``TABLE_SPEF``, and the sign-off's figures come from
+``make table-paths SDC=constraints/func.sdc TABLE_SPEF=FILE``, where FILE is
+the SS extraction that the sign-off command wrote (``parasitics/SS.spef`` in
+its output folder).
