@@ -34,11 +34,11 @@ the shift-mode setup report at SS of the whole sign-off run on run 9
                                 -0.0249    0.1251   library setup time
                                            0.1012   slack (MET)
 
-The +301.2 ps that ``signoff_2.rst`` gives for run 8 is not the figure of
-the whole run of ``signoff_1.rst``, whose report has +101.2 ps in shift mode
-under the same constraints as run 9. It is the figure of
-``place_route_4.rst``, and it belongs to a reset bound of 350 ps with the
-input delay counted from the clock edge, which no commit holds. Up to
+The +301.2 ps that ``place_route_4.rst`` records for run 8 is not the
+figure of the whole run of ``signoff_1.rst``, whose report has +101.2 ps in
+shift mode under the same constraints as run 9. It belongs to a reset bound
+of 350 ps with the input delay counted from the clock edge, which no commit
+holds. Up to
 commit ``750e7a2`` the bound was 350 ps with the input delay placed at the
 mean clock arrival, and from ``f4f284f`` on it is 150 ps from the edge. To
 compare the paths, run 8 was rebuilt by ``make finish THREADS=4`` from

@@ -45,7 +45,7 @@ Figure                          signoff_1 (run 8)   signoff_2 (run 9)
 ==============================  ==================  ==================
 Setup slack, SS                 +16.1 ps            +22.9 ps
 Hold slack, FF                  +6.0 ps             +5.9 ps
-Setup slack, shift, SS          +301.2 ps           +74.4 ps
+Setup slack, shift, SS          +101.2 ps           +74.4 ps
 Clock latency, SS (mean)        255.1 ps            263.2 ps
 Clock skew                      26.9 ps             24.8 ps
 Port register skew              9.7 ps              15.2 ps
@@ -59,8 +59,9 @@ Coverage, lines and branches    100 %, 100 %        100 %, 100 %
 Mutants caught                  86.7 %, 85 %        86.7 %, 85 %
 ==============================  ==================  ==================
 
-The shift-mode setup slack is lower on run 9. Its cause has not been
-traced, and the slack stays far above zero at 5.0 ns.
+In both runs the shift-mode setup slack is that of the reset bound into
+the first synchronizer stage. It is lower on run 9 because the flow kept
+the smallest buffer on core_rst_n there (``closure_1.rst``).
 
 3 Own checks
 ============
