@@ -230,7 +230,7 @@ corner. Only lane 2 stands away from its pair. Its output registers sit
 The worst setup slack of each step at SS on run 9 is listed below, first
 with the flow's extraction and constraints, then with the sign-off's
 extraction and the functional constraints. The block's worst setup slack in
-the same sessions is 17.7 ps and 22.8 ps (22.9 ps in the sign-off's own
+the same runs is 17.7 ps and 22.8 ps (22.9 ps in the sign-off's own
 timing). The row stage has no weight registers, so its second step ends at
 the row multipliers. Distance is that between the mean pin locations of
 the two register groups.
@@ -279,8 +279,8 @@ over lane 3 B'   --    --    --    1.3   44.6  1.6   13.7   21.6  63.7 M6
 The global route counts its own capacity per gcell, after the layer
 adjustment, and put its tightest gcell of run 9 (91 %) over lane 1's B'
 table, where only M5 to M7 cross. That of run 8 (89 %) lay over lane 2's B'.
-Both are outside the channels, which the detailed routes fill to 12 to
-17 %.
+Both are outside the channels, which the detailed routes fill to 11.5 to
+17.3 %.
 
 ``make table-paths`` gives these figures for the layout in
 ``build/bullfinch``. It runs ``scripts/report_table_paths.tcl`` in the

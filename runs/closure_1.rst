@@ -97,7 +97,7 @@ Table pairs and channels
 ``make table-paths`` (``scripts/report_table_paths.tcl``) ran on run 9, once
 with the flow's extraction and constraints and once with the SS extraction
 of the whole sign-off run and ``constraints/func.sdc``. The block's worst
-setup slack at SS in these sessions is +17.7 ps and +22.8 ps. The
+setup slack at SS in these runs is +17.7 ps and +22.8 ps. The
 sign-off's own timing gives +22.9 ps, as it reads its own copy of the clock
 gate's Liberty. Each pair's worst setup path at SS from its output registers
 to its lane's weight registers is listed below, flow figure first.
