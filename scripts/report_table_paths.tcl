@@ -164,7 +164,7 @@ proc path_row {label from to} {
 # stage has no weight registers, because its multipliers take the table
 # output directly, so its second step ends wherever the output goes.
 set details {}
-set rows {}
+set step_rows {}
 set places {}
 foreach owner [lsort [dict keys $owners]] {
   set label [owner_label $owner]
@@ -173,16 +173,16 @@ foreach owner [lsort [dict keys $owners]] {
   }
   set macros [lmap inst [dict get $owners $owner] {sta::db_inst_to_sta $inst}]
   set captures [dict get $outputs $owner]
-  lappend rows [path_row "$label, read to outputs" $macros $captures]
+  lappend step_rows [path_row "$label, read to outputs" $macros $captures]
   set where [format "%-12s %16s %16s" $label \
     [format "(%.1f %.1f)" {*}[centre $macros]] [format "(%.1f %.1f)" {*}[centre $captures]]]
   if {[dict exists $weights $owner]} {
     set held [dict get $weights $owner]
-    lappend rows [path_row "$label, outputs to weights" $captures $held]
-    lappend rows [path_row "$label, weights onward" $held {}]
+    lappend step_rows [path_row "$label, outputs to weights" $captures $held]
+    lappend step_rows [path_row "$label, weights onward" $held {}]
     append where [format " %16s" [format "(%.1f %.1f)" {*}[centre $held]]]
   } else {
-    lappend rows [path_row "$label, outputs onward" $captures {}]
+    lappend step_rows [path_row "$label, outputs onward" $captures {}]
     append where [format " %16s" --]
   }
   lappend places $where
@@ -192,7 +192,7 @@ set paths_text "setup at the $slow corner, SDC $::env(SDC), parasitics $spef\n"
 append paths_text [format "block worst setup slack %.1f ps\n\n" [worst_slack -max -corner $slow]]
 append paths_text [format "%-28s %8s %8s %8s %8s %6s %6s\n" \
   step slack_ps apart_um reach_um hops_um cells fanout]
-append paths_text [join $rows \n]
+append paths_text [join $step_rows \n]
 append paths_text "\n\nmean pin location, um\n\n"
 append paths_text [format "%-12s %16s %16s %16s\n" pair macros outputs weights]
 append paths_text [join $places \n]
