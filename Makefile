@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
-.PHONY: all synth place route finish gds picture handoff signoff bench bench-four-state cases equivalence ci FORCE
+.PHONY: all synth place route finish gds picture handoff views signoff bench bench-four-state cases equivalence ci FORCE
 
 all: handoff
 
@@ -134,23 +134,44 @@ picture: $(STAMPS)/finish
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session a corner, because with several corners loaded the fast view
-# takes the slow clock-to-output times.
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_SPEF    := $(HANDOFF)/bullfinch_slow.spef $(HANDOFF)/bullfinch_fast.spef
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_common.tcl
+
+# The text views that integration reads without the flow, committed in
+# handoff/ and refreshed there by make views
+COMMITTED_VIEWS := bullfinch.lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),bullfinch_$(corner).lib) \
+                   $(foreach mode,$(HANDOFF_MODES),bullfinch_$(mode).sdc)
+
+# The parasitics come from OpenROAD on the final DEF, as sign-off extracts
+# them.
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 handoff: $(STAMPS)/handoff
 
-$(STAMPS)/handoff: $(STAMPS)/gds FORCE
-	$(call stage,handoff,$(STAMPS)/gds flow/handoff.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
-	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.lef $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.spef $(HANDOFF)/bullfinch.sdc \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bullfinch_$(corner).lib), \
+$(STAMPS)/parasitics: $(STAMPS)/finish FORCE
+	$(call stage,parasitics,$(STAMPS)/finish flow/handoff_parasitics.tcl $(FLOW_COMMON),$(HANDOFF_SPEF), \
 	  mkdir -p $(HANDOFF) && \
+	  HANDOFF_DIR=$(HANDOFF) CORNER=SS $(OPENROAD) flow/handoff_parasitics.tcl > $(LOGS)/handoff_parasitics.log 2>&1)
+
+# One session a corner for the Liberty views, and one a mode for the SDC.
+$(STAMPS)/handoff: $(STAMPS)/gds $(STAMPS)/parasitics FORCE
+	$(call stage,handoff,$(STAMPS)/gds $(STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
+	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.pins $(HANDOFF_SPEF) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)), \
 	  cp $(BUILD_DIR)/6_final.gds $(HANDOFF)/bullfinch.gds && \
 	  cp $(BUILD_DIR)/6_final.v $(HANDOFF)/bullfinch.v && \
-	  cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc doc/bullfinch.pins $(HANDOFF)/ && \
+	  cp doc/bullfinch.pins $(HANDOFF)/bullfinch.pins && \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PLACE_ROUTE) $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	  done && \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PLACE_ROUTE) $(LOGS)/handoff_$$mode.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
 	  done)
+
+views: handoff
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) handoff/
 
 # ----------------------------------------------------------------------------
 # Checks
