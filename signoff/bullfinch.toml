@@ -79,3 +79,21 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# make handoff writes them from the final layout, and make views copies
+# them into handoff/.
+[[rebuilt]]
+committed = "handoff/bullfinch.lef"
+built     = "build/handoff/bullfinch.lef"
+
+[[rebuilt]]
+committed = "handoff/bullfinch_*.lib"
+built     = "build/handoff/bullfinch_*.lib"
+
+[[rebuilt]]
+committed = "handoff/bullfinch_*.sdc"
+built     = "build/handoff/bullfinch_*.sdc"
