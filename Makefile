@@ -24,7 +24,7 @@ RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(w
 CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
-.PHONY: all synth place route finish gds picture handoff views signoff bench bench-four-state cases equivalence ci FORCE
+.PHONY: all synth place route finish gds picture handoff views view-timing signoff bench bench-four-state cases equivalence ci FORCE
 
 all: handoff
 
@@ -172,6 +172,27 @@ $(STAMPS)/handoff: $(STAMPS)/gds $(STAMPS)/parasitics FORCE
 
 views: handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) handoff/
+
+# Each Liberty view in a one-instance top against the routed block at its
+# corner, and each resolved SDC read without the sign-off helper at SS and
+# FF. Tables and reports go to build/view_timing.
+VIEW_TIMING     := build/view_timing
+VIEW_TIMING_ENV := HANDOFF_DIR=$(HANDOFF) OUTPUT_DIR=$(VIEW_TIMING)
+STA             := sta -no_init -no_splash -exit
+
+view-timing: handoff
+	@rm -rf $(VIEW_TIMING) && mkdir -p $(VIEW_TIMING)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  SIDE=view CORNER=$$corner $(VIEW_TIMING_ENV) $(STA) scripts/report_view_timing.tcl > $(VIEW_TIMING)/$${corner}_view.log 2>&1 && \
+	  SIDE=block CORNER=$$corner $(VIEW_TIMING_ENV) $(OPENROAD) scripts/report_view_timing.tcl > $(VIEW_TIMING)/$${corner}_block.log 2>&1 && \
+	  cat $(VIEW_TIMING)/$$corner.txt || { echo "view-timing: $$corner failed, see $(VIEW_TIMING)" >&2; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in SS FF; do \
+	    SIDE=sdc MODE=$$mode CORNER=$$corner $(VIEW_TIMING_ENV) $(OPENROAD) scripts/report_view_timing.tcl > $(VIEW_TIMING)/$${mode}_$${corner}.log 2>&1 && \
+	    cat $(VIEW_TIMING)/$${mode}_$$corner.txt || { echo "view-timing: $$mode at $$corner failed, see $(VIEW_TIMING)" >&2; exit 1; }; \
+	  done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
