@@ -64,9 +64,10 @@ These points remain open or rest on estimates:
 - Fifteen mutants of three draws survive because no port sequence that
   the specification allows can show them. Each is listed with its reason
   in `doc/verification.rst`.
-- The hand-off SDC files as written need the sign-off helper that places
-  port budgets at the mean clock arrival. `build/handoff/bullfinch.sdc`
-  holds the same constraints with every number resolved.
+- The hand-off SDC of each mode holds every number resolved and needs no
+  sign-off helper. In shift mode, OpenSTA with the kit's clock gate leaves
+  the 21,972 register inputs behind the gates untimed, which the sign-off
+  command times (`runs/handoff_views.rst`).
 
 ## Repository
 
@@ -83,6 +84,7 @@ These points remain open or rest on estimates:
 | scripts/ | testbench runner, CI steps and the own sign-off checks |
 | signoff/ | sign-off configuration, the locked limits and the feed points of the drop analysis |
 | runs/ | table of layout runs and a record of each run that decided something |
+| handoff/ | LEF, Liberty and resolved SDC views, as `make handoff` wrote them |
 
 ## Use
 
@@ -96,7 +98,9 @@ in `$FLOW_HOME`. Python needs `model/requirements.txt`.
 | `make bench` | the eleven testbench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make route`, `make gds` | the flow up to that stage, in `build/bullfinch` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at the slow and fast corners, the resolved SDC of both modes and the pin order in `build/handoff` |
+| `make views` | copies the LEF, Liberty and SDC views into `handoff/` |
+| `make view-timing` | each Liberty view in a one-instance top against the routed block, and the resolved SDC read without the helper |
 | `make signoff` | rebuilds what changed, then runs the sign-off command and the own checks |
 
 A stage reruns only when the content of its inputs changes. `build/` is
