@@ -12,9 +12,9 @@ Bullfinch own checks
 =========
 
 The sign-off command checks timing, electrical rules, the physical layout
-and the testbench. Six scripts of the project measure the targets that it
-does not. Each reads the final layout in ``build/bullfinch`` and the
-hand-off views in ``build/handoff`` by default, and takes other files as
+and the testbench. Seven scripts of the project measure the targets that it
+does not. Each reads the layout in ``build/bullfinch`` and the hand-off
+views in ``build/handoff`` by default, and takes other files as
 arguments, so that it can be pointed at a bad input. Each prints its
 figures, ends with a line that counts the passed and failed items, and
 exits with a non-zero status on a miss. A missing tool, file or report
@@ -31,6 +31,7 @@ Script                           Measures                                Limit
 ``scripts/check_slvt_share.py``  SLVT share of the placed cells          35 %
 ``scripts/check_clock_slew.sh``  slew at every clock-tree pin            60 ps, both modes, SS, TT and FF
 ``scripts/check_stall_path.sh``  slack of both stall-path segments       no negative slack, setup and hold, SS and FF
+``scripts/check_floorplan.py``   outline, macros, pins, chains, layers   the floorplan and scan targets, 12 items
 ===============================  ======================================  ==========================================
 
 ``make signoff`` runs every ``scripts/check_*`` after the sign-off command.
@@ -114,12 +115,23 @@ output register's gate (``u_vertex_output.u_output_gate``), whose enable
 (vtx_valid or a vertex arriving) does not depend on the stall register once
 simplified, so the netlist holds no path from it.
 
+2.7 Floorplan
+-------------
+
+The script holds the layout to the floorplan and scan targets of
+``flow/settings.tcl`` and ``doc/floorplan.rst``. It reads the DEF after the
+scan swap for the outline and the starting utilization, the placed DEF for
+the macros, the pins and the scan chains, and the routed DEF for the
+layers of the signal wires. CI runs it after the flow as well.
+
 3 Results on the current layout
 ===============================
 
-The figures below were taken on run 9 of ``runs/README.rst``, the layout
-that ``make`` built from commit ``f3d6d63``, with its hand-off views.
-Run times are wall-clock times on the shared machine.
+The figures below were taken on run 10, the layout that ``make`` built
+from commit ``540d102`` (``runs/place_route_5.rst``), with its hand-off
+views of commit ``fbb9482``. Run 10 is the layout of the whole sign-off
+run ``runs/signoff_3.rst``. Run times are wall-clock times on the shared
+machine.
 
 ==============  ======================================================  ======  ======
 Check           Figure                                                  Result  Time
@@ -130,9 +142,11 @@ Reset           cmd_ready and vtx_valid known in 32 of 32 cycles,       pass    
                 cmd_ready high from the fourth cycle after release
 Pin order       369 of 369 pins on the south edge and in order,         pass    1 s
                 x = 42.684 to 219.324 um
-SLVT share      11,314 of 76,208 cells, 14.85 %                         pass    1 s
-Clock slew      worst 49.7 ps at SS (table below)                       pass    123 s
-Stall path      worst 34.3 ps, hold at FF from vtx_ready (table below)  pass    113 s
+SLVT share      11,317 of 72,419 cells, 15.63 %                         pass    1 s
+Clock slew      worst 51.7 ps at SS (table below)                       pass    105 s
+Stall path      worst 19.8 ps, hold at FF from vtx_ready (table below)  pass    93 s
+Floorplan       12 of 12 items, starting utilization 62.00 %,           pass    5 s
+                aspect ratio 1.599, 16 chains of 648 flops
 ==============  ======================================================  ======  ======
 
 The worst clock-tree slew of each corner is given below. Both modes gave
@@ -141,9 +155,9 @@ the same figure at every corner.
 ======  =========  =================================================================
 Corner  Worst ps   Pin
 ======  =========  =================================================================
-SS      49.7       ``g_lane[3].u_lane.bd_lower[1][15]$_DFF_P_/CLK``
-TT      35.5       ``clkbuf_2_0__f_core_clk/A``
-FF      31.2       ``clkbuf_2_0__f_core_clk/A``
+SS      51.7       ``g_lane[3].u_lane.bd_lower[1][15]$_DFF_P_/CLK``
+TT      36.3       ``g_lane[3].u_lane.bd_lower[1][15]$_DFF_P_/CLK``
+FF      30.9       ``clkbuf_2_0__f_core_clk/A``
 ======  =========  =================================================================
 
 The slack of each stall-path segment is given below, in ps. The stall
@@ -153,11 +167,14 @@ output register's gate does not depend on it.
 ==================================  =======  =======
 Segment and check                   SS       FF
 ==================================  =======  =======
-vtx_ready to stall register, setup  110.2    220.0
-vtx_ready to stall register, hold   87.1     34.3
-stall register to enables, setup    101.8    372.0
-stall register to enables, hold     192.2    99.3
+vtx_ready to stall register, setup  147.9    237.9
+vtx_ready to stall register, hold   57.0     19.8
+stall register to enables, setup    100.3    371.0
+stall register to enables, hold     191.6    98.8
 ==================================  =======  =======
+
+On run 9 the worst stall-path slack was 34.3 ps (hold at FF from
+vtx_ready) and the worst clock-tree slew 49.7 ps at SS, on the same pin.
 
 4 Bad inputs
 ============
@@ -184,6 +201,10 @@ Clock slew             ``timing_bad.def``, ``.spef`` and ``.sdc``           504.
                                                                             exit 1
 Stall path             ``timing_bad.def``, ``.spef`` and ``.sdc``           hold slack of -271.1 ps at SS and -127.7 ps
                                                                             at FF from vtx_ready, exit 1
+Floorplan              ``check_floorplan_bad.def`` as all three layouts:    eight items fail, the chain trace stops
+                       a square die, one macro without a halo whose pins    because no flop samples core_rst_n, exit 1
+                       face the edge, three pins out of order, one on M8
+                       and on the north edge
 =====================  ===================================================  =============================================
 
 5 Limits of the checks
@@ -195,3 +216,8 @@ macro pins are estimates. The scan shift runs without delays and in two
 states, and the timing of shift is left to the sign-off command. The reset
 check runs the final netlist only, and the RTL is run in four states by the
 four-state testbench runs.
+
+The floorplan check reads the routed DEF of the detailed route stage by
+default, which on run 10 comes before the hold ECO. Pointed at
+``6_final.def`` of run 10 with ``--routed``, it passed its 12 items as
+well.
