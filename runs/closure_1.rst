@@ -94,23 +94,29 @@ and the shift mode has no other path near its period.
 Table pairs and channels
 ========================
 
+Run 10 (commit ``540d102``, ``place_route_5.rst``) has since replaced run 9
+as the final layout, so its figures stand beside those of run 9 below.
+
 ``make table-paths`` (``scripts/report_table_paths.tcl``) ran on run 9, once
 with the flow's extraction and constraints and once with the SS extraction
 of the whole sign-off run and ``constraints/func.sdc``. The block's worst
 setup slack at SS in these runs is +17.7 ps and +22.8 ps. The
 sign-off's own timing gives +22.9 ps, as it reads its own copy of the clock
-gate's Liberty. Each pair's worst setup path at SS from its output registers
-to its lane's weight registers is listed below, flow figure first.
+gate's Liberty. On run 10 the same two runs, the second with
+``build/handoff/bullfinch_slow.spef``, give +17.4 ps and +22.2 ps, as does
+the whole sign-off run on it (``signoff_3.rst``). Each pair's worst setup
+path at SS from its output registers to its lane's weight registers is
+listed below, flow figure first, with the cells of run 9 and then run 10.
 
-=========  ==================  ===========  =====  ======
-Pair       Slack (ps)          Distance um  Cells  Fanout
-=========  ==================  ===========  =====  ======
-lane 0     +492.3, +498.5      17.6         1      2
-lane 1     +458.3, +461.9      12.9         2      2
-lane 2     +468.3, +473.4      27.2         2      2
-lane 3     +477.4, +482.4      5.1          4      2
-row stage  +57.7, +60.1        --           19     8
-=========  ==================  ===========  =====  ======
+=========  ==================  ==================  ===========  ======  ======
+Pair       Run 9 slack (ps)    Run 10 slack (ps)   Distance um  Cells   Fanout
+=========  ==================  ==================  ===========  ======  ======
+lane 0     +492.3, +498.5      +496.5, +501.8      17.6         1, 1    2
+lane 1     +458.3, +461.9      +493.4, +495.3      12.9         2, 1    2
+lane 2     +468.3, +473.4      +483.6, +491.1      27.2         2, 1    2
+lane 3     +477.4, +482.4      +508.2, +513.5      5.1          4, 1    2
+row stage  +57.7, +60.1        +57.0, +61.9        --           19, 19  8
+=========  ==================  ==================  ===========  ======  ======
 
 Lane 1's paths are not within 10 ps of the block's worst, so the figures
 went into ``doc/floorplan.rst`` section 7 as the margin that this floorplan
@@ -122,7 +128,9 @@ shows the row multiply behind its output registers. The step after lane 1's
 weight registers, its multiply, keeps +22.8 ps (+27.2 ps), which is within
 10 ps of the block's worst. It is a path of 17 cells over 16 um, like the
 multiply of every lane (+26.4 to +28.2 ps in the flow), and does not depend
-on where the pair stands.
+on where the pair stands. On run 10 lane 1's multiply keeps +22.5 ps
+(+27.8 ps), again within 10 ps of the block's worst, while its step from
+the output registers keeps +493.4 ps.
 
 The channels take 11.5 to 17.3 % of their free tracks (M2 to M7), the east
 column 13.6 %, with 33.0 % in its tightest tile of 2.16 um and 52.2 % of M5
@@ -132,6 +140,9 @@ the inner B' tables of lanes 2 and 1, where only M5 to M7 cross, not in the
 channel. On run 9 the detailed routes fill M6 over those two tables to
 37.4 % (lane 2) and 28.8 % (lane 1) on average, and to 68.3 % and 69.7 % in
 the tightest tile.
+On run 10 the channels take 10.7 to 17.0 %, the east column 12.8 %, and
+the global route's tightest gcell (91 %) lies over lane 1's B' table again,
+where M6 is filled to 28.9 % on average and to 65.1 % in the tightest tile.
 
 The routing use is the project's own count of routed wire length against
 the track length that supply wires and macro obstructions leave free. Vias,
