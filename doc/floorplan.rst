@@ -16,7 +16,9 @@ the vertex pins in the south-east. The floorplan follows that flow. It is
 written in ``flow/floorplan.tcl``, with its values in ``flow/settings.tcl``,
 and ``scripts/check_floorplan.py`` holds the layout to it. The figures
 below come from the netlist of commit ``96519c1`` (four lanes) and the
-layout recorded in ``runs/place_route_4.rst``.
+layout recorded in ``runs/place_route_4.rst``, those of the clock tree and
+the table paths (sections 5 and 7) from the final layout, run 10
+(``runs/place_route_5.rst``).
 
 1 Outline
 =========
@@ -185,19 +187,28 @@ BUFx12 (LVT) with a BUFx12 root, aimed at 48 ps of slew to keep under the
 60 ps limit at the slow corner, with a skew bound of 30 ps, which the
 tool's hook in ``tools/`` passes to the tree builder. The constraints
 are read again after the tree, so that the port budgets count from the
-mean clock arrival, and setup and hold are repaired at both corners.
+mean clock arrival. Setup is then repaired at both corners, and hold only
+at the ends that miss on estimated wires. The macros' data inputs are left
+out there, because the estimate is pessimistic at their pins. The hold ECO
+stage (``flow/hold_eco.tcl``) repairs hold again on the
+extracted routed layout, to the margin of 5 ps derived in
+``runs/place_route_5.rst``, and routes the nets of the new cells.
 
-The tree of the four-lane run is summarized below.
+The tree of run 10 is summarized below, from the flow's clock report of
+the final layout and the tree builder's log, and from the clocks check of
+the whole sign-off run on it (``runs/signoff_3.rst``).
 
-============================  ==============================================
+============================  ===============================================================
 Figure                        Value
-============================  ==============================================
+============================  ===============================================================
 Sinks                         10,386 (10,368 flops, 18 macros)
-Clock buffers                 614, 8 levels
-Insertion delay, SS           221.2 to 286.7 ps at the sinks
-Skew, SS                      65.6 ps with OCV derates, 25.3 ps in the tree
-Worst slew                    48.7 ps (extracted, final layout)
-============================  ==============================================
+Clock buffers                 698 (310 BUFx4, 287 BUFx8, 101 BUFx12), 8 levels
+Insertion delay, SS           228.6 to 291.1 ps at the sinks with OCV derates
+Mean arrival, SS              263.7 ps at the registers, 24.5 ps from first to last (sign-off)
+Port registers, SS            507, at most 15.4 ps from the mean arrival (sign-off)
+Skew, SS                      62.5 ps with OCV derates, 24.7 ps in the tree
+Worst slew                    51.6 ps at SS (flow's extraction), 37.0 ps at TT (sign-off)
+============================  ===============================================================
 
 6 Scan chains
 =============
@@ -220,67 +231,74 @@ hop inverts.
 Each table pair's read data is taken by its output registers
 (``u_weights.b`` and ``u_weights.bd``), from which the lane's weight
 registers (``weight_b`` and ``weight_bd``) load once per window. On layout
-run 9 (commit ``f3d6d63``) the placer put the weight registers of every lane
-within 28 um of its pair's output registers. Lane 1's stand at
+run 10 (commit ``540d102``), as on run 9, the placer put the weight
+registers of every lane within 28 um of its pair's output registers. Lane 1's stand at
 (186.6, 24.3) um, beside its pair, and its multipliers fill the south-east
 corner. Only lane 2 stands away from its pair. Its output registers sit
 45 um from the tables' pins, at (154.9, 51.1) um, and its weight registers
 27 um further on.
 
-The worst setup slack of each step at SS on run 9 is listed below, first
+The worst setup slack of each step at SS on run 10 is listed below, first
 with the flow's extraction and constraints, then with the sign-off's
-extraction and the functional constraints. The block's worst setup slack in
-the same runs is 17.7 ps and 22.8 ps (22.9 ps in the sign-off's own
-timing). The row stage has no weight registers, so its second step ends at
+extraction (``build/handoff/bullfinch_slow.spef``) and the functional
+constraints. The block's worst setup slack in the same runs is 17.4 ps and
+22.2 ps, as in the sign-off's own timing of ``runs/signoff_3.rst``. The row stage has no weight registers, so its second step ends at
 the row multipliers. Distance is that between the mean pin locations of
 the two register groups.
 
 =========  ====================  ====================  ====================  ===========
 Pair       Read to outputs (ps)  Outputs to weights    Weights onward (ps)   Distance um
 =========  ====================  ====================  ====================  ===========
-lane 0     66.8, 65.9            492.3, 498.5          26.9, 30.3            17.6
-lane 1     79.0, 81.9            458.3, 461.9          22.8, 27.2            12.9
-lane 2     85.3, 85.2            468.3, 473.4          26.4, 30.7            27.2
-lane 3     78.8, 80.2            477.4, 482.4          28.2, 34.5            5.1
-row        69.4, 71.5            57.7, 60.1            --                    --
+lane 0     73.3, 74.6            496.5, 501.8          28.0, 32.4            17.6
+lane 1     82.1, 84.6            493.4, 495.3          22.5, 27.8            12.9
+lane 2     84.1, 84.6            483.6, 491.1          29.1, 35.0            27.2
+lane 3     77.8, 79.2            508.2, 513.5          30.8, 36.7            5.1
+row        65.7, 65.1            57.0, 61.9            --                    --
 =========  ====================  ====================  ====================  ===========
 
 The step from the output registers to the weight registers keeps over
-450 ps in every lane, which is the room that this floorplan leaves for a
+480 ps in every lane, which is the room that this floorplan leaves for a
 pair that stands further from its lane. The step after the weight
-registers is the lane multiply, a path of 14 to 18 cells within 34 um,
+registers is the lane multiply, a path of 15 to 18 cells within 30 um,
 whose slack does not depend on the distance to the tables.
+
+Lane 1's pair stands furthest from its lane in the planned order, but its
+paths from the tables are not within 10 ps of the block's worst setup slack
+at SS. Its read keeps 82.1 ps and its step to the weight registers
+493.4 ps. Only its multiply, at 22.5 ps (27.8 ps on the sign-off's
+extraction), is within 10 ps of the block's worst, and that path does not
+depend on where the pair stands.
 
 The routing use of each channel between facing macros, and of the area
 over each inner table of the east column, is listed below. It is the
 routed length of signal and clock wire on each layer over the track length
 that the supply wires and macro obstructions leave free, from the detailed
-routes of run 9. Peak is the highest total of any tile of 2.16 um, and
+routes of run 10. Peak is the highest total of any tile of 2.16 um, and
 layer peak the highest share of one layer in any tile where at least half
 of that layer's tracks are free.
 
 ===============  ====  ====  ====  ====  ====  ====  =====  ====  ==========
 Area             M2    M3    M4    M5    M6    M7    Total  Peak  Layer peak
 ===============  ====  ====  ====  ====  ====  ====  =====  ====  ==========
-store row 0      11.9  19.2  20.9  22.5  11.7  15.6  17.3   42.9  63.5 M5
-store row 1      9.3   14.2  19.3  15.8  10.2  11.4  13.6   45.0  78.4 M7
-store row 2      12.3  18.0  20.7  19.2  9.4   16.1  16.4   43.8  77.5 M7
-store row 3      11.6  12.3  17.3  11.2  6.3   7.5   11.6   42.2  61.9 M5
-lane 0 pair      10.6  20.3  15.3  23.2  12.0  12.7  16.2   31.0  51.8 M5
-lane 1 pair      12.0  17.5  14.4  13.5  7.6   7.4   12.9   29.4  50.6 M5
-lane 2 pair      7.4   9.2   17.3  14.0  7.6   14.9  11.5   27.5  41.9 M7
-lane 3 pair      12.7  18.5  18.7  20.9  13.7  14.1  16.8   33.0  52.2 M5
-east column      10.6  14.8  16.4  16.0  9.9   12.2  13.6   33.0  52.2 M5
-over lane 1 B'   --    --    --    5.9   28.8  4.6   12.0   24.9  69.7 M6
-over lane 2 B'   --    --    --    0.3   37.4  1.2   11.1   24.6  68.3 M6
-over lane 3 B'   --    --    --    1.3   44.6  1.6   13.7   21.6  63.7 M6
+store row 0      11.9  18.8  20.5  22.1  10.8  15.4  17.0   43.4  63.7 M7
+store row 1      9.1   14.7  18.7  16.5  10.5  10.5  13.6   45.9  72.1 M7
+store row 2      11.4  18.0  20.3  19.8  9.2   14.4  16.0   43.4  75.2 M7
+store row 3      9.7   11.8  17.7  10.9  5.9   8.3   11.2   41.3  56.8 M5
+lane 0 pair      10.4  20.9  14.0  22.5  12.0  10.1  15.7   29.2  50.0 M5
+lane 1 pair      11.8  17.0  13.1  13.6  7.9   4.9   12.3   26.8  44.3 M3
+lane 2 pair      6.7   9.0   15.2  13.5  8.5   12.0  10.7   25.1  37.5 M7
+lane 3 pair      12.0  16.7  17.1  19.5  13.6  15.6  15.8   34.4  46.5 M5
+east column      10.1  14.0  14.7  15.5  10.1  10.9  12.8   34.4  46.5 M5
+over lane 1 B'   --    --    --    6.5   28.9  4.5   12.3   25.7  65.1 M6
+over lane 2 B'   --    --    --    0.2   33.9  1.0   10.1   23.2  68.3 M6
+over lane 3 B'   --    --    --    1.7   43.0  1.4   13.3   22.1  61.8 M6
 ===============  ====  ====  ====  ====  ====  ====  =====  ====  ==========
 
 The global route counts its own capacity per gcell, after the layer
-adjustment, and put its tightest gcell of run 9 (91 %) over lane 1's B'
-table, where only M5 to M7 cross. That of run 8 (89 %) lay over lane 2's B'.
-Both are outside the channels, which the detailed routes fill to 11.5 to
-17.3 %.
+adjustment, and put its tightest gcell of run 10 (91 %, as on run 9) over
+lane 1's B' table, where only M5 to M7 cross. That of run 8 (89 %) lay over
+lane 2's B'. Both are outside the channels, which the detailed routes fill
+to 10.7 to 17.0 %.
 
 ``make table-paths`` gives these figures for the layout in
 ``build/bullfinch``. It runs ``scripts/report_table_paths.tcl`` in the
@@ -291,4 +309,5 @@ constraints, prints the summary and writes it to
 ``TABLE_SPEF``, and the sign-off's figures come from
 ``make table-paths SDC=constraints/func.sdc TABLE_SPEF=FILE``, where FILE is
 the SS extraction that the sign-off command wrote (``parasitics/SS.spef`` in
-its output folder).
+its output folder) or ``build/handoff/bullfinch_slow.spef``, which holds the
+same extraction.
