@@ -1,11 +1,11 @@
 ..
    ===========================================================================
    handoff_views.rst
-   Hand-off views of run 9 against the routed block
+   Hand-off views against the routed block
    ===========================================================================
 
 =====================================
-Hand-off views of run 9
+Hand-off views of runs 9 and 10
 =====================================
 
 1 Run
@@ -162,7 +162,40 @@ registers behind the gates are untimed. The sign-off command mends the
 gate's arc and times them, so the shift hold above is not the block's.
 A top that times shift mode with the kit's Liberty meets the same gap.
 
-5 Not checked
+5 Views of run 10
+=================
+
+The views were written again from run 10, the final layout
+(``place_route_5.rst``), and ``make view-timing`` ran on them with the
+scripts of commit ``fbb9482``. The binding bit of each figure is listed
+below in ps, view first and block second.
+
+=========  =========================  ===============  ===============
+Pins       Figure                     SS               FF
+=========  =========================  ===============  ===============
+cmd_data   setup                      93.53, 93.51     50.66, 50.69
+cmd_data   hold                       220.91, 221.02   136.31, 136.29
+vtx_ready  setup                      -15.02, -15.11   -21.51, -21.50
+vtx_ready  hold                       179.11, 179.20   113.41, 113.41
+vtx_data   clock to output, late      557.10, 557.01   310.08, 309.81
+vtx_data   clock to output, early     367.57, 368.00   210.27, 210.40
+cmd_ready  clock to output, late      459.81, 459.85   258.17, 258.15
+cmd_ready  clock to output, early     386.64, 387.12   222.93, 223.03
+=========  =========================  ===============  ===============
+
+At SS, TT and FF, 643 of the 644 figures of single bits agree within
+1 ps. The one beyond is the setup of cmd_data[6] again (8.64 ps at SS,
+4.89 ps at FF), for the reason given in section 3. The budgets now count
+from registers reached 267.97 ps late and 232.57 ps early at SS, around a
+mean arrival of 250.27 ps. Read without the helper, the resolved SDC
+gives the slack of the whole sign-off run on run 10 (``signoff_3.rst``)::
+
+   func SS: setup 22.23 ps, hold 11.03 ps, 0 unconstrained endpoints
+   func FF: setup 113.13 ps, hold 2.89 ps, 0 unconstrained endpoints
+   shift SS: setup 73.16 ps, hold 35.14 ps, 21972 unconstrained endpoints
+   shift FF: setup 113.13 ps, hold 10.75 ps, 21972 unconstrained endpoints
+
+6 Not checked
 =============
 
 The LEF and GDS were not placed in a top, and no top was routed or
