@@ -12,37 +12,67 @@ Bullfinch is delivered as a hard macro, ``bullfinch``, of 227.502 x
 142.290 um in ASAP7, placed with its long edge south. It has one clock,
 core_clk at 703 ps, one reset, core_rst_n, and 369 signal pins on the
 south edge. It uses M1 to M7 and leaves M8 and M9 to the top's power grid.
-The layout figures below come from layout run 9 (``runs/README.rst``) and
-the whole sign-off run on it, signoff_2 (``runs/signoff_2.rst``).
+The layout figures below come from layout run 10, the final layout, built
+by ``make`` from commit ``540d102`` (``runs/place_route_5.rst``), and from
+the whole sign-off run on it, signoff_3 (``runs/signoff_3.rst``).
 
 1 Views
 =======
 
 ``make handoff`` writes the views listed below into ``build/handoff`` from
-the final layout. The LEF, Liberty and resolved SDC files are also
-committed in ``handoff/``, each with a header that names what wrote it.
+the final layout. The LEF, the Liberty views and the resolved SDC files are
+also committed in ``handoff/``, each with a header that names what wrote
+it, and ``make views`` copies them there from a new build. The views of
+run 10 are those of commit ``fbb9482``.
 
-===================  ============================================  ===================
-File                 Content                                       Written by
-===================  ============================================  ===================
-bullfinch.lef        abstract, pins on M5 and M7, obstructions     flow/handoff.tcl
-bullfinch_SS.lib     timing model at SS, 0.63 V, 100 C             flow/handoff.tcl
-bullfinch_TT.lib     timing model at TT, 0.70 V, 25 C              flow/handoff.tcl
-bullfinch_FF.lib     timing model at FF, 0.77 V, 0 C               flow/handoff.tcl
-bullfinch.v          final netlist with the scan chains            flow/finish.tcl
-bullfinch.gds        layout with the kit's cell and macro layouts  flow/gds.py
-bullfinch_slow.spef  parasitics at the slow extraction corner      flow/handoff.tcl
-bullfinch_fast.spef  parasitics at the fast extraction corner      flow/handoff.tcl
-bullfinch_func.sdc   constraints of mode func, numbers resolved    flow/handoff.tcl
-bullfinch_shift.sdc  constraints of mode shift, numbers resolved   flow/handoff.tcl
-bullfinch.pins       pin order, copied from doc/bullfinch.pins     make handoff
-===================  ============================================  ===================
+===================  ==============================================  ==========================================  =========
+File                 Content                                         Written by                                  Committed
+===================  ==============================================  ==========================================  =========
+bullfinch.gds        layout with the kit's cells, macros left empty  copy of ``6_final.gds``                     no
+bullfinch.lef        abstract, pins on M5 and M7, obstructions       write_abstract_lef, ``flow/handoff.tcl``    yes
+bullfinch_SS.lib     timing model at SS, 0.63 V, 100 C               write_timing_model, ``flow/handoff.tcl``    yes
+bullfinch_TT.lib     timing model at TT, 0.70 V, 25 C                write_timing_model, ``flow/handoff.tcl``    yes
+bullfinch_FF.lib     timing model at FF, 0.77 V, 0 C                 write_timing_model, ``flow/handoff.tcl``    yes
+bullfinch.v          final netlist with the scan chains              copy of ``6_final.v``                       no
+bullfinch_slow.spef  parasitics of the final DEF                     OpenRCX, ``flow/handoff_parasitics.tcl``    no
+bullfinch_fast.spef  parasitics of the final DEF                     OpenRCX, ``flow/handoff_parasitics.tcl``    no
+bullfinch_func.sdc   constraints of mode func, numbers resolved      write_sdc, ``flow/handoff_sdc.tcl``         yes
+bullfinch_shift.sdc  constraints of mode shift, numbers resolved     write_sdc, ``flow/handoff_sdc.tcl``         yes
+bullfinch.pins       pin order                                       copy of ``doc/bullfinch.pins``              no
+===================  ==============================================  ==========================================  =========
 
-Each Liberty view is written with one corner loaded and without port
-drivers, which a view would count into every arc. It times the ports from
-the core_clk pin and holds the insertion delay as clock-tree path arcs.
-The top reads the resolved SDC, because the files in ``constraints/`` need
-a helper of the sign-off environment for the mean clock arrival.
+The kit has no drawn view of the SRAM macros, so the GDS holds them as
+empty cells. Each Liberty view is written in a session of its own corner,
+from the functional mode without the ports' driving cells, which a view
+would count into every arc. It times the ports from the core_clk pin and
+holds the insertion delay as clock-tree path arcs. The parasitics are
+extracted by OpenRCX in OpenROAD from the final DEF, as the sign-off
+command extracts them. ASAP7 has one set of extraction rules, so
+bullfinch_slow.spef and bullfinch_fast.spef hold the same extraction and
+differ only in their date line. On run 10 both equal the SS, TT and FF
+parasitics of signoff_3 apart from that line. The resolved SDC of each
+mode holds every number, and names the register that the port budgets
+count from, so the top reads it as it stands.
+
+``make view-timing`` times each Liberty view in a one-instance top against
+the routed block and reads each resolved SDC on the final layout
+(``runs/handoff_views.rst``). Its script, run in the same way on run 10,
+found 643 of the 644 figures of single bits within 1 ps of the block at SS,
+TT and FF. The exception is the setup of cmd_data[6] (8.6 ps apart at SS),
+which does not bind its bus. The resolved SDC of mode func gives the slack
+of signoff_3 (setup +22.2 ps at SS, hold +2.9 ps at FF). The top should
+time the views as follows:
+
+* Time the views with a propagated clock. They hold the block's clock-tree
+  delay, which an ideal clock at the top takes off every check.
+* Keep the top's 5 % derates on cells and nets, applied to the instance.
+  The views' check arcs hold the block's derates, but their
+  clock-to-output arcs hold no OCV, which the top's derates supply.
+* In shift mode every clock gate's test enable is held at 1, and plain
+  OpenSTA with the kit's clock gate then passes no rising edge, so the
+  21,972 register inputs behind the gates are left untimed. The
+  sign-off command times them. A top that times shift mode with the kit's
+  Liberty meets the same gap.
 
 2 Pins
 ======
@@ -51,9 +81,10 @@ All 369 signal pins are 0.024 x 0.084 um shapes on M5 at the south edge,
 0.480 um apart, in the order of ``doc/bullfinch.pins`` from west to east.
 ``scripts/check_pin_order.py`` fails on a pin of the hand-off LEF that is
 out of that order or off the south edge, and found all 369 in place on
-run 9. The pin groups of run 9 are listed below with the x of their first
-and last pin centre, the command interface toward the patch fetch unit in
-the west and the vertex interface toward the vertex cache in the east.
+run 10, where no pin moved from run 9. The pin groups are listed below with
+the x of their first and last pin centre, the command interface toward the
+patch fetch unit in the west and the vertex interface toward the vertex
+cache in the east.
 
 =================================  =====  ==========  ==========
 Pins                               Count  First (um)  Last (um)
@@ -77,34 +108,34 @@ targets. Each is the top's share of the cycle (top clock edge to input
 pin, or output pin to top capturing edge), counted from the mean arrival
 of core_clk at the block's registers. The block's share carries the 21 ps
 setup uncertainty and the 5 % derates. Every minimum delay is 0 ps. The
-budgets are listed below with the least slack of signoff_2 on run 9 (setup
-at SS, hold at FF), as ``scripts/report_port_slack.py`` reads it.
+budgets are listed below with the least slack of signoff_3 on run 10
+(setup at SS, hold at FF), as ``scripts/report_port_slack.py`` reads it.
 
 =============================  ===  =========  ===========  =================  ===============
 Ports                          Dir  Top share  Block share  Driver or load     Slack (ps)
 =============================  ===  =========  ===========  =================  ===============
-cmd_valid, cmd_type, cmd_data  in   281 ps     422 ps       BUFx2_ASAP7_75t_R  +34.0, +15.2
-cmd_ready                      out  281 ps     422 ps       4 fF               +214.5, +73.3
-vtx_ready                      in   352 ps     351 ps       BUFx2_ASAP7_75t_R  +34.9, +32.0
-vtx_valid, vtx_tag, vtx_data   out  316 ps     387 ps       8 fF               +77.4, +63.3
-scan_in, mode func             in   281 ps     422 ps       BUFx2_ASAP7_75t_R  +165.6, +18.1
-scan_out, mode func            out  281 ps     422 ps       8 fF               +141.3, +71.3
-data ports, mode shift         all  2,000 ps   3,000 ps     as in mode func    +2,612.0, +15.2
+cmd_valid, cmd_type, cmd_data  in   281 ps     422 ps       BUFx2_ASAP7_75t_R  +31.4, +5.0
+cmd_ready                      out  281 ps     422 ps       4 fF               +209.1, +76.2
+vtx_ready                      in   352 ps     351 ps       BUFx2_ASAP7_75t_R  +68.0, +18.6
+vtx_valid, vtx_tag, vtx_data   out  316 ps     387 ps       8 fF               +77.0, +63.6
+scan_in, mode func             in   281 ps     422 ps       BUFx2_ASAP7_75t_R  +183.3, +7.7
+scan_out, mode func            out  281 ps     422 ps       8 fF               +136.6, +71.4
+data ports, mode shift         all  2,000 ps   3,000 ps     as in mode func    +2,609.4, +5.0
 =============================  ===  =========  ===========  =================  ===============
 
 core_clk is timed with a BUFx2_ASAP7_75t_R at its pin. Its insertion delay
-on run 9 is listed below in ps, from the pin to the clock pins of the
+on run 10 is listed below in ps, from the pin to the clock pins of the
 10,368 registers and the 18 macros, each midway between its early and late
 arrival. ``scripts/report_clock_latency.tcl`` measured it, one session a
-corner, with the extraction of signoff_2, and its register figures equal
-the sign-off's. The macro figures are estimates.
+corner, with the extraction of signoff_3, and its register means equal the
+sign-off's mean clock arrival. The macro figures are estimates.
 
 =================  ==============  =====  =====  ===========  =====  =====
 Corner             Registers mean  Min    Max    Macros mean  Min    Max
 =================  ==============  =====  =====  ===========  =====  =====
-SS, 0.63 V, 100 C  263.2           247.2  272.0  266.1        262.1  268.9
-TT, 0.70 V, 25 C   194.2           178.5  201.9  195.1        192.6  198.2
-FF, 0.77 V, 0 C    154.8           139.9  162.3  154.6        151.3  158.4
+SS, 0.63 V, 100 C  263.7           247.5  271.9  266.4        262.1  269.1
+TT, 0.70 V, 25 C   194.5           178.7  202.3  195.4        193.1  198.9
+FF, 0.77 V, 0 C    155.0           140.0  162.5  154.8        151.9  158.9
 =================  ==============  =====  =====  ===========  =====  =====
 
 The top must balance its registers on the command and vertex interfaces to
@@ -133,16 +164,16 @@ VSS    horizontal  43.2 um   32.4, 75.6 and 118.8 um
 
 The drops of the block and the top add, so the specification's 3 % per
 rail (21 mV at 0.70 V) is shared between the two levels. The block's share
-below is the worst static drop of the sign-off's ir check in signoff_2 on
-run 9, with 70.4 mW of workload power, and the top keeps the rest. That
+below is the worst static drop of the sign-off's ir check in signoff_3 on
+run 10, with 70.5 mW of workload power, and the top keeps the rest. That
 power holds 37.4 mW in the macros, their typical Liberty power plus
 1.5 mW per fakeram_256x64 and 0.8 mW per fakeram7_128x64, so both shares
 are estimates.
 
 =====  ================  ================
-Rail   Block (run 9)     Left for the top
+Rail   Block (run 10)    Left for the top
 =====  ================  ================
-VDD    1.98 % (13.8 mV)  1.02 % (7.2 mV)
+VDD    1.96 % (13.7 mV)  1.04 % (7.3 mV)
 VSS    1.34 % (9.4 mV)   1.66 % (11.6 mV)
 =====  ================  ================
 
@@ -160,8 +191,8 @@ and the macros keep their contents.
 
 The constraints bound the path from the pin to the first synchronizer flop
 to 150 ps without clock latency, to keep that flop beside its pin. On
-run 9 it takes 41.5 ps plus 34.1 ps of setup at SS, leaving 74.4 ps
-(signoff_2). The top needs no timing constraint on core_rst_n.
+run 10 it takes 42.5 ps plus 34.3 ps of setup at SS, leaving 73.2 ps
+(signoff_3). The top needs no timing constraint on core_rst_n.
 
 6 Scan
 ======
@@ -170,20 +201,21 @@ The 10,368 registers are scan flops in 16 chains of 648, from scan_in[k]
 to scan_out[k], that shift while scan_en is high. Every hop inverts,
 because the scan flop has only an inverted output, so a chain passes its
 input unchanged. ``scripts/check_scan_shift.py`` simulated the final
-netlist of run 9 through all 16 chains and found 648 flops in each, with
-that polarity (signoff_2). Shift runs at 5.0 ns (200 MHz), and capture
-uses the functional clock and constraints. Shift timing passed sign-off at
-every corner, the least hold slack being +5.9 ps at FF on a scan hop.
+netlist of run 10 through all 16 chains and found 648 flops in each, with
+that polarity (``doc/checks.rst``). Shift runs at 5.0 ns (200 MHz), and
+capture uses the functional clock and constraints. Shift timing passed
+signoff_3 at every corner. Its least hold slack is +2.9 ps at FF, at the
+address input of a table macro, and +3.5 ps on a scan hop.
 
 scan_en must settle before the first shift edge and stay high through
 shift, and be low and settled before the capture edge and through capture.
 The sign-off modes hold it constant, and only the flow's constraints time
 it, at a 281 ps input delay (``constraints/flow.sdc``). It must therefore
 reach the pin 422 ps before the mean register arrival of the first edge
-that is to see it, and may change from that of the edge before. On run 9
-its paths meet this with +21.4 ps of setup slack at SS and +34.1 ps of
-hold slack at FF (``scripts/report_scan_enable.tcl``, extraction of
-signoff_2).
+that is to see it, and may change from that of the edge before. On run 10
+its paths meet this with +24.9 ps of setup slack at SS and +22.0 ps of
+hold slack at FF, both at the chip enable of a table macro
+(``scripts/report_scan_enable.tcl``, extraction of signoff_3).
 
 The SRAM macros are not in the chains. scan_en opens their clock gates, but
 their wrappers hold every chip enable low while scan_en is high, so shift
