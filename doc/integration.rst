@@ -55,10 +55,9 @@ mode holds every number, and names the register that the port budgets
 count from, so the top reads it as it stands.
 
 ``make view-timing`` times each Liberty view in a one-instance top against
-the routed block and reads each resolved SDC on the final layout
-(``runs/handoff_views.rst``). Its script, run in the same way on run 10,
-found 643 of the 644 figures of single bits within 1 ps of the block at SS,
-TT and FF. The exception is the setup of cmd_data[6] (8.6 ps apart at SS),
+the routed block and reads each resolved SDC on the final layout. On
+run 10, 643 of the 644 figures of single bits agree with the block within
+1 ps at SS, TT and FF (``runs/handoff_views.rst`` section 5). The exception is the setup of cmd_data[6] (8.6 ps apart at SS),
 which does not bind its bus. The resolved SDC of mode func gives the slack
 of signoff_3 (setup +22.2 ps at SS, hold +2.9 ps at FF). The top should
 time the views as follows:
