@@ -57,10 +57,11 @@ count from, so the top reads it as it stands.
 ``make view-timing`` times each Liberty view in a one-instance top against
 the routed block and reads each resolved SDC on the final layout. On
 run 10, 643 of the 644 figures of single bits agree with the block within
-1 ps at SS, TT and FF (``runs/handoff_views.rst`` section 5). The exception is the setup of cmd_data[6] (8.6 ps apart at SS),
-which does not bind its bus. The resolved SDC of mode func gives the slack
-of signoff_3 (setup +22.2 ps at SS, hold +2.9 ps at FF). The top should
-time the views as follows:
+1 ps at SS, TT and FF (``runs/handoff_views.rst`` section 5). The
+exception is the setup of cmd_data[6] (8.6 ps apart at SS), which does not
+bind its bus. The resolved SDC of mode func gives the slack of signoff_3
+(setup +22.2 ps at SS, hold +2.9 ps at FF). The top should time the views
+as follows:
 
 * Time the views with a propagated clock. They hold the block's clock-tree
   delay, which an ideal clock at the top takes off every check.
