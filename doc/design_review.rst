@@ -27,10 +27,12 @@ DR-1   high      A registered cmd_ready that is high during  cmd_ready stays reg
                  1, whose first beat then comes at 28. A     evaluate is taken (interface section 1.1).             every evaluate, loads accepted at every
                  decoded cmd_ready leaves 120 ps port to                                                            offset
                  port, against 116 to 127 ps of cells.
-DR-2   high      Copies of the ready register beside the     One stall register beside the vtx_ready pin,          placed and routed STA of both stall-path
-                 clock gates stand up to 205 um from the     buffered to every gate enable in the same cycle.      segments at SS and FF
-                 pin and miss the 279 ps input budget.                                                             (``scripts/check_stall_path.sh``), port-
-                                                                                                                   register skew in sign-off ``clocks``
+DR-2   high      Copies of the ready register beside the     One stall register beside the vtx_ready pin,          routed STA of both stall-path segments at
+                 clock gates stand up to 205 um from the     buffered to every gate enable in the same cycle.      SS and FF (``scripts/check_stall_path.sh``,
+                 pin and miss the 279 ps input budget.                                                             +19.8 ps worst on run 10, release run
+                                                                                                                   ``runs/release_1.rst``), port-register
+                                                                                                                   skew in sign-off ``clocks`` (15.4 ps,
+                                                                                                                   ``runs/signoff_3.rst``)
 DR-3   high      With vtx_ready low during reset every gate  The local reset is ORed into every gate enable, and   bench ``reset`` with vtx_ready low from
                  enable is 0, so valid bits survive and an   the synchronizer, reset registers and stall register  before assertion to 10 cycles after
                  old vertex appears after release.           run on the ungated clock.                             release, and ``tools/check_reset.sh``
@@ -45,17 +47,20 @@ DR-6   medium    A mirrored B' of -2048 negates to +2048,    Every encodable pac
                  four weights of -1.0 on -32768 exceed 18    saturating negation, saturating narrowing, index      extreme points, indices 0 to 255)
                  bits, and an index of 200 wraps to 56.      clamp at 128 (specification section 3).
 DR-7   medium    With scan_en at 1 the timer passes no       The flow's SDC leaves scan_en free, and only the      sign-off ``slack``, hold in ``shift`` at FF
-                 edge through an ICG, so gated registers     sign-off modes fix it.                                (+6.0 ps, ``runs/signoff_1.rst``)
+                 edge through an ICG, so gated registers     sign-off modes fix it.                                (+2.9 ps on run 10, ``runs/signoff_3.rst``
+                                                                                                                   and ``runs/release_1.rst``)
                  go untimed in shift while sign-off times
                  them.
 DR-8   medium    Four bank pairs and the row-weight pair     The row-weight pair stands south of the band beside   floorplan check on the measured outline
                  make 217 um, the whole core width.          the row stage.                                        (``scripts/check_floorplan.py``)
 DR-9   medium    A 25 fF SRAM clock pin on a leaf sized for  Each macro clock pin is a sink of its own gate,       ``scripts/check_clock_slew.sh`` at SS, TT
-                 12 fF gives 75 ps of slew and 21 ps of      seen by the tree builder with its capacitance.        and FF (48.7 ps worst), FF hold at every
-                 extra delay.                                                                                      macro input in the finish reports, and
+                 12 fF gives 75 ps of slew and 21 ps of      seen by the tree builder with its capacitance.        and FF (51.7 ps worst on run 10,
+                 extra delay.                                                                                      ``runs/release_1.rst``), sign-off hold at
+                                                                                                                   every macro input (+2.9 ps worst at FF,
+                                                                                                                   ``runs/signoff_3.rst``), and
                                                                                                                    ``scripts/report_macro_skew.tcl`` (each
-                                                                                                                   macro 15 to 31 ps after its address
-                                                                                                                   register at FF, ``runs/signoff_2.rst``)
+                                                                                                                   macro 14 to 31 ps after its address
+                                                                                                                   register at FF on run 10)
 DR-10  medium    Counted from the first accept, the ideal    The figure counts from the first to the last beat,    bench ``workload`` with a set switch
                  rate is below 500 for any length, and a     and a set switch puts the new set's first evaluate    inside the measured interval
                  set switch with the refill first loses a    ahead of the refill loads.
@@ -71,11 +76,12 @@ plan and is fixed in the specification.
 =====  ========  ==========================================  ====================================================  ==========================================
 ID     Severity  Failing case                                Fix                                                   Covered by
 =====  ========  ==========================================  ====================================================  ==========================================
-R2-1   high      A vertex cache that raises vtx_ready only   The stall is the registered ready low while the       bench ``late_ready``
-                 after vtx_valid holds the stall register    output register holds a vertex (specification
+R2-1   high      A vertex cache that raises vtx_ready only   The stall is the registered ready low while the       bench ``late_ready``, in sign-off ``bench``
+                 after vtx_valid holds the stall register    output register holds a vertex (specification         and ``gatesim`` (``runs/signoff_3.rst``)
                  at 0 from reset, so nothing is accepted     section 6), so the pipeline fills the output
                  and the block hangs.                        register first.
 R2-2   medium    A clock pin with 58 ps of slew at TT meets  The tree is built to 60 ps at the slow corner, and    ``scripts/check_clock_slew.sh`` on every
                  the plan's target but exceeds 60 ps at SS.  the own script reads every clock-tree pin (buffers,   clock-tree pin at SS, TT and FF in both
-                                                             gates and clock pins) at every corner and mode.       modes (48.7 ps worst, at SS)
+                                                             gates and clock pins) at every corner and mode.       modes (51.7 ps worst at SS on run 10,
+                                                                                                                   ``runs/release_1.rst``)
 =====  ========  ==========================================  ====================================================  ==========================================
