@@ -170,10 +170,12 @@ M6     horizontal  0.288      0.096       5.400       core, macros
 M7     vertical    0.544      0.480       10.800      supply pins
 =====  ==========  =========  ==========  ==========  ==============
 
-Each supply has 21 M7 pins. With every pin fed and 69.3 mW of workload
-power, sign-off read a static drop of 0.77 % (5.4 mV). The drop with the
-feed at the crossings of the top's M8 straps alone has not been computed,
-since the top's strap pitch is not yet known.
+Each supply has 21 M7 pins. The drop is computed with the supplies fed
+only where the top's M8 straps are assumed to cross them, at 63 points a
+net (``doc/integration.rst`` section 4). On run 10, with 70.5 mW of
+workload power, sign-off read a static drop of 1.96 % (13.7 mV) on VDD
+(``runs/signoff_3.rst``). With every M7 pin fed over its whole length, as
+an earlier layout was judged, the drop was 0.77 %.
 
 5 Clock
 =======

@@ -56,8 +56,10 @@ Mutants caught                  86.7 %, 85 %        86.7 %, 85 %
 
 Hold at FF is 3 ps thinner, as the hold ECO aims at 5 ps on the flow's
 extraction in place of the margin that the estimates and the macro derate
-left (``place_route_5.rst`` section 3). Its worst path is a scan hop, in
-both modes.
+left (``place_route_5.rst`` section 3). Its worst path, in both modes,
+runs from lane 2's table address register into ``addr_in[6]`` of its B'
+table macro, with no hold cell, at the macro's 50 ps hold check. The worst
+scan hop has +3.5 ps.
 
 3 Unchecked
 ===========
