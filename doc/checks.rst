@@ -217,7 +217,6 @@ states, and the timing of shift is left to the sign-off command. The reset
 check runs the final netlist only, and the RTL is run in four states by the
 four-state testbench runs.
 
-The floorplan check reads the routed DEF of the detailed route stage by
-default, which on run 10 comes before the hold ECO. Pointed at
-``6_final.def`` of run 10 with ``--routed``, it passed its 12 items as
-well.
+The floorplan check reads the final DEF for the routing layers, so that
+the wires of the hold ECO are counted. On run 10 it passed its 12 items on
+that DEF and on the DEF of the detailed route stage alike.

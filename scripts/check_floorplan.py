@@ -436,7 +436,7 @@ def main():
     parser.add_argument("--floorplan", default=os.path.join(BUILD, "2_2_scan_swap.def"),
                         help="DEF after the scan swap, for the starting utilization")
     parser.add_argument("--placed", default=os.path.join(BUILD, "3_3_place.def"))
-    parser.add_argument("--routed", default=os.path.join(BUILD, "5_2_route.def"))
+    parser.add_argument("--routed", default=os.path.join(BUILD, "6_final.def"))
     parser.add_argument("--no-routed", action="store_true",
                         help="check the routing layers in the settings only")
     arguments = parser.parse_args()
