@@ -73,10 +73,11 @@ The limitations below are known at release. None of them fails a limit.
   Liberty view, read at every corner with twice the OCV derate. Slack at
   the macro pins, the macros' power and therefore the static drop are
   estimates.
-* **DRC on sampled windows.** The sign-off command's DRC ran on 69 of the
-  345 windows of 10 um that it draws for this die. The markers in rules
-  that stock ASAP7 blocks also break are not judged, and the macros are
-  black boxes in DRC and LVS.
+* **DRC on sampled windows.** The sign-off command's DRC judges 69 of the
+  345 windows of 10 um of this die in a run. Five draws on run 10 covered
+  185 of them, all clean (``runs/release_1.rst`` section 3). The markers
+  in rules that stock ASAP7 blocks also break are not judged, and the
+  macros are black boxes in DRC and LVS.
 * **Unobservable mutants.** Fifteen mutants of three draws survive,
   because no port sequence that the specification allows can show them.
   Each is listed with its reason in ``doc/verification.rst`` section 8.

@@ -72,11 +72,27 @@ SLVT share                      15.63 %
 Scan                            16 chains of 648 flops
 ==============================  ============================================
 
-3 Unchecked
+3 DRC on further windows
+========================
+
+The DRC check of a whole run judges 69 of the die's 345 windows of 10 um,
+drawn by a seed. To judge more of the layout, the check ran alone on
+run 10 with four further draws (``signoff run ... --only drc --seed N``,
+N = 1 to 4). Each passed::
+
+   PASS  drc          3 of 3 items passed, 705 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+
+With the draw of the whole run, the five draws cover 185 different windows
+of 345, counted from the extent of each window's clipped layout. No
+marker outside the rules that stock blocks also break was found in any
+of them.
+
+4 Unchecked
 ===========
 
-DRC ran on 69 of the 345 windows, and the markers in rules that stock
-blocks also break were not judged. The macros are black boxes in DRC and
+DRC ran on 185 of the 345 windows over five draws, and the markers in
+rules that stock blocks also break were not judged. The macros are black boxes in DRC and
 LVS. The rtl check left 2,458 of 32,659 compare points to 20,000 random
 cycles. The drop assumes the top's M8 plan of ``doc/integration.rst``
 section 4. ``doc/release.rst`` section 4 lists these with their reasons.

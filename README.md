@@ -65,9 +65,9 @@ section 4):
   slack at macro pins, their power and the IR drop are estimates.
 - The drop assumes the top's M8 strap plan of `doc/integration.rst`
   section 4. A top with another plan must recompute it.
-- DRC was judged on 69 of the 345 windows that the sign-off command draws
-  for this die, and the rtl check left 2,458 of 32,659 compare points to
-  20,000 random cycles.
+- The sign-off command's DRC judges 69 of the 345 windows of this die in a
+  run. Five draws covered 185 of them, all clean. The rtl check left 2,458
+  of 32,659 compare points to 20,000 random cycles.
 - Fifteen mutants of three draws survive because no port sequence that
   the specification allows can show them. Each is listed with its reason
   in `doc/verification.rst`.
