@@ -63,6 +63,10 @@ section 4):
   (`runs/synthesis.rst`).
 - Every figure at the macros rests on their typical-only Liberty, so the
   slack at macro pins, their power and the IR drop are estimates.
+- Hold at FF is +2.9 ps, into a table macro's address input. The hold ECO
+  aims at 5 ps on the flow's extraction, which read at most 3.6 ps more
+  hold slack than the sign-off's on run 9 (`runs/place_route_5.rst`
+  section 3), so little is left beyond that margin.
 - The drop assumes the top's M8 strap plan of `doc/integration.rst`
   section 4. A top with another plan must recompute it.
 - The sign-off command's DRC judges 69 of the 345 windows of this die in a
