@@ -47,6 +47,11 @@ then applied the release bars, under which nothing may stand open, in
    SIGNOFF PASS bullfinch: 30 passed; not applicable: frozen, antenna,
    levels, faults
 
+``make signoff THREADS=8`` was repeated from a clean checkout of commit
+``f54cc8e``, which adds only records and documents to the release commit.
+It built the same final DEF, ended with ``SIGNOFF PASS bullfinch: 30
+passed``, and every own check passed again, in 18 min 44 s.
+
 2 Figures
 =========
 
