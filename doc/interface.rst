@@ -127,13 +127,23 @@ cmd_data bits      Field
 7                  set
 15 to 8            u index (above 128 is clamped to 128)
 23 to 16           exponent offset e, signed
-31 to 24           ignored
+24                 orientation flag (release 1.1 on; ignored in 1.0)
+31 to 25           ignored
 39+16l to 32+16l   v index of lane l (above 128 is clamped to 128)
 47+16l to 40+16l   tag of lane l
 =================  ====================================================
 
 The fields of lanes L and above are ignored. The domain point of lane l is
 (u/128, v_l/128) after clamping.
+
+From release 1.1, an evaluate with the orientation flag at 1 returns the
+normal of the negated vector -N in every one of its vertices
+(``doc/specification.rst`` section 4). A zero component stays +0.0 and
+every other component changes its sign only. Positions and tags do not
+change, and an evaluate with the flag at 0 returns exactly what release 1.0
+returns. The flag belongs to its own evaluate, so evaluates with different
+flags may follow each other back to back, under any backpressure and across
+a reset. Release 1.0 ignores bit 24.
 
 6 Vertex interface
 ==================

@@ -176,8 +176,16 @@ i = 0 to 3 and column j = 0 to 3.
    Pv_c = sat(rne(sum_i B'_i R_i, 11), 18).
 5. N_x = Pu_y Pv_z - Pu_z Pv_y, N_y = Pu_z Pv_x - Pu_x Pv_z and
    N_z = Pu_x Pv_y - Pu_y Pv_x, exactly.
-6. The vertex is P_x, P_y, P_z (s = -13, k = e) and N_x, N_y, N_z
+6. From release 1.1, if the orientation flag (bit 24 of the packet) is 1,
+   N_x, N_y and N_z are negated exactly, so the normal is -N.
+7. The vertex is P_x, P_y, P_z (s = -13, k = e) and N_x, N_y, N_z
    (s = -4, k = 2e) in FP32, with tag_l.
+
+By the rules of section 3.1 a negated zero component still gives +0.0, and
+every other component gives the same result as without the flag with the
+sign bit inverted. That includes the infinities of overflow and the signed
+zeros of underflow. Release 1.0 ignores the flag, and a packet with the flag
+at 0 gives the same vertices in both releases.
 
 The reference model ``model/bullfinch_model.py`` implements exactly this,
 and the testbench compares every bit of every vertex with it.
@@ -224,6 +232,12 @@ window (a phase term in their clock-gate enables), because the next window's
 reads start before the current window's last phase. For the same reason the
 lanes convert P to FP32 as it arrives and hold the tangents until the cross
 product has taken them.
+
+From release 1.1 each lane carries the evaluate's orientation flag beside
+its exponent offset, in registers that load with the offset's once per
+window. The second stage of each normal conversion inverts the sign of a
+non-zero result while it adds the offset, so no stage is added, and the
+latency and throughput are those of release 1.0.
 
 The front end accepts the next evaluate in the last two cycles of a window,
 so back-to-back evaluates leave no gap. An evaluate accepted in the
@@ -340,3 +354,10 @@ Core       220.590 x 137.970               (3.456, 2.160)
 
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/``.
+
+Release 1.1 adds the orientation flag as a functional ECO on the routed
+layout of release 1.0. The frozen RTL and the release 1.0 flow stay as they
+are. The RTL, model and test changes are the patch
+``eco/orientation_flag.patch``, which the build applies to a copy of the
+sources, and the layout change is the scripted ECO stage described in
+``runs/eco_1.rst``.
