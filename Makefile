@@ -38,7 +38,7 @@ all: handoff
 #
 # $(call stage,NAME,INPUTS,OUTPUTS,COMMAND,SETTINGS)
 define stage
-@mkdir -p $(STAMPS) $(LOGS)
+@mkdir -p $(@D) $(@D)/../logs
 @for input in $(2); do \
   [ -e "$$input" ] || { echo "$(1): $$input does not exist yet, so this stage cannot run" >&2; exit 1; }; \
 done
@@ -47,7 +47,7 @@ if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
   echo "$(1): inputs unchanged, kept"; \
 else \
   rm -f $@; \
-  echo "$(1): running, logs in $(LOGS)"; \
+  echo "$(1): running, logs in $(patsubst %/stamps,%/logs,$(@D))"; \
   $(4) && echo "$$sum" > $@ && echo "$(1): done"; \
 fi
 endef
@@ -162,18 +162,23 @@ $(STAMPS)/parasitics: $(STAMPS)/finish FORCE
 	  HANDOFF_DIR=$(HANDOFF) CORNER=SS $(OPENROAD) flow/handoff_parasitics.tcl > $(LOGS)/handoff_parasitics.log 2>&1)
 
 # One session a corner for the Liberty views, and one a mode for the SDC.
+# $(call views,LAYOUT,HANDOFF,LOGS)
+define views
+cp $(1)/6_final.gds $(2)/bullfinch.gds && \
+cp $(1)/6_final.v $(2)/bullfinch.v && \
+cp doc/bullfinch.pins $(2)/bullfinch.pins && \
+for corner in $(HANDOFF_CORNERS); do \
+  BUILD_DIR=$(1) HANDOFF_DIR=$(2) CORNER=$$corner $(PLACE_ROUTE) $(3)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+done && \
+for mode in $(HANDOFF_MODES); do \
+  BUILD_DIR=$(1) HANDOFF_DIR=$(2) MODE=$$mode $(PLACE_ROUTE) $(3)/handoff_$$mode.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
+done
+endef
+
 $(STAMPS)/handoff: $(STAMPS)/gds $(STAMPS)/parasitics FORCE
 	$(call stage,handoff,$(STAMPS)/gds $(STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
 	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.pins $(HANDOFF_SPEF) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)), \
-	  cp $(BUILD_DIR)/6_final.gds $(HANDOFF)/bullfinch.gds && \
-	  cp $(BUILD_DIR)/6_final.v $(HANDOFF)/bullfinch.v && \
-	  cp doc/bullfinch.pins $(HANDOFF)/bullfinch.pins && \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PLACE_ROUTE) $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	  done && \
-	  for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PLACE_ROUTE) $(LOGS)/handoff_$$mode.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
-	  done)
+	  $(call views,$(BUILD_DIR),$(HANDOFF),$(LOGS)))
 
 views: handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) handoff/
@@ -200,6 +205,87 @@ view-timing: handoff
 	done
 
 # ----------------------------------------------------------------------------
+# ECO 1: orientation flag, release 1.1
+# ----------------------------------------------------------------------------
+
+# The patch in eco/ applies to a copy of the sources, whose synthesis is
+# compared with the release's. The logic that differs is placed and routed
+# on the release's final database, which stays as it is.
+ECO_DIR     := build/eco1
+ECO_SOURCE  := $(ECO_DIR)/src
+ECO_STAMPS  := $(ECO_DIR)/stamps
+ECO_LOGS    := $(ECO_DIR)/logs
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_PATCH   := eco/orientation_flag.patch
+ECO_COPIED  := rtl model tb tests scripts tools constraints design.json
+ECO_SPEF    := $(ECO_HANDOFF)/bullfinch_slow.spef $(ECO_HANDOFF)/bullfinch_fast.spef
+
+ECO_CELL_VIEWS = \
+  $(foreach flavour,L SL R,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  $(addprefix --liberty ,$(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(EQUIV_LIBERTY)))
+
+.PHONY: eco-source eco-synth eco-route eco-finish eco-handoff eco-views eco-picture eco-signoff eco-equivalence
+
+eco-source: $(ECO_STAMPS)/source
+eco-synth: $(ECO_STAMPS)/synth
+eco-route: $(ECO_STAMPS)/route
+eco-finish: $(ECO_STAMPS)/finish
+eco-handoff: $(ECO_STAMPS)/handoff
+
+$(ECO_STAMPS)/source: FORCE
+	$(call stage,eco_source,$(ECO_PATCH) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')), \
+	  $(ECO_SOURCE)/design.json $(ECO_DIR)/design.json, \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && \
+	  patch -d $(ECO_SOURCE) -p1 --batch --quiet < $(ECO_PATCH) > $(ECO_LOGS)/source.log 2>&1 && \
+	  python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_DIR)/design.json)
+
+# Synthesis of the patched RTL, in the copy, by the release's script
+$(ECO_STAMPS)/synth: $(ECO_STAMPS)/source FORCE
+	$(call stage,eco_synth,$(ECO_STAMPS)/source $(SYNTH_SCRIPTS),$(ECO_DIR)/synth/bullfinch.v, \
+	  ( cd $(ECO_SOURCE) && $(SYNTHESIZE) $(CURDIR)/$(ECO_DIR)/synth $(LANES) > $(CURDIR)/$(ECO_LOGS)/synth.log 2>&1 ),LANES=$(LANES))
+
+# Cells to add and register pins to connect anew
+$(ECO_STAMPS)/difference: $(ECO_STAMPS)/synth $(STAMPS)/finish FORCE
+	$(call stage,eco_difference,$(ECO_STAMPS)/synth $(STAMPS)/synth $(STAMPS)/finish flow/eco_netlist.py,$(ECO_DIR)/patch.tcl, \
+	  mkdir -p $(ECO_DIR)/reports && \
+	  python3 flow/eco_netlist.py --release $(NETLIST) --patched $(ECO_DIR)/synth/bullfinch.v \
+	    --layout $(BUILD_DIR)/6_final.v $(ECO_CELL_VIEWS) --out $(ECO_DIR)/patch.tcl \
+	    --report $(ECO_DIR)/reports/eco_difference.rpt > $(ECO_LOGS)/difference.log 2>&1)
+
+$(ECO_STAMPS)/route: $(ECO_STAMPS)/difference FORCE
+	$(call stage,eco_route,$(ECO_STAMPS)/difference flow/eco_route.tcl $(FLOW_COMMON),$(ECO_DIR)/6_1_eco_route.odb, \
+	  BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/6_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  $(PLACE_ROUTE) $(ECO_LOGS)/eco_route.log flow/eco_route.tcl > /dev/null)
+
+$(ECO_STAMPS)/finish: $(ECO_STAMPS)/route FORCE
+	$(call stage,eco_finish,$(ECO_STAMPS)/route flow/eco_finish.tcl $(FLOW_COMMON), \
+	  $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v, \
+	  BUILD_DIR=$(ECO_DIR) $(PLACE_ROUTE) $(ECO_LOGS)/eco_finish.log flow/eco_finish.tcl > /dev/null)
+
+$(ECO_STAMPS)/gds: $(ECO_STAMPS)/finish FORCE
+	$(call stage,eco_gds,$(ECO_STAMPS)/finish flow/gds.py,$(ECO_DIR)/6_final.gds, \
+	  BUILD_DIR=$(ECO_DIR) klayout -zz -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1)
+
+$(ECO_STAMPS)/parasitics: $(ECO_STAMPS)/finish FORCE
+	$(call stage,eco_parasitics,$(ECO_STAMPS)/finish flow/handoff_parasitics.tcl $(FLOW_COMMON),$(ECO_SPEF), \
+	  mkdir -p $(ECO_HANDOFF) && \
+	  BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF) CORNER=SS $(OPENROAD) flow/handoff_parasitics.tcl > $(ECO_LOGS)/handoff_parasitics.log 2>&1)
+
+$(ECO_STAMPS)/handoff: $(ECO_STAMPS)/gds $(ECO_STAMPS)/parasitics FORCE
+	$(call stage,eco_handoff,$(ECO_STAMPS)/gds $(ECO_STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
+	  $(ECO_HANDOFF)/bullfinch.gds $(ECO_HANDOFF)/bullfinch.v $(ECO_HANDOFF)/bullfinch.pins $(ECO_SPEF) $(addprefix $(ECO_HANDOFF)/,$(COMMITTED_VIEWS)), \
+	  $(call views,$(ECO_DIR),$(ECO_HANDOFF),$(ECO_LOGS)))
+
+eco-views: eco-handoff
+	mkdir -p handoff/1.1
+	cp $(addprefix $(ECO_HANDOFF)/,$(COMMITTED_VIEWS)) handoff/1.1/
+
+eco-picture: $(ECO_STAMPS)/finish
+	BUILD_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(ECO_LOGS)/picture.log 2>&1
+	BUILD_DIR=$(ECO_DIR) klayout -zz -r flow/layout_image.py >> $(ECO_LOGS)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -208,10 +294,23 @@ view-timing: handoff
 # the target fails if any of them failed.
 SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*.sh scripts/check_*.py scripts/check_*.tcl))
 
-signoff: handoff
+# The own checks on the ECO layout, one line each, with their arguments.
+# Every scripts/check_* must have a line here.
+ECO_CHECKS := \
+  scripts/check_clock_slew.sh:--def=$(ECO_DIR)/6_final.def:--spef=$(ECO_DIR)/6_final.spef:--work=build/checks/eco1/clock_slew \
+  scripts/check_floorplan.py:--placed=$(ECO_DIR)/6_final.def:--routed=$(ECO_DIR)/6_final.def \
+  scripts/check_pin_order.py:--lef=$(ECO_HANDOFF)/bullfinch.lef \
+  scripts/check_scan_shift.py:--netlist=$(ECO_DIR)/6_final.v:--work=build/checks/eco1/scan_shift \
+  scripts/check_slvt_share.py:--def=$(ECO_DIR)/6_final.def \
+  scripts/check_stall_path.sh:--def=$(ECO_DIR)/6_final.def:--spef=$(ECO_DIR)/6_final.spef:--work=build/checks/eco1/stall_path
+
+signoff: handoff eco-handoff
 	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
 	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
+	@missing="$(filter-out $(foreach check,$(ECO_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
+	[ -z "$$missing" ] || { echo "signoff: no ECO line for $$missing" >&2; exit 1; }
 	@failed=0; \
+	echo "signoff: release 1.0"; \
 	signoff run signoff/bullfinch.toml || failed=1; \
 	echo "signoff: four-state testbench runs"; \
 	$(FOUR_STATE_BENCH) || failed=1; \
@@ -225,6 +324,23 @@ signoff: handoff
 	    *.tcl) $(PLACE_ROUTE) $(LOGS)/$$(basename $$script .tcl).log $$script || failed=1 ;; \
 	  esac; \
 	done; \
+	echo "signoff: release 1.1, the ECO on release 1.0"; \
+	signoff run signoff/bullfinch_eco1.toml || failed=1; \
+	echo "signoff: four-state testbench runs of the patched sources"; \
+	( cd $(ECO_SOURCE) && $(FOUR_STATE_BENCH) ) || failed=1; \
+	echo "signoff: four-state reset of the ECO netlist"; \
+	$(FOUR_STATE_RESET) --netlist $(ECO_DIR)/6_final.v --work build/checks/eco1/reset || failed=1; \
+	for check in $(ECO_CHECKS); do \
+	  script=$${check%%:*}; \
+	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
+	  echo "signoff: $$script on the ECO layout"; \
+	  case $$script in \
+	    *.py) python3 $$script $$arguments || failed=1 ;; \
+	    *.sh) bash $$script $$arguments || failed=1 ;; \
+	  esac; \
+	done; \
+	echo "signoff: mutants of the flag path"; \
+	( cd $(ECO_SOURCE) && bash scripts/flag_mutants.sh ) || failed=1; \
 	exit $$failed
 
 # Hold cells of the final layout by the class of pin that they serve
@@ -271,6 +387,20 @@ equivalence: $(if $(filter $(BUILD_DIR)/6_final.v,$(EQUIV_NETLIST)),$(STAMPS)/fi
 	$(EQUIV_REFERENCE) $$folder/in/reference.v $(RTL) > $(LOGS)/equivalence_reference.log 2>&1 && \
 	$(EQUIV_STRIP) $(EQUIV_NETLIST) $$folder/in/netlist.v && \
 	cp -r $(BUILD_DIR)/synth/stages $$folder/in/stages && \
+	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
+	cd $$folder && $(EQUIV)
+
+# The ECO's final netlist against the patched RTL, with the hints of the
+# patched synthesis
+ECO_EQUIV_DIR     := $(ECO_DIR)/equivalence
+ECO_EQUIV_NETLIST ?= $(ECO_DIR)/6_final.v
+
+eco-equivalence: $(ECO_STAMPS)/finish
+	@mkdir -p $(ECO_LOGS) && folder=$$(realpath -m $(ECO_EQUIV_DIR)) && \
+	rm -rf $$folder && mkdir -p $$folder/in && \
+	$(EQUIV_REFERENCE) $$folder/in/reference.v $(addprefix $(ECO_SOURCE)/,$(RTL)) > $(ECO_LOGS)/equivalence_reference.log 2>&1 && \
+	$(EQUIV_STRIP) $(ECO_EQUIV_NETLIST) $$folder/in/netlist.v && \
+	cp -r $(ECO_DIR)/synth/stages $$folder/in/stages && \
 	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
 	cd $$folder && $(EQUIV)
 
