@@ -15,3 +15,19 @@ bullfinch,setup_slack_ns,0.02223
 bullfinch,synth_cells,63306
 bullfinch,timed_endpoints,44594
 bullfinch,wire_length_um,438486
+bullfinch-eco1,bench_cycles,628
+bullfinch-eco1,bench_eval_latency_cycles,23
+bullfinch-eco1,bench_vertices_per_kcycle,669
+bullfinch-eco1,cell_area_um2,10754.9
+bullfinch-eco1,core_area_um2,30434.8
+bullfinch-eco1,die_area_um2,32371.3
+bullfinch-eco1,excepted_endpoints,4
+bullfinch-eco1,exceptions,6
+bullfinch-eco1,hold_slack_ns,0.002929
+bullfinch-eco1,max_delays_ns,0.15
+bullfinch-eco1,period_ns,0.703
+bullfinch-eco1,power_mw,70.5249
+bullfinch-eco1,setup_slack_ns,0.022217
+bullfinch-eco1,synth_cells,63409
+bullfinch-eco1,timed_endpoints,44658
+bullfinch-eco1,wire_length_um,439840
