@@ -59,6 +59,27 @@ step floorplan python3 scripts/check_floorplan.py
 step equivalence make equivalence
 
 # ----------------------------------------------------------------------------
+# Release 1.1, the ECO on the routed layout
+# ----------------------------------------------------------------------------
+
+# The patch applies to a copy of the sources, whose model, bench, coverage
+# and mutants run as the release's do. The ECO stage then runs on the
+# release's final database through its detailed route, and its netlist is
+# proved equal to the patched RTL.
+step eco_source make eco-source THREADS="$THREADS"
+
+step eco_model python3 -m pytest -q -p no:cacheprovider build/eco1/src/model/test_model.py
+
+step eco_function signoff run signoff/bullfinch_eco1.toml \
+  --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_eco_function
+
+step eco_mutants bash build/eco1/src/scripts/flag_mutants.sh
+
+step eco_flow make eco-finish THREADS="$THREADS"
+
+step eco_equivalence make eco-equivalence THREADS="$THREADS"
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
