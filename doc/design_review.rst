@@ -85,3 +85,45 @@ R2-2   medium    A clock pin with 58 ps of slew at TT meets  The tree is built t
                                                              gates and clock pins) at every corner and mode.       modes (51.7 ps worst at SS on run 10,
                                                                                                                    ``runs/release_1.rst``)
 =====  ========  ==========================================  ====================================================  ==========================================
+
+3 Review of release 1.1
+=======================
+
+The orientation flag of release 1.1 and the plan of its ECO on the routed
+layout of release 1.0 were reviewed by a reader who had only the change
+and the plan. The cases below held for that plan. The fix is the one in the
+patch, the ECO stages or the records, and ``runs/eco_1.rst`` gives the
+figures of the covering runs.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+E-1    high      The start database holds its fill, so no    The ECO removes the fill first, places each copied    the ECO's placement gate, and sign-off
+                 site is free for the new cells. A copied    gate at the centroid of its placed pins in four       ``frozen`` with placement kept
+                 gate has no place, and start cells that     passes, and keeps every start cell locked while it
+                 are placed again before hold repair can     legalizes, also through the hold repair, whose
+                 move.                                       start cells are also dont_touch. Fill comes last.
+E-2    medium    A new cell on a former filler site lies     None needed: signal routing is held to M2 to M7       router violations 0 in both ECO stages,
+                 under an M1 wire of a net that is not       (``flow/settings.tcl``), so no M1 wire of a net       sign-off ``drc`` and ``lvs``
+                 routed again.                               crosses a site.
+E-3    medium    A sweep of cells without a load also        Only the drivers of nets that the ECO disconnected    sign-off ``frozen`` (12 removed gates,
+                 removes tap cells, fill and other cells     are removed, recursively, and only gates with an      each listed), ``drc`` and ``lvs``
+                 without an output.                          output that are not flops, clock gates or macros.
+E-4    medium    Chains of 649 flops shift inverted data,    The shift check traces every chain and finds its      ``scripts/check_scan_shift.py`` on the ECO
+                 four flag flops of a lane share a nearest   length and inversion itself. Chains take one new      netlist, and sign-off hold in ``shift``
+                 chain, and new links join leaves of         flop each by a least-cost match improved by swaps,    and ``func`` at FF
+                 different gated trees.                      and hold is repaired on the flow's constraints,
+                                                             which time the scan links in both modes.
+E-5    medium    A cone input whose release driver was       Nets are matched by simulated value, and every        ``make eco-equivalence`` (eqcheck, ECO
+                 removed or rebuilt by the flow cannot be    release net of the same value whose driver survives   netlist against the patched RTL)
+                 found by the driver's name.                 is tried. Where none survives, the driver is copied
+                                                             from the patched netlist in turn.
+E-6    medium    A sign test on the packed result leaves     The RTL takes the zero test on X, before packing.     cases ``flag_zero`` and ``flag_limits``
+                 an underflowed X of one LSB at 0x00000000   Cases run both flags on both signs of X at overflow,  (offsets -128 to 127), ``flag_random`` and
+                 with the flag set. A bench with zeros in    underflow and exact zeros, and bits 31 to 25 are      ``flag_single`` (bits 31 to 25 set), and
+                 bits 31 to 25 lets a flag decoded from      drawn at random or set in ``flag_random`` and         ``scripts/flag_mutants.sh`` (zero test,
+                 all of them survive.                        ``flag_single``.                                      infinity, flush and bit-select mutants)
+E-7    low       Two separate syntheses map an unchanged     Registers are compared by simulated values of their   ``build/eco1/reports/eco_difference.rpt``
+                 cone differently, so a structural hash      inputs, not by structure, so only the 12 sign bits    and the ``cells_added`` goal
+                 counts it as changed and copies it.         of the lane results count as changed.
+=====  ========  ==========================================  ====================================================  ==========================================
