@@ -358,3 +358,33 @@ The NumPy comparison is valid because float64 holds every value of up to 37
 bits exactly, so one cast to float32 gives the correctly rounded result. It
 is restricted to results in the normal range. Each test was made to fail once
 with a deliberately broken model, table or expected value before it was kept.
+
+6 Release 1.1
+=============
+
+The model of release 1.1 is part of the patch ``eco/orientation_flag.patch``
+and runs in the patched copy (``build/eco1/src/model``). Its evaluate reads
+bit 24 of the packet and negates N_x, N_y and N_z exactly before the FP32
+conversion, so the rules of ``doc/specification.rst`` section 3.1 give +0.0
+for a zero component and the inverted sign for every other.
+``packets.evaluate``                             takes the flag as an argument beside the filler of
+bits 31 to 24. The cases that the patched generator adds are listed in
+``doc/verification.rst``                         section 9.
+
+The patched self-tests add the checks below. With them the patched model
+passes 65 tests. The first two were made to fail once with a model that
+reads the flag from bit 25 and with one that flips the sign of the packed
+word, so that zeros flip too.
+
+===============================================  ======================================
+Test                                             Check
+===============================================  ======================================
+``test_flag_by_hand``                            One flagged evaluate worked by hand
+``test_flag_negates_every_nonzero_component``    400 evaluates, each with the flag at 0
+                                                 and 1: only the signs of non-zero
+                                                 normal components differ
+``test_flag_ignores_bits_31_to_25``              Bits 31 to 25 change nothing
+``test_flag_follows_its_own_evaluate``           Flags of back-to-back evaluates
+``test_flag_cases_differ_in_normal_signs_only``  Each flag case against its replay with
+                                                 every flag at 0
+===============================================  ======================================

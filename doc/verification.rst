@@ -437,3 +437,104 @@ W7
    such a load may already have written its words (``doc/specification.rst``
    section 7). Both banks of the beat are written together, so the outcome
    is never partial, unlike the weight load of the cut trials.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the orientation flag (``doc/interface.rst`` section 5).
+Its RTL, model, cases and bench runs are the patch
+``eco/orientation_flag.patch``, which ``make eco-source`` applies to a copy
+of the sources in ``build/eco1/src``. The sections above describe release
+1.0, whose sources stay as they are.
+
+9.1 Cases
+---------
+
+The patched generator adds the cases below. Each is written through the
+patched model, and every case of release 1.0 is written again byte for
+byte, except ``edges.vtx``. One evaluate of the edges case carries the
+filler 0x11 in bits 31 to 24, so its four vertices now have inverted normal
+signs. Its packets do not change, and the run now also tests the flag with
+bits 31 to 25 set.
+
+=================  =========  ==========================================================
+Case               Evaluates  Content
+=================  =========  ==========================================================
+flag_single        9          single evaluates with the flag at 0 and 1, each followed by
+                              32 writes to unused registers, bits 31 to 25 set around both
+                              values (fillers 0x01, 0xFE, 0x81, 0x80, 0x5A)
+flag_stream        64         back-to-back evaluates with one load a window, flags in the
+                              order 0000100110101111, which holds every pattern of four
+flag_random        40         the random traffic, with bits 31 to 24 drawn at random
+flag_zero          50         planar patches (two normal components exactly 0), an
+                              all-zero normal, offsets 0, -128, 127, -70 and 60, so that
+                              +0 of X = 0 stands beside the signed zeros of underflow
+flag_limits        50         normals up to 34,358,820,869 of both signs and offsets that
+                              put E at 255, 254, 1 and 0, each with the flag at 0 and 1
+flag_leading       40         the leading case with every flag set: each leading-one
+                              position 0 to 34 of -N in both normal converters
+flag_reset_a, _b   12, 11     reset in mid-traffic with mostly flagged evaluates in
+                              flight, then unflagged evaluates of a patch from part a
+=================  =========  ==========================================================
+
+9.2 Runs
+--------
+
+The sign-off bench takes at most twelve runs, so the patched
+``design.json`` adds the new cases to the runs of release 1.0 and adds one
+reset run. ``+test=reset`` takes ``+case=NAME`` for the parts ``NAME_a``
+and ``NAME_b`` (default ``reset``). The runs and their results on the
+patched RTL are given below. All twelve took 0.8 s together in Verilator.
+
+=======================================================================  ======  ======
+Plusargs                                                                 Result  Cycles
+=======================================================================  ======  ======
+``+test=workload``                                                       pass    628
+``+test=random +case=random,flag_random +seed=1``                        pass    2236
+``+test=random +case=random,flag_stream +seed=2``                        pass    1973
+``+test=patterns +case=workload,leading,flag_stream``                    pass    2102
+``+test=stalls +case=random,reloads,flag_random,flag_stream``            pass    1919
+``+test=late_ready +case=workload``                                      pass    1402
+``+test=hazards +case=hazards,flag_single``                              pass    960
+``+test=edges +case=edges,leading,flag_zero,flag_limits,flag_leading``   pass    2565
+``+test=reset +seed=1``                                                  pass    1039
+``+test=reset +seed=2``                                                  pass    1008
+``+test=gaps +case=workload,flag_stream +seed=1``                        pass    2009
+``+test=reset +case=flag_reset +seed=3``                                 pass    946
+=======================================================================  ======  ======
+
+The workload figures are those of release 1.0: 669 vertices per kcycle and
+a latency of 23 cycles. On the RTL of release 1.0 every run that holds a
+flag case fails, and so does the edges run.
+
+9.3 Mutants of the flag path
+----------------------------
+
+Sign-off's draw of mutants need not touch the flag, so
+``scripts/flag_mutants.sh`` (in the patch) applies each mutant below to a
+copy of the patched RTL and runs the eight runs that hold a flag case. It
+fails when the unmutated RTL fails, when a mutant's edit changes nothing,
+or when a mutant survives. Every mutant was caught.
+
+=====================  ==========================================================  ===========
+Mutant                 Change                                                      Runs failed
+=====================  ==========================================================  ===========
+flag_bit_25            flag taken from bit 25                                      8 of 8
+flag_any_bit           flag taken as the OR of bits 31 to 24                       4 of 8
+normal_negate_off      negate at 0 in both normal converters                       8 of 8
+normal_a_off           negate at 0 in converter A only                             8 of 8
+normal_b_off           negate at 0 in converter B only                             8 of 8
+skip_start_stage       lane_flip loads eval_flip                                   8 of 8
+skip_lane_stage        position_flip loads start_flip                              7 of 8
+skip_normal_stage      normal_flip loads lane_flip                                 7 of 8
+extra_stage            one more flag register, the previous evaluate's flag used   8 of 8
+signed_zero            X = 0 gives the negate bit as sign                          1 of 8
+sign_or                sign_q OR negate in place of XOR                            8 of 8
+infinity_unflipped     overflow ignores the flag                                   1 of 8
+flush_unflipped        underflow ignores the flag                                  1 of 8
+position_flipped       the position converter negates too                          8 of 8
+=====================  ==========================================================  ===========
+
+The three mutants that one run catches are each caught by both the
+flag_zero and the flag_limits case when those run alone. The script took
+about two minutes with four threads.
