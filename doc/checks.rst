@@ -39,6 +39,15 @@ The reset check names the simulator and therefore stands in ``tools/``,
 where the sign-off target does not look for it. It is run as
 ``bash tools/check_reset.sh``.
 
+For release 1.1, ``make signoff`` then runs every script again on the ECO
+layout in ``build/eco1`` and its views in ``build/eco1/handoff``, with the
+arguments that ``ECO_CHECKS`` in the Makefile gives each. The target fails
+before it starts if a ``scripts/check_*`` has no line there. The reset
+check runs on the ECO netlist, the four-state testbench on the patched copy
+of the sources, and ``scripts/flag_mutants.sh`` of the patch on its RTL.
+The floorplan check reads the floorplan of release 1.0, whose outline and
+starting utilization the ECO keeps, and the ECO's final DEF for the rest.
+
 2 Methods
 =========
 

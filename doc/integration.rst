@@ -231,3 +231,25 @@ block must be reset before functional use.
 The macros have a typical Liberty view only, which every corner uses, so
 the slack at their pins (taken with a 10 % derate), the insertion delay at
 their clock pins, their power and the static drop are estimates.
+
+8 Release 1.1
+=============
+
+Release 1.1 adds the orientation flag, bit 24 of the evaluate packet
+(``doc/interface.rst`` section 5). A shader cluster that draws a mirrored
+instance sets the flag on its evaluates and no longer negates the normals
+that it receives. Release 1.0 ignores the bit, so a stream with the flag
+at 0 runs unchanged on both releases.
+
+The views of release 1.1 are built by ``make eco-handoff`` into
+``build/eco1/handoff`` and committed in ``handoff/1.1/``. Its pins, pin
+order, outline and resolved SDC are those of release 1.0: the pin sections
+of the two LEF views are identical, and the obstructions differ where the
+ECO's wires run. The Liberty views differ from those of release 1.0 by at
+most 3.1 ps in any table entry, on a setup or hold constraint, and by
+7.8 um2 of cell area, so a top timed with the views of release 1.0 keeps
+its figures within that margin. Each of the 16 scan chains holds 649
+flops in release 1.1, against 648 in release 1.0, so a pattern set needs
+one more shift cycle, and with an odd count of inverting hops each chain
+passes its input inverted. The figures of the ECO layout are given in
+``runs/eco_1.rst``.

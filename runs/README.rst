@@ -34,6 +34,7 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 8      place_route_4    finish        10.0    0.0     6.2      0           0    cells 10,832 um2, 76,685 cells
 9      signoff_2        finish        17.7    0.0     5.8      0           0    76,208 cells, make at f3d6d63
 10     place_route_5    finish        17.4    0.0     4.6      0           0    72,419 cells, make at 540d102
+11     eco_1            ECO finish    17.4    0.0     5.0      not logged  0    72,462 cells, ECO on run 10
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -49,8 +50,12 @@ Run 9 is the first layout that ``make`` built from the committed files
 alone, with the flow's gates in and the outline fixed, and the layout of
 the second whole sign-off run (``signoff_2.rst``).
 Run 10 repairs hold on the extracted routed layout in a stage of its own
-(``place_route_5.rst``). It is the final layout: the whole sign-off run of
-``signoff_3.rst`` and the release run of ``release_1.rst`` were made on it.
+(``place_route_5.rst``). It is the final layout of release 1.0: the whole
+sign-off run of ``signoff_3.rst`` and the release run of ``release_1.rst``
+were made on it. Run 11 is the functional ECO of release 1.1 on the
+routed database of run 10 (``eco_1.rst``), with eight threads. Its global
+route was incremental, on the nets that the ECO changed, and its log gives
+no overflow figure.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout
