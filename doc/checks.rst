@@ -185,6 +185,23 @@ stall register to enables, hold     191.6    98.8
 On run 9 the worst stall-path slack was 34.3 ps (hold at FF from
 vtx_ready) and the worst clock-tree slew 49.7 ps at SS, on the same pin.
 
+On the ECO layout of release 1.1 every check passed in the release run of
+``runs/release_2.rst``, with the figures below.
+
+==============  ======================================================  ======  ======
+Check           Figure                                                  Result  Time
+==============  ======================================================  ======  ======
+Scan shift      16 chains of 649 flops, each shifting 649 cycles        pass    132 s
+                inverted, 10,384 of 10,384 flops in chains
+Reset           cmd_ready and vtx_valid known in 32 of 32 cycles        pass    1 s
+Pin order       369 of 369 pins on the south edge and in order          pass    1 s
+SLVT share      11,317 of 72,462 cells, 15.62 %                         pass    1 s
+Clock slew      worst 51.7 ps at SS, on the pin of run 10               pass    123 s
+Stall path      worst 19.9 ps, hold at FF from vtx_ready                pass    120 s
+Floorplan       12 of 12 items, 16 chains of 649 flops                  pass    5 s
+Flag mutants    14 of 14 mutants of the flag path caught                pass    about 2 min
+==============  ======================================================  ======  ======
+
 4 Bad inputs
 ============
 

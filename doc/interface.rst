@@ -127,7 +127,7 @@ cmd_data bits      Field
 7                  set
 15 to 8            u index (above 128 is clamped to 128)
 23 to 16           exponent offset e, signed
-24                 orientation flag (release 1.1 on; ignored in 1.0)
+24                 orientation flag from release 1.1, ignored in 1.0
 31 to 25           ignored
 39+16l to 32+16l   v index of lane l (above 128 is clamped to 128)
 47+16l to 40+16l   tag of lane l
