@@ -1,15 +1,72 @@
 ..
    ===========================================================================
    release.rst
-   Release 1.0 of the bullfinch hard macro
+   Releases of the bullfinch hard macro
    ===========================================================================
 
 ===========================
-Bullfinch release 1.0
+Bullfinch releases
 ===========================
 
-1 Release
-=========
+The releases of Bullfinch are listed below. Release 1.1 is a functional
+ECO on the routed layout of release 1.0, and the repository builds both.
+
+=======  ==============  ===================================  ======================  =================
+Release  Commit          Layout                               Sign-off configuration  Committed views
+=======  ==============  ===================================  ======================  =================
+1.0      ``92dd82f``     run 10, ``build/bullfinch/6_final``  ``bullfinch``           ``handoff/``
+1.1      ``59f87f9``     ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``      ``handoff/1.1/``
+=======  ==============  ===================================  ======================  =================
+
+1 Release 1.1
+=============
+
+Release 1.1 reads bit 24 of the evaluate packet as the orientation flag.
+An evaluate with the flag at 1 returns the normal of -N in each of its
+vertices, so a zero component stays +0.0 and every other component changes
+its sign only (``doc/interface.rst`` section 5, ``doc/specification.rst``
+section 4). Positions, tags, latency, throughput, pins and every other
+behaviour are those of release 1.0, and an evaluate with the flag at 0
+returns the same vertices in both releases.
+
+The change is an ECO on the routed database of release 1.0. The frozen RTL
+and the release 1.0 flow are unchanged. ``make eco-source`` applies
+``eco/orientation_flag.patch`` (RTL, model, cases and bench) to a copy of
+the sources, the copy is synthesized with the release's script, and the
+ECO stages add the changed logic to the release's final database: 55 cells
+added, 12 removed, none moved or resized, and 159 nets routed again, with
+16 new scan flops, one in each chain (``runs/eco_1.rst``). ``make
+eco-handoff`` writes the views of the ECO layout into
+``build/eco1/handoff``, and ``make eco-views`` copies the LEF, Liberty and
+resolved SDC into ``handoff/1.1/``. The pins of the LEF are those of
+release 1.0, which sign-off's ``frozen`` check (pins and pin order) and
+``scripts/check_pin_order.py`` show.
+
+The release run is recorded in ``runs/release_2.rst``. From a clean
+checkout of the release commit, ``make signoff`` built release 1.0 and the
+ECO, gave SIGNOFF PASS for ``bullfinch`` and for ``bullfinch-eco1``, and
+every own check passed on both layouts. ``signoff run
+signoff/bullfinch_eco1.toml --release`` passed as well. The main figures of
+release 1.1 are given below, beside those of release 1.0.
+
+================================  =====================  =====================
+Figure                            Release 1.0            Release 1.1
+================================  =====================  =====================
+Setup slack, SS, both modes       +22.2 ps               +22.2 ps
+Hold slack, FF, both modes        +2.9 ps                +2.9 ps
+Power, workload                   70.5 mW                70.5 mW
+Static IR drop                    1.96 %                 1.96 %
+SLVT share                        15.63 %                15.62 %
+Placed cells                      72,419                 72,462
+Scan chains                       16 x 648               16 x 649
+================================  =====================  =====================
+
+Release 1.0 is still built by ``make`` from the same commit, to the final
+DEF of layout run 10 (sha256 ``cfa37ea2...``), and signed off by
+``signoff/bullfinch.toml`` with its views in ``handoff/``.
+
+2 Release 1.0
+=============
 
 Release 1.0 of Bullfinch is commit ``92dd82f`` of this repository.
 It holds the RTL frozen at commit ``96519c1``, the outline of
@@ -21,7 +78,7 @@ passed, and ``signoff run signoff/bullfinch.toml --release`` passed as well.
 Later commits on main change only the records and documents that name the
 release.
 
-2 Views
+3 Views
 =======
 
 ``make handoff`` builds every view below from the final layout into
@@ -49,7 +106,7 @@ held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
 latency, reset, scan and power that a top needs.
 
-3 Limits
+4 Limits
 ========
 
 The block was signed off by the sign-off command (version 1.6d) against
@@ -64,7 +121,7 @@ the targets that the command does not measure: SLVT share, clock-tree
 slew, the stall path at both corners, the scan chains, the four-state
 reset, the floorplan and the pin order.
 
-4 Known limitations
+5 Known limitations
 ===================
 
 The limitations below are known at release. None of them fails a limit.
@@ -75,9 +132,16 @@ The limitations below are known at release. None of them fails a limit.
   estimates.
 * **DRC on sampled windows.** The sign-off command's DRC judges 69 of the
   345 windows of 10 um of this die in a run. Five draws on run 10 covered
-  185 of them, all clean (``runs/release_1.rst`` section 3). The markers
-  in rules that stock ASAP7 blocks also break are not judged, and the
-  macros are black boxes in DRC and LVS.
+  185 of them, all clean (``runs/release_1.rst`` section 3). On the ECO layout of release 1.1, 27 draws judged 91 of the 93 windows
+  that hold its cells or rerouted wires, all clean, and two windows of
+  wires over a store bank were judged by none (``runs/eco_1.rst``
+  section 6).
+  The markers in rules that stock ASAP7 blocks also break are not judged,
+  and the macros are black boxes in DRC and LVS.
+* **Flag path outside sign-off's mutants.** The mutants that sign-off draws
+  need not touch the orientation flag, so release 1.1 rests for it on the
+  14 mutants of ``scripts/flag_mutants.sh`` in the patch, every one caught
+  (``doc/verification.rst`` section 9.3).
 * **Unobservable mutants.** Fifteen mutants of three draws survive,
   because no port sequence that the specification allows can show them.
   Each is listed with its reason in ``doc/verification.rst`` section 8.

@@ -177,7 +177,55 @@ as below. Its figures are recorded in ``runs/signoff.csv``.
 1.0 against the patched RTL, the same target ended NOT-EQUIVALENT with exit
 status 1.
 
-6 Unchecked
+The release run of ``runs/release_2.rst`` repeated the ECO from a clean
+checkout of commit ``59f87f9`` to the same final DEF (sha256
+``f71909dc...``), gave SIGNOFF PASS for ``bullfinch-eco1`` with the record
+check (31 passed), passed ``--release``, and every own check passed on the
+ECO layout. CI on commit ``002d59b`` ran the ECO stages through their
+detailed route in 45 s and the equivalence proof in 20 s, within 16 min
+18 s for all 12 steps.
+
+6 DRC windows
+=============
+
+The DRC check of a sign-off run judges 69 of the die's 345 windows, drawn
+by a seed. ``scripts/eco_windows.py`` marks the windows that hold a cell
+that the ECO added or removed or a wire of a net whose routing changed:
+93 windows, for 147 nets with new wires. After the draw of the second whole
+run, the check ran alone on the ECO layout with seeds 1 to 22 and 31 to 34
+(``signoff run signoff/bullfinch_eco1.toml --only drc --seed N``), each
+between 331 s and 648 s with six or eight threads. Every one of the 27
+draws passed, with 31,949 to 34,580 markers in the rules that stock blocks
+also break. The draws, as the script counts them, are given below.
+
+=================  ====================  ==============================
+Draws              ECO windows judged    All windows judged
+=================  ====================  ==============================
+whole run          34 of 93              69 of 345
+and seeds 1 to 4   81 of 93              185 of 345
+and seeds 5 to 9   90 of 93              216 of 345
+all 27 draws       91 of 93              249 of 345
+=================  ====================  ==============================
+
+Two windows that hold the ECO were judged by no draw. Both hold wires only,
+on M2 and M3 over the fourth store bank, and about three quarters of each
+is macro. The draws ended there, because the last 15 of them had added
+none.
+
+=======  ================  ================  ==========================================
+Window   x um              y um              Wires
+=======  ================  ================  ==========================================
+14, 11   138.48 to 148.37  104.35 to 113.83  ``_009052_``, a store read register's
+                                             output, now also the scan link into
+                                             lane 2's lane flag
+15, 10   148.37 to 158.26  94.86 to 104.35   ``_009052_``, and ``eco1_net_16``, lane 2's
+                                             lane flag to its next stage and chain
+=======  ================  ================  ==========================================
+
+The router reported no violation on either net, and sign-off's ``routing``
+and ``lvs`` checks, which read the whole layout, passed.
+
+7 Unchecked
 ===========
 
 The mutants of sign-off's draw need not touch the flag, so the flag path
