@@ -114,8 +114,8 @@ E-4    medium    Chains of 649 flops shift inverted data,    The shift check tra
                  chain, and new links join leaves of         flop each by a least-cost match improved by swaps,    and ``func`` at FF
                  different gated trees.                      and hold is repaired on the flow's constraints,
                                                              which time the scan links in both modes.
-E-5    medium    A cone input whose release driver was       Nets are matched by simulated value, and every        ``make eco-equivalence`` (eqcheck, ECO
-                 removed or rebuilt by the flow cannot be    release net of the same value whose driver survives   netlist against the patched RTL)
+E-5    medium    A cone input whose release driver was       Nets are matched by simulated value, and every        ``make eco-equivalence`` (the equivalence
+                 removed or rebuilt by the flow cannot be    release net of the same value whose driver survives   tool, ECO netlist against the patched RTL)
                  found by the driver's name.                 is tried. Where none survives, the driver is copied
                                                              from the patched netlist in turn.
 E-6    medium    A sign test on the packed result leaves     The RTL takes the zero test on X, before packing.     cases ``flag_zero`` and ``flag_limits``

@@ -173,7 +173,7 @@ as below. Its figures are recorded in ``runs/signoff.csv``.
    faults, record
 
 ``make eco-equivalence`` proved the ECO netlist equal to the patched RTL in
-25 s (eqcheck: EQUIVALENT, scan_en at 0). Run on the netlist of release
+25 s (the equivalence tool: EQUIVALENT, scan_en at 0). Run on the netlist of release
 1.0 against the patched RTL, the same target ended NOT-EQUIVALENT with exit
 status 1.
 
