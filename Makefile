@@ -286,6 +286,68 @@ eco-picture: $(ECO_STAMPS)/finish
 	BUILD_DIR=$(ECO_DIR) klayout -zz -r flow/layout_image.py >> $(ECO_LOGS)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# ECO 2: power recovery, release 1.2
+# ----------------------------------------------------------------------------
+
+# Cells of release 1.1's routed layout take smaller drives and higher
+# threshold voltages where the slow corner's slack allows it. The function
+# and the netlist's connections stay as they are.
+ECO2_DIR     := build/eco2
+ECO2_STAMPS  := $(ECO2_DIR)/stamps
+ECO2_LOGS    := $(ECO2_DIR)/logs
+ECO2_HANDOFF := $(ECO2_DIR)/handoff
+ECO2_SPEF    := $(ECO2_HANDOFF)/bullfinch_slow.spef $(ECO2_HANDOFF)/bullfinch_fast.spef
+
+.PHONY: eco2-resize eco2-route eco2-finish eco2-handoff eco2-views eco2-picture eco2-equivalence
+
+eco2-resize: $(ECO2_STAMPS)/resize
+eco2-route: $(ECO2_STAMPS)/route
+eco2-finish: $(ECO2_STAMPS)/finish
+eco2-handoff: $(ECO2_STAMPS)/handoff
+
+# The moves, planned and timed on release 1.1's extraction
+$(ECO2_STAMPS)/resize: $(ECO_STAMPS)/finish FORCE
+	$(call stage,eco2_resize,$(ECO_STAMPS)/finish flow/power_recovery.tcl flow/power_paths.tcl flow/power_settings.tcl $(FLOW_COMMON), \
+	  $(ECO2_DIR)/power_changes.tsv $(ECO2_DIR)/7_1_power_resize.odb, \
+	  BUILD_DIR=$(ECO2_DIR) POWER_START=$(ECO_DIR)/6_final.odb POWER_START_SPEF=$(ECO_DIR)/6_final.spef \
+	  $(PLACE_ROUTE) $(ECO2_LOGS)/power_recovery.log flow/power_recovery.tcl > /dev/null)
+
+# The moves made on release 1.1's database, and the nets whose pins
+# changed routed again
+$(ECO2_STAMPS)/route: $(ECO2_STAMPS)/resize FORCE
+	$(call stage,eco2_route,$(ECO2_STAMPS)/resize flow/power_route.tcl flow/power_paths.tcl flow/power_settings.tcl $(FLOW_COMMON),$(ECO2_DIR)/6_1_eco_route.odb, \
+	  BUILD_DIR=$(ECO2_DIR) POWER_START=$(ECO_DIR)/6_final.odb POWER_CHANGES=$(ECO2_DIR)/power_changes.tsv \
+	  $(PLACE_ROUTE) $(ECO2_LOGS)/power_route.log flow/power_route.tcl > /dev/null)
+
+# Hold, fill and outputs as in release 1.1's ECO
+$(ECO2_STAMPS)/finish: $(ECO2_STAMPS)/route FORCE
+	$(call stage,eco2_finish,$(ECO2_STAMPS)/route flow/eco_finish.tcl $(FLOW_COMMON), \
+	  $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v, \
+	  BUILD_DIR=$(ECO2_DIR) $(PLACE_ROUTE) $(ECO2_LOGS)/eco_finish.log flow/eco_finish.tcl > /dev/null)
+
+$(ECO2_STAMPS)/gds: $(ECO2_STAMPS)/finish FORCE
+	$(call stage,eco2_gds,$(ECO2_STAMPS)/finish flow/gds.py,$(ECO2_DIR)/6_final.gds, \
+	  BUILD_DIR=$(ECO2_DIR) klayout -zz -r flow/gds.py > $(ECO2_LOGS)/gds.log 2>&1)
+
+$(ECO2_STAMPS)/parasitics: $(ECO2_STAMPS)/finish FORCE
+	$(call stage,eco2_parasitics,$(ECO2_STAMPS)/finish flow/handoff_parasitics.tcl $(FLOW_COMMON),$(ECO2_SPEF), \
+	  mkdir -p $(ECO2_HANDOFF) && \
+	  BUILD_DIR=$(ECO2_DIR) HANDOFF_DIR=$(ECO2_HANDOFF) CORNER=SS $(OPENROAD) flow/handoff_parasitics.tcl > $(ECO2_LOGS)/handoff_parasitics.log 2>&1)
+
+$(ECO2_STAMPS)/handoff: $(ECO2_STAMPS)/gds $(ECO2_STAMPS)/parasitics FORCE
+	$(call stage,eco2_handoff,$(ECO2_STAMPS)/gds $(ECO2_STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
+	  $(ECO2_HANDOFF)/bullfinch.gds $(ECO2_HANDOFF)/bullfinch.v $(ECO2_HANDOFF)/bullfinch.pins $(ECO2_SPEF) $(addprefix $(ECO2_HANDOFF)/,$(COMMITTED_VIEWS)), \
+	  $(call views,$(ECO2_DIR),$(ECO2_HANDOFF),$(ECO2_LOGS)))
+
+eco2-views: eco2-handoff
+	mkdir -p handoff/1.2
+	cp $(addprefix $(ECO2_HANDOFF)/,$(COMMITTED_VIEWS)) handoff/1.2/
+
+eco2-picture: $(ECO2_STAMPS)/finish
+	BUILD_DIR=$(ECO2_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(ECO2_LOGS)/picture.log 2>&1
+	BUILD_DIR=$(ECO2_DIR) klayout -zz -r flow/layout_image.py >> $(ECO2_LOGS)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -304,11 +366,22 @@ ECO_CHECKS := \
   scripts/check_slvt_share.py:--def=$(ECO_DIR)/6_final.def \
   scripts/check_stall_path.sh:--def=$(ECO_DIR)/6_final.def:--spef=$(ECO_DIR)/6_final.spef:--work=build/checks/eco1/stall_path
 
-signoff: handoff eco-handoff
+# The same checks on the layout of release 1.2
+ECO2_CHECKS := \
+  scripts/check_clock_slew.sh:--def=$(ECO2_DIR)/6_final.def:--spef=$(ECO2_DIR)/6_final.spef:--work=build/checks/eco2/clock_slew \
+  scripts/check_floorplan.py:--placed=$(ECO2_DIR)/6_final.def:--routed=$(ECO2_DIR)/6_final.def \
+  scripts/check_pin_order.py:--lef=$(ECO2_HANDOFF)/bullfinch.lef \
+  scripts/check_scan_shift.py:--netlist=$(ECO2_DIR)/6_final.v:--work=build/checks/eco2/scan_shift \
+  scripts/check_slvt_share.py:--def=$(ECO2_DIR)/6_final.def \
+  scripts/check_stall_path.sh:--def=$(ECO2_DIR)/6_final.def:--spef=$(ECO2_DIR)/6_final.spef:--work=build/checks/eco2/stall_path
+
+signoff: handoff eco-handoff eco2-handoff
 	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
 	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(ECO_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
 	[ -z "$$missing" ] || { echo "signoff: no ECO line for $$missing" >&2; exit 1; }
+	@missing="$(filter-out $(foreach check,$(ECO2_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
+	[ -z "$$missing" ] || { echo "signoff: no line of release 1.2 for $$missing" >&2; exit 1; }
 	@failed=0; \
 	echo "signoff: release 1.0"; \
 	signoff run signoff/bullfinch.toml || failed=1; \
@@ -341,6 +414,19 @@ signoff: handoff eco-handoff
 	done; \
 	echo "signoff: mutants of the flag path"; \
 	( cd $(ECO_SOURCE) && bash scripts/flag_mutants.sh ) || failed=1; \
+	echo "signoff: release 1.2, the power recovery on release 1.1"; \
+	signoff run signoff/bullfinch_eco2.toml || failed=1; \
+	echo "signoff: four-state reset of the netlist of release 1.2"; \
+	$(FOUR_STATE_RESET) --netlist $(ECO2_DIR)/6_final.v --work build/checks/eco2/reset || failed=1; \
+	for check in $(ECO2_CHECKS); do \
+	  script=$${check%%:*}; \
+	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
+	  echo "signoff: $$script on the layout of release 1.2"; \
+	  case $$script in \
+	    *.py) python3 $$script $$arguments || failed=1 ;; \
+	    *.sh) bash $$script $$arguments || failed=1 ;; \
+	  esac; \
+	done; \
 	exit $$failed
 
 # Hold cells of the final layout by the class of pin that they serve
@@ -400,6 +486,18 @@ eco-equivalence: $(ECO_STAMPS)/finish
 	rm -rf $$folder && mkdir -p $$folder/in && \
 	$(EQUIV_REFERENCE) $$folder/in/reference.v $(addprefix $(ECO_SOURCE)/,$(RTL)) > $(ECO_LOGS)/equivalence_reference.log 2>&1 && \
 	$(EQUIV_STRIP) $(ECO_EQUIV_NETLIST) $$folder/in/netlist.v && \
+	cp -r $(ECO_DIR)/synth/stages $$folder/in/stages && \
+	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
+	cd $$folder && $(EQUIV)
+
+# The netlist of release 1.2 against the same patched RTL
+ECO2_EQUIV_DIR := $(ECO2_DIR)/equivalence
+
+eco2-equivalence: $(ECO2_STAMPS)/finish
+	@mkdir -p $(ECO2_LOGS) && folder=$$(realpath -m $(ECO2_EQUIV_DIR)) && \
+	rm -rf $$folder && mkdir -p $$folder/in && \
+	$(EQUIV_REFERENCE) $$folder/in/reference.v $(addprefix $(ECO_SOURCE)/,$(RTL)) > $(ECO2_LOGS)/equivalence_reference.log 2>&1 && \
+	$(EQUIV_STRIP) $(ECO2_DIR)/6_final.v $$folder/in/netlist.v && \
 	cp -r $(ECO_DIR)/synth/stages $$folder/in/stages && \
 	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
 	cd $$folder && $(EQUIV)

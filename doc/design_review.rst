@@ -127,3 +127,47 @@ E-7    low       Two separate syntheses map an unchanged     Registers are compa
                  cone differently, so a structural hash      inputs, not by structure, so only the 12 sign bits    and the ``cells_added`` goal
                  counts it as changed and copies it.         of the lane results count as changed.
 =====  ========  ==========================================  ====================================================  ==========================================
+
+4 Review of release 1.2
+=======================
+
+The plan of the power recovery on the routed layout of release 1.1 was
+reviewed by a reader who had only the work order and the plan. The cases
+below held for that plan. The fix is the one in the stage scripts
+(``flow/power_recovery.tcl``, ``flow/power_route.tcl``) or the records,
+and ``runs/eco_2.rst`` gives the figures of the covering runs.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+P-1    high      The CLK pin of SDFHx4 and SDFHx1 differ,    Flop downsizing stays, as the work order allows it.   own clock-slew check at SS, TT and FF on
+                 so each downsized flop reroutes its clock   No tree cell or clock gate may change. A clock leaf   the 1.2 layout, sign-off ``clocks``,
+                 leaf, and its CLK load falls from 0.648 to  keeps its wires but at the changed pins, which the    ``frozen`` with clock_tree kept, and
+                 0.492 fF, so the leaf's flops are clocked   incremental route takes off. Hold and setup ends      hold at FF in both modes
+                 earlier and hold on their paths worsens.    give back the flops of their clock leaves when no
+                                                             change on their paths explains a loss.
+P-2    high      A guard of 12 ps lies under 10.3 ps of      The planning guard is 15 ps. After routing, the       flow setup after the route step (11.1 ps
+                 flow optimism plus 2 ps for rerouting, and  layout is extracted and every end under 11 ps gives   in run 12), sign-off setup at SS in both
+                 moves are timed on the start extraction,    back the changed cells near its worst path, which     modes
+                 so rerouted and joined nets go unseen.      are routed again, until none is left. Buffer removal
+                                                             is not done, since a joined net has no parasitics
+                                                             until it is routed.
+P-3    high      A removed buffer or a faster driver takes   No move may take a hold end at FF under 10.5 ps       ``hold_slack_ns`` goal (0.00289 ns) and
+                 a hold end from 16 to 1.9 ps in the flow,   (2.9 plus 7.6 ps), nor one already under it more      sign-off hold at FF in ``func`` and
+                 which repair lifts to 5.0 ps, while         than 1 ps lower, the shift of the port budgets. Hold  ``shift``
+                 sign-off, 7.6 ps less optimistic there,     repair then keeps the release's 5 ps margin.
+                 reads -2.6 ps.
+P-4    medium    RVT cells in the final DEF without RVT      None needed: the flow already reads the RVT LEF and   the GDS stage, which fails on a cell
+                 LEF, Liberty or GDS in the views.           Liberty for the clock-gate wrapper, the GDS merge     without a drawn view, sign-off ``drc``,
+                                                             takes the RVT cells, and sign-off times every         ``lvs``, ``corners`` and ``power``
+                                                             flavour used.
+P-5    medium    The class bounds ignore timing and count    The estimate gives each class at the slack that its   ``runs/eco_2.rst`` section 2 and the
+                 cells twice, and leave out the power of     cells have (30, 60 and 100 ps), notes the overlap     class table of the sign-off run
+                 new hold cells.                             and ends in a verdict on the target.
+P-6    medium    New hold buffers split nets, which the      None needed: placement counts only start cells that   sign-off ``frozen`` (run 12)
+                 logic and placement keeps may flag.         moved or went, and logic allows buffers.
+P-7    low       The SLVT share is gated only after the      The own SLVT-share check runs on the final layout of  ``make signoff`` on the 1.2 layout, and
+                 first step, and the hand-off views and      release 1.2, and ``make eco2-views`` writes           the ``rebuilt`` check
+                 the E-5 wording are not in the plan.        ``handoff/1.2/``. E-5 now names the equivalence
+                                                             tool by its role.
+=====  ========  ==========================================  ====================================================  ==========================================

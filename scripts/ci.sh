@@ -80,6 +80,17 @@ step eco_flow make eco-finish THREADS="$THREADS"
 step eco_equivalence make eco-equivalence THREADS="$THREADS"
 
 # ----------------------------------------------------------------------------
+# Release 1.2, the power recovery on the routed layout of release 1.1
+# ----------------------------------------------------------------------------
+
+# The stage resizes cells on release 1.1's final database, routes the nets
+# whose pins changed through its detailed route, and its netlist is proved
+# equal to the patched RTL.
+step eco2_flow make eco2-finish THREADS="$THREADS"
+
+step eco2_equivalence make eco2-equivalence THREADS="$THREADS"
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 

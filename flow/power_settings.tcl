@@ -1,0 +1,51 @@
+# ============================================================================
+# power_settings.tcl
+# Settings of the power-recovery stage of release 1.2
+# ============================================================================
+
+# Apart from settings.tcl, so that releases 1.0 and 1.1 keep their inputs
+
+# ----------------------------------------------------------------------------
+# Guards
+# ----------------------------------------------------------------------------
+
+# In ps, derived in runs/eco_2.rst. Setup at the slow corner keeps the
+# flow's largest optimism against sign-off and a margin for the nets that
+# are routed again. No move takes a hold end at the fast corner under the
+# hold guard, 2.9 ps in sign-off plus the flow's largest hold optimism.
+set power_setup_guard      15
+set power_hold_guard       10.5
+
+# Port budgets follow the mean clock arrival, and each clock leaf's delay
+# the flops on it, which resized flops move by under a picosecond. An end
+# may lose that much under its guard.
+set power_setup_tolerance  0.5
+set power_hold_tolerance   1.0
+
+# Ends under the route guard after routing give their cells back. It is
+# the flow's largest setup optimism, rounded up.
+set power_route_guard      11
+set power_route_rounds     4
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+
+# Rough delay of one step, for the share of its slack that a cell spends:
+# SLVT to LVT and LVT to RVT, then one halving of the drive
+set power_vt_step_cost     {6 15}
+set power_drive_step_cost  8
+
+# Kinds in the order of the power that they save for each ps of slack:
+# flop drives, other drives, SLVT to LVT, then LVT to RVT, twice over
+set power_move_kinds       {flop drive lvt rvt flop drive lvt rvt}
+set power_pass_shares      {0.25 0.5 1.0}
+set power_give_back_rounds 40
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set power_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFF* DLL* DHL*}
+set power_fixed_masters    {^(ICG|HB|TIE|TAP|FILLER|DECAP|fakeram)}
+set power_fixed_names      {^(input|output|hold|clkbuf|clkload)}
