@@ -15,6 +15,10 @@ foreach name {POWER_START POWER_START_SPEF} {
 read_db $::env(POWER_START)
 constraints_setup 1
 routing_setup
+
+# Sign-off's extraction reads more slew than the flow's on long nets, so
+# the limit of the Liberty is tightened for the stage's own checks.
+set_max_transition $power_max_slew [current_design]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(POWER_START_SPEF)
 }
@@ -65,6 +69,15 @@ foreach inst [$block getInsts] {
   } elseif {[regexp $power_fixed_names $name]} {
     dict set fixed $name name
   }
+}
+
+# The cells between the interface ports and their registers, the
+# registers among them, stay too, so that the block's timing views keep
+# the boundary of release 1.1.
+set inputs [get_ports $power_fixed_inputs]
+set outputs [get_ports $power_fixed_outputs]
+foreach inst [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to $outputs -flat -only_cells]] {
+  dict set fixed [get_full_name $inst] port
 }
 
 # ----------------------------------------------------------------------------
@@ -148,7 +161,7 @@ proc choices {current kind limit} {
   }
   lassign $parts base drive flavour
   set flop [string match SDF* $base]
-  if {($kind eq "flop") != $flop && $kind ne "rvt"} {
+  if {($kind in {flop flop_rvt}) != $flop} {
     return {}
   }
   set width $limit
@@ -164,6 +177,7 @@ proc choices {current kind limit} {
       flop    { set allowed [expr {$to >= $from && $to <= [dict get $vt_rank L]}] }
       lvt     { set allowed [expr {$to > $from && $to == [dict get $vt_rank L] && $option_drive == $drive}] }
       drive   { set allowed [expr {$to == $from}] }
+      flop_rvt -
       rvt     { set allowed [expr {$to > $from && $to == [dict get $vt_rank R] && $option_drive == $drive}] }
     }
     if {!$allowed} {
@@ -400,7 +414,7 @@ foreach kind $power_move_kinds {
       }
       puts "power: $kind pass at share $share left ends under the guards that no change of its own is near, so all of it is given back"
     }
-    puts [format "power: %-5s pass at share %.2f moved %5d cells, gave back %5d, setup %.1f ps, hold %.1f ps" \
+    puts [format "power: %-8s pass at share %.2f moved %5d cells, gave back %5d, setup %.1f ps, hold %.1f ps" \
       $kind $share [expr {[llength $plan] / 2}] $returned [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
   }
 }

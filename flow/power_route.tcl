@@ -16,6 +16,10 @@ read_db $::env(POWER_START)
 constraints_setup 1
 routing_setup
 
+# Sign-off's extraction reads more slew than the flow's on long nets, so
+# the limit of the Liberty is tightened for the stage's own checks.
+set_max_transition $power_max_slew [current_design]
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 

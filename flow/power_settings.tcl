@@ -27,6 +27,10 @@ set power_hold_tolerance   1.0
 set power_route_guard      11
 set power_route_rounds     4
 
+# The Liberty's 320 ps over 1.14. On the worst of the 18 pins that run 13
+# left over that limit, sign-off read 357 ps where the flow read 314 ps.
+set power_max_slew         280
+
 # ----------------------------------------------------------------------------
 # Moves
 # ----------------------------------------------------------------------------
@@ -37,8 +41,9 @@ set power_vt_step_cost     {6 15}
 set power_drive_step_cost  8
 
 # Kinds in the order of the power that they save for each ps of slack:
-# flop drives, other drives, SLVT to LVT, then LVT to RVT, twice over
-set power_move_kinds       {flop drive lvt rvt flop drive lvt rvt}
+# flop drives, other drives, SLVT to LVT, flops to RVT, then other cells
+# to RVT, twice over
+set power_move_kinds       {flop drive lvt flop_rvt rvt flop drive lvt flop_rvt rvt}
 set power_pass_shares      {0.25 0.5 1.0}
 set power_give_back_rounds 40
 
@@ -49,3 +54,5 @@ set power_give_back_rounds 40
 set power_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFF* DLL* DHL*}
 set power_fixed_masters    {^(ICG|HB|TIE|TAP|FILLER|DECAP|fakeram)}
 set power_fixed_names      {^(input|output|hold|clkbuf|clkload)}
+set power_fixed_inputs     {cmd_valid cmd_type[*] cmd_data[*] vtx_ready}
+set power_fixed_outputs    {cmd_ready vtx_valid vtx_data[*] vtx_tag[*]}
