@@ -48,6 +48,12 @@ of the sources, and ``scripts/flag_mutants.sh`` of the patch on its RTL.
 The floorplan check reads the floorplan of release 1.0, whose outline and
 starting utilization the ECO keeps, and the ECO's final DEF for the rest.
 
+For release 1.2 the same scripts run a third time, on the layout in
+``build/eco2`` and its views, with the arguments of ``ECO2_CHECKS``, and
+the reset check on its netlist. Release 1.2 has the RTL, bench and patch
+of release 1.1, so the four-state testbench and the flag mutants are not
+run again for it.
+
 2 Methods
 =========
 

@@ -253,3 +253,38 @@ flops in release 1.1, against 648 in release 1.0, so a pattern set needs
 one more shift cycle, and with an odd count of inverting hops each chain
 passes its input inverted. The figures of the ECO layout are given in
 ``runs/eco_1.rst``.
+
+9 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with smaller drives and higher threshold
+voltages on the cells that had slack (``runs/eco_2.rst``). Its function,
+pins, pin order, outline, scan chains (16 x 649 flops) and resolved SDC
+are those of release 1.1, and its views are built by ``make eco2-handoff``
+into ``build/eco2/handoff`` and committed in ``handoff/1.2/``.
+
+A top sees three changes. The block draws less power on the workload
+(section 3 of ``runs/eco_2.rst`` gives the figures), so the top's power
+budget and drop analysis may use the lower figure. The layout now holds
+about 28,600 RVT cells, where release 1.1 had seven clock gates of RVT,
+so the RVT implant layers of the kit's cells cover much of the block in
+the top's GDS and decks. The Liberty
+views differ from those of release 1.1 as below, compared at the first
+entry of each table (the smallest slew and load).
+
+============================  ===============================================
+Arc                           Change from release 1.1
+============================  ===============================================
+clock to vertex outputs       within 0.8 ps at SS, 0.4 ps at FF
+setup of command inputs       -2.8 to +15.9 ps at SS (cmd_data[83] the most)
+hold of command inputs        -25.2 to +2.5 ps at SS, -13.1 to +1.6 ps at FF
+clock tree path, pulse width  within 0.3 ps
+minimum period                +17.1 ps at SS, +18.0 ps at FF
+============================  ===============================================
+
+The cells between the command and vertex ports and their registers were
+kept as they are, so the boundary changes only through the clock leaves
+of those registers, which carry resized flops. The minimum period grows
+because the recovery spends setup slack inside the block, which the
+block's own sign-off still meets. A top that was timed with the views of
+release 1.1 must be timed again with those of release 1.2.

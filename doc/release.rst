@@ -9,16 +9,55 @@ Bullfinch releases
 ===========================
 
 The releases of Bullfinch are listed below. Release 1.1 is a functional
-ECO on the routed layout of release 1.0, and the repository builds both.
+ECO on the routed layout of release 1.0, release 1.2 a power recovery on
+the routed layout of release 1.1, and the repository builds all three.
 
 =======  ==============  ===================================  ======================  =================
 Release  Commit          Layout                               Sign-off configuration  Committed views
 =======  ==============  ===================================  ======================  =================
 1.0      ``92dd82f``     run 10, ``build/bullfinch/6_final``  ``bullfinch``           ``handoff/``
 1.1      ``59f87f9``     ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``      ``handoff/1.1/``
+1.2      ``12ec52d``       ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``      ``handoff/1.2/``
 =======  ==============  ===================================  ======================  =================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 has the function, pins, scan chains and timing limits of
+release 1.1 and draws less power. Its cells were given smaller drives and
+higher threshold voltages where the slow corner's slack allowed it, on the
+routed database of release 1.1, by ``flow/power_recovery.tcl`` and
+``flow/power_route.tcl`` (``runs/eco_2.rst``). The stage resized
+36,509 cells, of which 28,665 changed only their threshold voltage, added
+8 hold cells, and removed and moved none. The nets on the pins whose
+shapes changed were routed again at those pins. The netlist is proved equal
+to the patched RTL of release 1.1 (``make eco2-equivalence``), and the
+views are in ``handoff/1.2/``.
+
+The release run is recorded in ``runs/release_3.rst``. The main figures
+of release 1.2 are given below, beside those of release 1.1.
+
+================================  =====================  =====================
+Figure                            Release 1.1            Release 1.2
+================================  =====================  =====================
+Logic power, workload             33.08 mW               31.16 mW
+Power, workload                   70.5 mW                68.6 mW
+Setup slack, SS, both modes       +22.2 ps               +5.3 ps
+Hold slack, FF, both modes        +2.9 ps                +4.4 ps
+Static IR drop                    1.96 %                 1.94 %
+SLVT share                        15.62 %                9.14 %
+Placed cells                      72,462                 72,470
+Scan chains                       16 x 649               16 x 649
+================================  =====================  =====================
+
+The logic power misses its target of 31.0 mW by 0.16 mW after three
+recipes, and the miss stands in ``signoff/pending`` with its figure, so
+the sign-off of release 1.2 is open on that item alone (section 6).
+Releases 1.0 and 1.1 are still built by ``make`` from the same commit, to
+the final DEFs of run 10 (sha256 ``cfa37ea2...``) and of ECO 1
+(``f71909dc...``).
+
+2 Release 1.1
 =============
 
 Release 1.1 reads bit 24 of the evaluate packet as the orientation flag.
@@ -65,7 +104,7 @@ Release 1.0 is still built by ``make`` from the same commit, to the final
 DEF of layout run 10 (sha256 ``cfa37ea2...``), and signed off by
 ``signoff/bullfinch.toml`` with its views in ``handoff/``.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of Bullfinch is commit ``92dd82f`` of this repository.
@@ -78,7 +117,7 @@ passed, and ``signoff run signoff/bullfinch.toml --release`` passed as well.
 Later commits on main change only the records and documents that name the
 release.
 
-3 Views
+4 Views
 =======
 
 ``make handoff`` builds every view below from the final layout into
@@ -106,7 +145,7 @@ held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
 latency, reset, scan and power that a top needs.
 
-4 Limits
+5 Limits
 ========
 
 The block was signed off by the sign-off command (version 1.6d) against
@@ -121,10 +160,17 @@ the targets that the command does not measure: SLVT share, clock-tree
 slew, the stall path at both corners, the scan chains, the four-state
 reset, the floorplan and the pin order.
 
-5 Known limitations
+6 Known limitations
 ===================
 
 The limitations below are known at release. None of them fails a limit.
+
+* **Power goal of release 1.2.** The logic power on the workload is
+  31.16 mW against the release's goal of 31.0 mW, after three recipes of
+  the power recovery (``runs/eco_2.rst`` section 5). The goal is a target
+  of this release, not a limit of the specification, and it stands in
+  ``signoff/pending`` with its figure, so the sign-off of release 1.2 is
+  open on it and its release run fails on it alone.
 
 * **Typical-only SRAM models.** The fakeram macros have one typical
   Liberty view, read at every corner with twice the OCV derate. Slack at
@@ -132,10 +178,12 @@ The limitations below are known at release. None of them fails a limit.
   estimates.
 * **DRC on sampled windows.** The sign-off command's DRC judges 69 of the
   345 windows of 10 um of this die in a run. Five draws on run 10 covered
-  185 of them, all clean (``runs/release_1.rst`` section 3). On the ECO layout of release 1.1, 27 draws judged 91 of the 93 windows
-  that hold its cells or rerouted wires, all clean, and two windows of
-  wires over a store bank were judged by none (``runs/eco_1.rst``
-  section 6).
+  185 of them, all clean (``runs/release_1.rst`` section 3). On the ECO
+  layout of release 1.1, 27 draws judged 91 of the 93 windows that hold
+  its cells or rerouted wires, all clean, and two windows of wires over a
+  store bank were judged by none (``runs/eco_1.rst`` section 6). Release
+  1.2 changed cells or wires in 330 windows, of which the draws of
+  ``runs/eco_2.rst`` section 7 judged DRCJUDGED, all clean.
   The markers in rules that stock ASAP7 blocks also break are not judged,
   and the macros are black boxes in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws

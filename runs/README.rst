@@ -35,6 +35,9 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 9      signoff_2        finish        17.7    0.0     5.8      0           0    76,208 cells, make at f3d6d63
 10     place_route_5    finish        17.4    0.0     4.6      0           0    72,419 cells, make at 540d102
 11     eco_1            ECO finish    17.4    0.0     5.0      not logged  0    72,462 cells, ECO on run 10
+12     eco_2            ECO finish    11.1    0.0     5.2      not logged  0    72,467 cells, ECO 2 on run 11
+13     eco_2            ECO finish    11.1    0.0     5.1      not logged  0    72,468 cells, ECO 2 on run 11
+14     eco_2            ECO finish    11.1    0.0     5.1      not logged  0    72,470 cells, ECO 2 on run 11
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -55,7 +58,11 @@ sign-off run of ``signoff_3.rst`` and the release run of ``release_1.rst``
 were made on it. Run 11 is the functional ECO of release 1.1 on the
 routed database of run 10 (``eco_1.rst``), with eight threads. Its global
 route was incremental, on the nets that the ECO changed, and its log gives
-no overflow figure.
+no overflow figure. Runs 12 to 14 are the power recovery of release 1.2 on
+the routed database of run 11 (``eco_2.rst``), with eight threads, each
+with a whole sign-off run. Their setup figure is that of the route step's
+last extraction, held at 11 ps or more by that step, and run 14 is the
+layout of release 1.2.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout

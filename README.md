@@ -7,83 +7,104 @@ evaluate commands for domain points (u, v) on one command stream, and
 returns the position and the unnormalized normal of each point as FP32,
 four vertices every six cycles. It is hardened as one flat ASAP7 block,
 `bullfinch`, with one clock, `core_clk`, at 703 ps (1.422 GHz), 18 SRAM
-macros and 72,462 placed cells. This is release 1.1, which adds the
-orientation flag of the evaluate command to release 1.0 as a functional
-ECO on its routed layout (`doc/release.rst`).
+macros and 72,470 placed cells. This is release 1.2, a power recovery on
+the routed layout of release 1.1, which itself added the orientation flag
+of the evaluate command to release 1.0 as a functional ECO
+(`doc/release.rst`).
 
-![Routed layout of run 10, the layout of release 1.0 that the ECO of release 1.1 changes in 55 cells](doc/layout.png)
+![Routed layout of run 10, the layout of release 1.0; releases 1.1 and 1.2 keep every one of its cells in place](doc/layout.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the release runs.
 Release 1.0 is layout run 10 (`runs/release_1.rst`). Release 1.1 is that
-layout with the ECO of `runs/eco_1.rst`, and its figures come from the
-release run of `runs/release_2.rst`: `make signoff` from a clean checkout
-of commit `59f87f9`, with the whole sign-off runs of both layouts and the
-own checks of `doc/checks.rst` on both. Figures at the macros rest on their
+layout with the ECO of `runs/eco_1.rst` (`runs/release_2.rst`, commit
+`59f87f9`). Release 1.2 is release 1.1's layout after the power recovery
+of `runs/eco_2.rst`, run 14, and its figures come from the release run of
+`runs/release_3.rst`: `make signoff` from a clean checkout of commit
+`12ec52d`, with the whole sign-off runs of all three layouts and the own
+checks of `doc/checks.rst` on each. Figures at the macros rest on their
 typical-only Liberty and are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source |
-|---|---|---|---|---|
-| core_clk | 703 ps | 703 ps, met | 703 ps, met | sign-off `slack` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, both modes | >= 0 | +22.2 ps | +22.2 ps | sign-off `slack` |
-| Hold slack, SS, TT and FF, both modes | >= 0 | +2.9 ps at FF | +2.9 ps at FF | sign-off `slack` |
-| Throughput, sustained workload | >= 500 vertices per kcycle | 669 | 669 | bench `workload` |
-| Latency, evaluate accept to first vertex | <= 24 cycles | 23 | 23 | bench `workload` |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 85% | 86.7%, 85% | sign-off `mutants` |
-| Mutants of the orientation flag path | all caught | no flag in release 1.0 | 14 of 14 | `scripts/flag_mutants.sh` (patch) |
-| Stall path, pin to stall register, SS and FF | >= 0 | +147.9 ps setup, +19.8 ps hold | +147.8 ps setup, +19.9 ps hold | `scripts/check_stall_path.sh` |
-| Clock-pin slew, every tree pin, SS, TT, FF, both modes | <= 60 ps | 51.7 ps at SS | 51.7 ps at SS | `scripts/check_clock_slew.sh` |
-| SLVT share of cells | <= 35% | 15.63% | 15.62% | `scripts/check_slvt_share.py` |
-| Static IR drop per rail, fed at the top's M8 crossings | <= 3% | 1.96% | 1.96% | sign-off `ir` |
-| Starting utilization | 62% | 62.00% | 62.00% | `scripts/check_floorplan.py` |
-| Outline, fixed at RTL freeze | 1.6:1, long edge south, die 32,360 to 32,385 um2 | 227.502 x 142.290 um, 32,371 um2 | unchanged | sign-off `goals`, `frozen` |
-| Placed cells | about 86,000 | 72,419 at L = 4, the largest allowed | 72,462 | sign-off `placement` |
-| Macros | 8 + 2 (L + 1) | 18 | 18 | `doc/floorplan.rst` |
-| Scan | 16 chains, balanced | 16 x 648 flops, shift simulated | 16 x 649 flops, shift simulated | `scripts/check_scan_shift.py` |
-| LEF pin order | as `doc/bullfinch.pins` | 369 of 369 in place | 369 of 369 in place | `scripts/check_pin_order.py` |
-| ECO size, from the estimate of `runs/eco_1.rst` | cells added <= 80, nets routed again <= 250 | no ECO | 55 added, 12 removed, 159 nets | sign-off `frozen`, `goals` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|---|---|
+| core_clk | 703 ps | 703 ps, met | 703 ps, met | 703 ps, met | sign-off `slack` |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, both modes | >= 0 | +22.2 ps | +22.2 ps | +5.3 ps | sign-off `slack` |
+| Hold slack, SS, TT and FF, both modes | >= 0 | +2.9 ps at FF | +2.9 ps at FF | +4.4 ps at FF | sign-off `slack` |
+| Logic power on the workload, TT (goal of release 1.2) | <= 31.0 mW | 33.08 mW | 33.08 mW | 31.16 mW, open | sign-off `goals` |
+| Power on the workload, TT, macros included | none | 70.5 mW | 70.5 mW | 68.6 mW | sign-off `power` |
+| Throughput, sustained workload | >= 500 vertices per kcycle | 669 | 669 | 669 | bench `workload` |
+| Latency, evaluate accept to first vertex | <= 24 cycles | 23 | 23 | 23 | bench `workload` |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | sign-off `mutants` |
+| Mutants of the orientation flag path | all caught | no flag in release 1.0 | 14 of 14 | RTL of 1.1 | `scripts/flag_mutants.sh` (patch) |
+| Stall path, pin to stall register, SS and FF | >= 0 | +147.9 ps setup, +19.8 ps hold | +147.8 ps setup, +19.9 ps hold | +148.1 ps setup, +19.7 ps hold | `scripts/check_stall_path.sh` |
+| Clock-pin slew, every tree pin, SS, TT, FF, both modes | <= 60 ps | 51.7 ps at SS | 51.7 ps at SS | 51.4 ps at SS | `scripts/check_clock_slew.sh` |
+| SLVT share of cells | <= 35% | 15.63% | 15.62% | 9.14% | `scripts/check_slvt_share.py` |
+| Static IR drop per rail, fed at the top's M8 crossings | <= 3% | 1.96% | 1.96% | 1.94% | sign-off `ir` |
+| Starting utilization | 62% | 62.00% | 62.00% | 62.00% | `scripts/check_floorplan.py` |
+| Outline, fixed at RTL freeze | 1.6:1, long edge south, die 32,360 to 32,385 um2 | 227.502 x 142.290 um, 32,371 um2 | unchanged | unchanged | sign-off `goals`, `frozen` |
+| Placed cells | about 86,000 | 72,419 at L = 4, the largest allowed | 72,462 | 72,470 | sign-off `placement` |
+| Macros | 8 + 2 (L + 1) | 18 | 18 | 18 | `doc/floorplan.rst` |
+| Scan | 16 chains, balanced | 16 x 648 flops, shift simulated | 16 x 649 flops, shift simulated | 16 x 649 flops, shift simulated | `scripts/check_scan_shift.py` |
+| LEF pin order | as `doc/bullfinch.pins` | 369 of 369 in place | 369 of 369 in place | 369 of 369 in place | `scripts/check_pin_order.py` |
+| ECO size, from each ECO's estimate | 1.1: cells added <= 80, nets <= 250; 1.2: resized <= 45,000, added <= 60, removed 0, nets <= 16,000 | no ECO | 55 added, 12 removed, 159 nets | 36,509 resized, 8 added, 0 removed, 13,631 nets | sign-off `frozen`, `goals` |
 
 ## Status
 
-Release 1.1 is signed off. From a clean checkout of commit `59f87f9`,
-`make signoff` built release 1.0 and the ECO, gave SIGNOFF PASS for the
-configurations `bullfinch` and `bullfinch-eco1`, and every own check
-passed on both layouts. `signoff run signoff/bullfinch_eco1.toml
---release` passed as well (`runs/release_2.rst`). Release 1.0 is still
-built by the same `make`, to the final DEF of run 10, and signed off by
-`signoff/bullfinch.toml`.
+Release 1.2 meets every limit of the specification but is not signed off:
+its logic power on the workload is 31.16 mW against the release's goal of
+31.0 mW, after three recipes of the power recovery (`runs/eco_2.rst`
+section 5). The miss stands in `signoff/pending` with its figure, so the
+sign-off of `bullfinch-eco2` is open on that goal alone, and `signoff run
+signoff/bullfinch_eco2.toml --release` fails on it (`runs/release_3.rst`).
+Every other check of its whole sign-off run and every own check passed on
+its layout. From a clean checkout of commit `12ec52d`, `make signoff`
+built releases 1.0, 1.1 and 1.2, releases 1.0 and 1.1 to their recorded
+final DEFs.
+
+Releases 1.0 and 1.1 are signed off. `make signoff` gives SIGNOFF PASS for
+`bullfinch` and `bullfinch-eco1`, and every own check passes on both
+layouts (`runs/release_2.rst`, `runs/release_3.rst`).
 
 The RTL is frozen as of commit `96519c1`. Release 1.1 changes it only
 through the patch `eco/orientation_flag.patch`, which the build applies to
-a copy in `build/eco1/src`. Its netlist is proved equal to the patched RTL
-(`make eco-equivalence`), and the layout keeps the ports, pins, pin order,
-outline and the place of every cell of release 1.0, save the 12 gates that
-the ECO removes.
+a copy in `build/eco1/src`, and release 1.2 only resizes cells of release
+1.1's layout. Both netlists are proved equal to the patched RTL (`make
+eco-equivalence`, `make eco2-equivalence`). Both layouts keep the ports,
+pins, pin order, outline and the place of every cell of the layout before
+them, save the 12 gates that the ECO of release 1.1 removes.
 
 These points remain open or rest on estimates (`doc/release.rst`
-section 5):
+section 6):
 
+- The logic power of release 1.2 is 31.16 mW against its goal of 31.0 mW.
+  The cells that still have slack share it along their paths, and no
+  repair buffer is removed, since a joined net has no parasitics until it
+  is routed (`runs/eco_2.rst` section 8).
 - At four lanes, the largest count the architecture allows, the block
-  places 72,462 cells and 18 macros against the planned 86,000 and 16,
+  places 72,470 cells and 18 macros against the planned 86,000 and 16,
   because every unit came out smaller than its estimate
   (`runs/synthesis.rst`).
 - Every figure at the macros rests on their typical-only Liberty, so the
   slack at macro pins, their power and the IR drop are estimates.
-- Hold at FF is +2.9 ps, into a table macro's address input, in both
-  releases. The hold repairs aim at 5 ps on the flow's extraction, which
-  read at most 3.6 ps more hold slack than the sign-off's on run 9
-  (`runs/place_route_5.rst` section 3), so little is left beyond that
-  margin.
+- Hold at FF is +2.9 ps, into a table macro's address input, in releases
+  1.0 and 1.1, and +4.4 ps in release 1.2. The hold repairs aim at 5 ps on
+  the flow's extraction, which read up to 7.6 ps more hold slack than the
+  sign-off's at ends under 20 ps (`runs/eco_2.rst` section 3), so little
+  is left beyond that margin.
+- Setup at SS is +5.3 ps in release 1.2, which spent the slack of release
+  1.1 for power. The flow's own extraction read 11.1 ps on that layout.
 - The drop assumes the top's M8 strap plan of `doc/integration.rst`
   section 4. A top with another plan must recompute it.
 - The sign-off command's DRC judges 69 of the 345 windows of this die in a
   run. Five draws on release 1.0 covered 185 of them, all clean. On
   release 1.1, 27 draws judged 91 of the 93 windows that hold the ECO's
   cells or rerouted wires, all clean, and two windows with ECO wires over
-  a store bank were judged by none (`runs/eco_1.rst` section 6). The rtl check left 2,457 of 32,707 compare points to
-  20,000 random cycles.
+  a store bank were judged by none (`runs/eco_1.rst` section 6). Release
+  1.2 changed cells or wires in 330 of the 345 windows, and the draws of
+  `runs/eco_2.rst` section 7 judged DRCJUDGED of them, all clean. The rtl
+  check left 2,457 of 32,707 compare points to 20,000 random cycles.
 - Sign-off's own draw of mutants need not touch the flag, so the flag path
   rests on the 14 mutants of `scripts/flag_mutants.sh`, all caught.
   Fifteen mutants of three draws survive in release 1.0 because no port
@@ -97,12 +118,13 @@ section 5):
 ## Hand-off views
 
 `make handoff` builds the views of release 1.0 below into `build/handoff`,
-and `make eco-handoff` those of release 1.1 into `build/eco1/handoff`. The
+`make eco-handoff` those of release 1.1 into `build/eco1/handoff`, and
+`make eco2-handoff` those of release 1.2 into `build/eco2/handoff`. The
 LEF, Liberty and resolved SDC views are also committed, those of release
-1.0 in `handoff/` and those of release 1.1 in `handoff/1.1/`, and each
-configuration's whole sign-off run proves its set equal to the rebuilt
-one. `doc/integration.rst` covers what a top needs, and its section 8 what
-changes with release 1.1.
+1.0 in `handoff/`, of release 1.1 in `handoff/1.1/` and of release 1.2 in
+`handoff/1.2/`, and each configuration's whole sign-off run proves its set
+equal to the rebuilt one. `doc/integration.rst` covers what a top needs,
+and its sections 8 and 9 what changes with releases 1.1 and 1.2.
 
 | View | File |
 |---|---|
@@ -125,12 +147,12 @@ changes with release 1.1.
 | tests/cases/ | generated testbench cases, and the small bad inputs of the own checks |
 | tb/ | self-checking testbench and the table macro's simulation model |
 | constraints/ | SDC of the modes `func` and `shift`, and the flow's SDC |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO and hand-off scripts |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, power recovery and hand-off scripts |
 | tools/ | all that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
-| scripts/ | testbench runner, CI steps, the own sign-off checks and the ECO's DRC-window report |
-| signoff/ | sign-off configurations of release 1.0 and of the ECO, the locked limits and the feed points of the drop analysis |
+| scripts/ | testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report and the sign-off power by class |
+| signoff/ | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits, the feed points of the drop analysis and the pending list |
 | runs/ | table of layout runs and a record of each run that decided something |
-| handoff/ | LEF, Liberty and resolved SDC views of release 1.0, as `make handoff` wrote them, and of release 1.1 in `handoff/1.1/` |
+| handoff/ | LEF, Liberty and resolved SDC views of release 1.0, as `make handoff` wrote them, of release 1.1 in `handoff/1.1/` and of release 1.2 in `handoff/1.2/` |
 
 ## Use
 
@@ -142,7 +164,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python needs
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests; sign-off of lock, design, bench, coverage and mutants; the flow through detailed routing, the hold ECO and the finish stage, with their gates; the early sign-off on the placed DEF; the floorplan check; the equivalence proof of the final netlist; then for release 1.1 the patched model tests, sign-off of lock, design, bench, coverage and mutants of the patched sources, the flag-path mutants, the ECO stages through their detailed route and the equivalence proof of the ECO netlist against the patched RTL |
+| `make ci` | the test command: model tests; sign-off of lock, design, bench, coverage and mutants; the flow through detailed routing, the hold ECO and the finish stage, with their gates; the early sign-off on the placed DEF; the floorplan check; the equivalence proof of the final netlist; then for release 1.1 the patched model tests, sign-off of lock, design, bench, coverage and mutants of the patched sources, the flag-path mutants, the ECO stages through their detailed route and the equivalence proof of the ECO netlist against the patched RTL; then for release 1.2 the power-recovery stages through their detailed route and finish, and the equivalence proof of their netlist |
 | `make bench` | the eleven testbench runs on the RTL of release 1.0 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make route`, `make gds` | the flow up to that stage, in `build/bullfinch` (`route` includes the hold ECO on the routed layout) |
@@ -152,7 +174,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python needs
 | `make eco-source`, `make eco-finish` | the patched copy of the sources in `build/eco1/src`, and the ECO layout of release 1.1 in `build/eco1` |
 | `make eco-handoff`, `make eco-views` | the views of release 1.1 in `build/eco1/handoff`, and their copy into `handoff/1.1/` |
 | `make eco-equivalence` | the equivalence proof of the ECO netlist against the patched RTL |
-| `make signoff` | rebuilds what changed, then runs the sign-off command and the own checks on release 1.0, and again on release 1.1 with the flag-path mutants |
+| `make eco2-finish`, `make eco2-handoff`, `make eco2-views` | the power recovery of release 1.2 on release 1.1's layout in `build/eco2`, its views in `build/eco2/handoff`, and their copy into `handoff/1.2/` |
+| `make eco2-equivalence` | the equivalence proof of the netlist of release 1.2 against the patched RTL |
+| `make signoff` | rebuilds what changed, then runs the sign-off command and the own checks on release 1.0, again on release 1.1 with the flag-path mutants, and again on release 1.2 |
 | `make hold-report`, `make table-paths` | hold buffers of the final layout by pin class and cause, and the weight-table paths and channel routing |
 
 A stage reruns only when the content of its inputs changes. `build/` is
