@@ -306,6 +306,7 @@ Setup WNS, SS, func                 +22.2 ps        +5.3 ps
 Setup WNS, SS, shift                +73.2 ps        +73.2 ps
 Hold WNS, FF, func and shift        +2.9 ps         +4.4 ps
 Hold WNS, SS and TT, func           +11.1, +5.8 ps  +14.9, +8.5 ps
+Stall register to enables, SS       +99.4 ps        +18.1 ps
 SLVT share (own check)              15.62 %         9.14 %
 Static IR drop                      1.96 %          1.94 %
 Clock slew, sign-off                37.0 ps         36.7 ps
