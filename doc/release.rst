@@ -183,7 +183,8 @@ The limitations below are known at release. None of them fails a limit.
   its cells or rerouted wires, all clean, and two windows of wires over a
   store bank were judged by none (``runs/eco_1.rst`` section 6). Release
   1.2 changed cells or wires in 330 windows, of which the draws of
-  ``runs/eco_2.rst`` section 7 judged DRCJUDGED, all clean.
+  ``runs/eco_2.rst`` section 7 judged 216, all clean, and the other 114,
+  mostly over the macros, are listed there.
   The markers in rules that stock ASAP7 blocks also break are not judged,
   and the macros are black boxes in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws

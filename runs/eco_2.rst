@@ -135,14 +135,15 @@ had slack to give, not by the critical ones.
 ``flow/power_recovery.tcl`` reads the start database with its extraction
 at both corners. It takes the fill out, so that a cell may use the free
 sites to its right, and fixes every driver of a clock net, the macros, the
-hold cells, the port buffers, the ties and the physical cells. A choice of
+hold cells, the port buffers, the ties, the physical cells, and the cells
+between the command and vertex ports and their registers. A choice of
 a cell is a master of the same function, no stronger, on no lower
 threshold voltage, and no wider than the cell and its free sites, so that
 no cell moves. Flops keep their names and their scan pins.
 
 Moves go by kind, in the order of the power that they save for each ps
-of slack (section 2.2): flop drives, other drives, SLVT to LVT, and LVT to
-RVT, twice over. Each kind runs three passes in which a cell may spend a
+of slack (section 2.2): flop drives, other drives, SLVT to LVT, flops to
+RVT and other cells to RVT, twice over. Each kind runs three passes in which a cell may spend a
 quarter, a half and all of its slack above the guard, priced by a rough
 step cost (6 ps for SLVT to LVT, 15 ps for LVT to RVT, 8 ps a halving of
 the drive). A pass makes all its moves at once, then gives back, one cell
@@ -150,7 +151,8 @@ a path at a time and the largest step first, the changes on the worst
 path of every end that fell under a guard. Where no change of the pass
 is on that path, the pass gives back those on its nets, then on the
 clock leaves of its registers, then in its whole fanin. Nets over a slew
-or capacitance limit give back the pass's changes on them.
+or capacitance limit give back the pass's changes on them, with the slew
+limit held to 280 ps (section 5.2).
 
 ``flow/power_route.tcl`` makes the changes on the start database.
 Threshold-voltage swaps keep every pin shape and are made before the
@@ -359,7 +361,51 @@ on the layout of release 1.2 with further seeds
 (``signoff run signoff/bullfinch_eco2.toml --only drc --seed N``, five
 threads each), as the table gives.
 
-DRCTABLE
+=========================  ==========================
+Draws                      Windows of the change judged
+=========================  ==========================
+run 14, whole run          69 of 330
+and seed 1                 118 of 330
+and seeds 2 to 4           185 of 330
+and seeds 5, 6, 21, 22     216 of 330
+=========================  ==========================
+
+All nine draws passed, with 31,817 to 34,465 markers in the rules that
+stock blocks also break. Each took 11 to 12 min with five threads beside
+other runs. The draws were stopped there, at the end of the time set for
+them, while each still added 5 to 9 windows.
+
+The 114 windows of the change that no draw judged are listed below by
+window row (from the south, 9.486 um each) and column (from the west,
+9.891 um each). An asterisk marks the 86 windows that hold only rerouted
+wires, the others also hold resized cells. Nearly all of them lie over the
+macros: the weight-table columns on the west and east edges (columns 0
+and 1, and 18 to 22) and the store banks of the north band (rows 10 to
+14).
+
+=====  =================================================================
+Row    Columns
+=====  =================================================================
+0      0*, 1*, 22*
+1      0*, 1, 18*, 19*, 21*, 22*
+2      0*, 18, 19*, 21*, 22*
+3      0*, 2, 3*, 4, 18, 19*, 21*, 22*
+4      0*, 1*, 3*, 18, 19*, 21*
+5      0*, 1*, 18, 19*, 20, 21*, 22*
+6      1*, 18, 19*, 21*, 22*
+7      0*, 1*, 18, 19*, 21*, 22*
+8      0*, 1*
+9      0*, 1*, 22
+10     0, 3*, 5, 6*, 7*, 10*, 11*, 12*, 15*, 17, 19*
+11     3*, 5, 6*, 7*, 8, 10*, 12*, 14*, 15*, 16*, 17, 19*
+12     1*, 3*, 6*, 7*, 8, 9, 10*, 11*, 14*, 15*, 16*, 17, 19*, 20
+13     2*, 3*, 4, 6*, 7*, 8, 10*, 12*, 14*, 15*, 16*, 17, 18, 19*
+14     3*, 4, 5, 6*, 7*, 8, 10*, 11*, 12*, 14*, 15*, 16*
+=====  =================================================================
+
+The router reported no violation on any of these nets after each of its
+rounds, and sign-off's ``routing`` and ``lvs`` checks, which read the
+whole layout, passed on run 14.
 
 8 Unchecked and open
 ====================
