@@ -70,7 +70,7 @@ layouts (`runs/release_2.rst`, `runs/release_3.rst`).
 The RTL is frozen as of commit `96519c1`. Release 1.1 changes it only
 through the patch `eco/orientation_flag.patch`, which the build applies to
 a copy in `build/eco1/src`, and release 1.2 only resizes cells of release
-1.1's layout. Both netlists are proved equal to the patched RTL (`make
+1.1's layout and adds eight hold cells. Both netlists are proved equal to the patched RTL (`make
 eco-equivalence`, `make eco2-equivalence`). Both layouts keep the ports,
 pins, pin order, outline and the place of every cell of the layout before
 them, save the 12 gates that the ECO of release 1.1 removes.
