@@ -300,30 +300,36 @@ ECO2_SPEF    := $(ECO2_HANDOFF)/bullfinch_slow.spef $(ECO2_HANDOFF)/bullfinch_fa
 
 .PHONY: eco2-resize eco2-route eco2-finish eco2-handoff eco2-views eco2-picture eco2-equivalence
 
+POWER_SCRIPTS := flow/power_route.tcl flow/power_paths.tcl flow/power_settings.tcl \
+                 flow/power_extraction.tcl flow/power_rcx.tcl
+
 eco2-resize: $(ECO2_STAMPS)/resize
 eco2-route: $(ECO2_STAMPS)/route
 eco2-finish: $(ECO2_STAMPS)/finish
 eco2-handoff: $(ECO2_STAMPS)/handoff
 
-# The moves, planned and timed on release 1.1's extraction
-$(ECO2_STAMPS)/resize: $(ECO_STAMPS)/finish FORCE
-	$(call stage,eco2_resize,$(ECO_STAMPS)/finish flow/power_recovery.tcl flow/power_paths.tcl flow/power_settings.tcl $(FLOW_COMMON), \
+# The moves, planned and timed on the sign-off extraction of release 1.1
+$(ECO2_STAMPS)/resize: $(ECO_STAMPS)/finish $(ECO_STAMPS)/parasitics FORCE
+	$(call stage,eco2_resize,$(ECO_STAMPS)/finish $(ECO_STAMPS)/parasitics flow/power_recovery.tcl flow/power_paths.tcl flow/power_settings.tcl $(FLOW_COMMON), \
 	  $(ECO2_DIR)/power_changes.tsv $(ECO2_DIR)/7_1_power_resize.odb, \
-	  BUILD_DIR=$(ECO2_DIR) POWER_START=$(ECO_DIR)/6_final.odb POWER_START_SPEF=$(ECO_DIR)/6_final.spef \
+	  BUILD_DIR=$(ECO2_DIR) POWER_START=$(ECO_DIR)/6_final.odb POWER_START_SPEF=$(ECO_HANDOFF)/bullfinch_slow.spef \
 	  $(PLACE_ROUTE) $(ECO2_LOGS)/power_recovery.log flow/power_recovery.tcl > /dev/null)
 
 # The moves made on release 1.1's database, and the nets whose pins
 # changed routed again
 $(ECO2_STAMPS)/route: $(ECO2_STAMPS)/resize FORCE
-	$(call stage,eco2_route,$(ECO2_STAMPS)/resize flow/power_route.tcl flow/power_paths.tcl flow/power_settings.tcl $(FLOW_COMMON),$(ECO2_DIR)/6_1_eco_route.odb, \
-	  BUILD_DIR=$(ECO2_DIR) POWER_START=$(ECO_DIR)/6_final.odb POWER_CHANGES=$(ECO2_DIR)/power_changes.tsv \
+	$(call stage,eco2_route,$(ECO2_STAMPS)/resize $(POWER_SCRIPTS) $(FLOW_COMMON),$(ECO2_DIR)/6_1_eco_route.odb, \
+	  BUILD_DIR=$(ECO2_DIR) POWER_START=$(ECO_DIR)/6_final.odb POWER_START_SPEF=$(ECO_HANDOFF)/bullfinch_slow.spef \
+	  POWER_CHANGES=$(ECO2_DIR)/power_changes.tsv POWER_EXTRACTOR="$(OPENROAD)" \
 	  $(PLACE_ROUTE) $(ECO2_LOGS)/power_route.log flow/power_route.tcl > /dev/null)
 
-# Hold, fill and outputs as in release 1.1's ECO
+# Hold, fill and outputs as in release 1.1's ECO, timed at the end on the
+# sign-off extraction
 $(ECO2_STAMPS)/finish: $(ECO2_STAMPS)/route FORCE
-	$(call stage,eco2_finish,$(ECO2_STAMPS)/route flow/eco_finish.tcl $(FLOW_COMMON), \
+	$(call stage,eco2_finish,$(ECO2_STAMPS)/route flow/eco_finish.tcl flow/power_extraction.tcl flow/power_rcx.tcl $(FLOW_COMMON), \
 	  $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v, \
-	  BUILD_DIR=$(ECO2_DIR) $(PLACE_ROUTE) $(ECO2_LOGS)/eco_finish.log flow/eco_finish.tcl > /dev/null)
+	  BUILD_DIR=$(ECO2_DIR) FINISH_EXTRACTION=flow/power_extraction.tcl POWER_EXTRACTOR="$(OPENROAD)" \
+	  $(PLACE_ROUTE) $(ECO2_LOGS)/eco_finish.log flow/eco_finish.tcl > /dev/null)
 
 $(ECO2_STAMPS)/gds: $(ECO2_STAMPS)/finish FORCE
 	$(call stage,eco2_gds,$(ECO2_STAMPS)/finish flow/gds.py,$(ECO2_DIR)/6_final.gds, \

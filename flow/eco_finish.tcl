@@ -5,6 +5,15 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# A later stage may time the final layout on an extraction of its own
+if {[info exists ::env(FINISH_EXTRACTION)]} {
+  source $::env(FINISH_EXTRACTION)
+} else {
+  proc extract_final {name} {
+    extract_and_read $name
+  }
+}
+
 read_db $build_dir/6_1_eco_route.odb
 constraints_setup 1
 routing_setup
@@ -89,7 +98,7 @@ gate_supplies
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_and_read 6_final
+extract_final 6_final
 report_timing_summary 6_final
 report_clock_summary 6_final
 report_stall_path 6_final

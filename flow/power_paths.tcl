@@ -57,3 +57,34 @@ proc limit_instances {} {
   }
   return [dict keys $names]
 }
+
+# Whether a path starts or ends at a port of the block
+proc from_port {path_end} {
+  set pins [[$path_end path] pins]
+  return [expr {[[lindex $pins 0] is_top_level_port] || [[lindex $pins end] is_top_level_port]}]
+}
+
+# Hold ends under the hold guard, with their slack
+proc hold_ends {} {
+  global power_hold_guard
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $power_hold_guard \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [$path_end pin]] [$path_end slack]
+  }
+  return $ends
+}
+
+# Least hold slack that an end may keep, from its slack at the start. The
+# flow fixes the port budgets when it reads the constraints, and sign-off
+# counts them from the final mean clock arrival, so a port path takes the
+# port tolerance instead of the floor.
+proc hold_floor {path_end starts} {
+  global power_hold_guard power_hold_tolerance power_hold_floor power_port_tolerance
+  set end [get_full_name [$path_end pin]]
+  set start [expr {[dict exists $starts $end] ? [dict get $starts $end] : $power_hold_guard * 1e-12}]
+  if {[from_port $path_end]} {
+    return [expr {$start - $power_port_tolerance * 1e-12}]
+  }
+  return [expr {max($start - $power_hold_tolerance * 1e-12, min($start, $power_hold_floor * 1e-12))}]
+}

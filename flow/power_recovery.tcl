@@ -16,8 +16,6 @@ read_db $::env(POWER_START)
 constraints_setup 1
 routing_setup
 
-# Sign-off's extraction reads more slew than the flow's on long nets, so
-# the limit of the Liberty is tightened for the stage's own checks.
 set_max_transition $power_max_slew [current_design]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(POWER_START_SPEF)
@@ -210,15 +208,8 @@ proc cell_slack {inst} {
 # Hold before the moves
 # ----------------------------------------------------------------------------
 
-proc hold_ends {} {
-  global power_hold_guard
-  set ends [dict create]
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $power_hold_guard \
-                      -group_path_count 1000000 -endpoint_path_count 1] {
-    dict set ends [get_full_name [$path_end pin]] [$path_end slack]
-  }
-  return $ends
-}
+source [file join [file dirname [info script]] power_paths.tcl]
+
 set hold_start [hold_ends]
 puts "power: [dict size $hold_start] ends under $power_hold_guard ps of hold at the start"
 
@@ -253,8 +244,6 @@ proc revert {name} {
   return 0
 }
 
-source [file join [file dirname [info script]] power_paths.tcl]
-
 proc leaf_instances {path_end} {
   return [path_instances $path_end 1]
 }
@@ -273,25 +262,24 @@ proc cone_instances {path_end} {
   return [dict keys $names]
 }
 
-# The ends that the moves took under a guard: setup and hold ends that
-# lie more than the tolerance under their guard, or under their slack at
-# the start where that was under the guard already
+# The ends that the moves took under a guard: setup ends that lie more
+# than the tolerance under their guard, or under their slack at the start
+# where that was under the guard already, and hold ends under their floor
 proc broken_ends {} {
-  global power_setup_guard setup_start power_setup_tolerance power_hold_guard power_hold_tolerance hold_start
+  global power_setup_guard setup_start power_setup_tolerance power_port_tolerance power_hold_guard hold_start
   set ends {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $power_setup_guard \
                       -group_path_count 1000000 -endpoint_path_count 1] {
     set end [get_full_name [$path_end pin]]
     set floor [expr {[dict exists $setup_start $end] ? [dict get $setup_start $end] : $power_setup_guard * 1e-12}]
-    if {[$path_end slack] < $floor - $power_setup_tolerance * 1e-12} {
+    set tolerance [expr {[from_port $path_end] ? $power_port_tolerance : $power_setup_tolerance}]
+    if {[$path_end slack] < $floor - $tolerance * 1e-12} {
       lappend ends $path_end
     }
   }
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $power_hold_guard \
                       -group_path_count 1000000 -endpoint_path_count 1] {
-    set end [get_full_name [$path_end pin]]
-    set floor [expr {[dict exists $hold_start $end] ? [dict get $hold_start $end] : $power_hold_guard * 1e-12}]
-    if {[$path_end slack] < $floor - $power_hold_tolerance * 1e-12} {
+    if {[$path_end slack] < [hold_floor $path_end $hold_start]} {
       lappend ends $path_end
     }
   }
@@ -454,8 +442,9 @@ if {$slvt_after > $slvt_before} {
   gate_fail "power: SLVT cells rose from $slvt_before to $slvt_after"
 }
 gate_placement
-set wns [worst_slack -max -corner slow]
-if {$wns < $power_setup_guard - $power_setup_tolerance} {
-  report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap} -digits 1
-  gate_fail [format "power: setup %.1f ps at slow, under the guard of %s ps" $wns $power_setup_guard]
+set broken [broken_ends]
+if {[llength $broken] > 0} {
+  set path_end [lindex $broken 0]
+  gate_fail [format "power: %d ends under their guards, %s at %.1f ps" \
+    [llength $broken] [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
 }

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] power_settings.tcl]
 
-foreach name {POWER_START POWER_CHANGES} {
+foreach name {POWER_START POWER_START_SPEF POWER_CHANGES POWER_EXTRACTOR} {
   if {![info exists ::env($name)]} {
     error "environment variable $name is not set"
   }
@@ -16,9 +16,10 @@ read_db $::env(POWER_START)
 constraints_setup 1
 routing_setup
 
-# Sign-off's extraction reads more slew than the flow's on long nets, so
-# the limit of the Liberty is tightened for the stage's own checks.
 set_max_transition $power_max_slew [current_design]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(POWER_START_SPEF)
+}
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -124,6 +125,9 @@ foreach inst [get_cells *] {
   dict set start_master [get_full_name $inst] [get_property $inst ref_name]
 }
 
+source [file join [file dirname [info script]] power_paths.tcl]
+set hold_start [hold_ends]
+
 # Threshold-voltage swaps keep every pin shape, so they are made before
 # the incremental global route starts, which would take every net of a
 # changed cell as one to route again.
@@ -168,25 +172,38 @@ route_touched 6_1_eco_route
 # ----------------------------------------------------------------------------
 
 # Nets routed again come out longer than in the extraction that planned
-# the moves, because the wires around them stay. Ends under the route guard
-# give back the changed cells near their worst paths to their start
-# masters, as do the cells on nets over a slew or capacitance limit, and
-# their nets are routed again.
-source [file join [file dirname [info script]] power_paths.tcl]
+# the moves, because the wires around them stay. Ends under the route
+# guard at the slow corner or under their hold floor at the fast one give
+# back the changed cells near their worst paths to their start masters,
+# as do the cells on nets over a slew or capacitance limit, and their
+# nets are routed again.
+
+source [file join [file dirname [info script]] power_extraction.tcl]
 
 for {set round 1} {1} {incr round} {
-  extract_and_read 6_1_eco_route
+  extract_final 6_1_eco_route
   set ends [find_timing_paths -path_delay max -corner slow -slack_max $power_route_guard \
               -group_path_count 1000000 -endpoint_path_count 1]
+  set low_holds {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $power_hold_guard \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$path_end slack] < [hold_floor $path_end $hold_start]} {
+      lappend low_holds $path_end
+    }
+  }
   set limited [limit_instances]
-  puts [format "power: round %d, setup %.1f ps at slow, %d ends under %s ps, %d cells on nets over a limit" \
-    $round [worst_slack -max -corner slow] [llength $ends] $power_route_guard [llength $limited]]
-  if {([llength $ends] == 0 && [llength $limited] == 0) || $round > $power_route_rounds} {
+  puts [format "power: round %d, setup %.1f ps at slow, %d ends under %s ps, hold %.1f ps at fast, %d ends under their floor, %d cells on nets over a limit" \
+    $round [worst_slack -max -corner slow] [llength $ends] $power_route_guard \
+    [worst_slack -min -corner fast] [llength $low_holds] [llength $limited]]
+  if {([llength $ends] == 0 && [llength $low_holds] == 0 && [llength $limited] == 0) || $round > $power_route_rounds} {
     break
   }
   set nearby $limited
   foreach path_end $ends {
     lappend nearby {*}[path_instances $path_end]
+  }
+  foreach path_end $low_holds {
+    lappend nearby {*}[path_instances $path_end 1]
   }
   set culprits [dict create]
   foreach name [lsort -unique $nearby] {
@@ -241,4 +258,8 @@ gate_endpoints
 set wns [worst_slack -max -corner slow]
 if {$wns < 0} {
   gate_fail [format "power: setup %.1f ps at slow after %d rounds" $wns $power_route_rounds]
+}
+set hold [worst_slack -min -corner fast]
+if {$hold < 0} {
+  gate_fail [format "power: hold %.1f ps at fast after %d rounds" $hold $power_route_rounds]
 }

@@ -9,12 +9,19 @@
 # Guards
 # ----------------------------------------------------------------------------
 
-# In ps, derived in runs/eco_2.rst. Setup at the slow corner keeps the
-# flow's largest optimism against sign-off and a margin for the nets that
-# are routed again. No move takes a hold end at the fast corner under the
-# hold guard, 2.9 ps in sign-off plus the flow's largest hold optimism.
-set power_setup_guard      15
-set power_hold_guard       10.5
+# In ps, derived in runs/eco_2.rst. The stage plans and checks on the
+# sign-off extraction, so the setup guards hold only what routing the
+# changed nets again may cost. Setup at the slow corner is planned to the
+# setup guard and checked after routing to the route guard. No move takes
+# a hold end at the fast corner under the hold guard by more than the
+# tolerance, nor under the floor. The floor is release 1.1's 2.9 ps and
+# the flow's largest hold optimism against sign-off, 2.1 ps at a macro
+# input.
+set power_setup_guard      8
+set power_route_guard      3
+set power_route_rounds     4
+set power_hold_guard       6
+set power_hold_floor       5
 
 # Port budgets follow the mean clock arrival, and each clock leaf's delay
 # the flops on it, which resized flops move by under a picosecond. An end
@@ -22,14 +29,12 @@ set power_hold_guard       10.5
 set power_setup_tolerance  0.5
 set power_hold_tolerance   1.0
 
-# Ends under the route guard after routing give their cells back. It is
-# the flow's largest setup optimism, rounded up.
-set power_route_guard      11
-set power_route_rounds     4
+# The flow reads port paths 2.4 ps (hold) to 28 ps (setup) more
+# pessimistic than sign-off, so they may lose more.
+set power_port_tolerance   2.0
 
-# The Liberty's 320 ps over 1.14. On the worst of the 18 pins that run 13
-# left over that limit, sign-off read 357 ps where the flow read 314 ps.
-set power_max_slew         280
+# The Liberty's 320 ps, less a margin for the nets routed again
+set power_max_slew         300
 
 # ----------------------------------------------------------------------------
 # Moves
