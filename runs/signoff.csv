@@ -34,17 +34,17 @@ bullfinch-eco1,wire_length_um,439840
 bullfinch-eco2,bench_cycles,628
 bullfinch-eco2,bench_eval_latency_cycles,23
 bullfinch-eco2,bench_vertices_per_kcycle,669
-bullfinch-eco2,cell_area_um2,10527.3
+bullfinch-eco2,cell_area_um2,10500.2
 bullfinch-eco2,core_area_um2,30434.8
 bullfinch-eco2,die_area_um2,32371.3
 bullfinch-eco2,excepted_endpoints,4
 bullfinch-eco2,exceptions,6
-bullfinch-eco2,hold_slack_ns,0.004412
-bullfinch-eco2,logic_power_mw,31.1598
+bullfinch-eco2,hold_slack_ns,0.003605
+bullfinch-eco2,logic_power_mw,30.8427
 bullfinch-eco2,max_delays_ns,0.15
 bullfinch-eco2,period_ns,0.703
-bullfinch-eco2,power_mw,68.6044
-bullfinch-eco2,setup_slack_ns,0.005279
+bullfinch-eco2,power_mw,68.2873
+bullfinch-eco2,setup_slack_ns,0.003701
 bullfinch-eco2,synth_cells,63409
 bullfinch-eco2,timed_endpoints,44658
-bullfinch-eco2,wire_length_um,439412
+bullfinch-eco2,wire_length_um,440153
