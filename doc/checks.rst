@@ -209,19 +209,21 @@ Flag mutants    14 of 14 mutants of the flag path caught                pass    
 ==============  ======================================================  ======  ======
 
 On the layout of release 1.2 every check passed in the release run of
-``runs/release_3.rst``, with the figures below.
+``runs/release_4.rst``, with the figures below. The clock-slew and
+stall-path checks read the OpenRCX extraction that the finish step of
+release 1.2 writes.
 
 ==============  ======================================================  ======  ======
 Check           Figure                                                  Result  Time
 ==============  ======================================================  ======  ======
-Scan shift      16 chains of 649 flops, each shifting 649 cycles        pass    109 s
+Scan shift      16 chains of 649 flops, each shifting 649 cycles        pass    117 s
                 inverted, 10,384 of 10,384 flops in chains
 Reset           cmd_ready and vtx_valid known in 32 of 32 cycles        pass    1 s
 Pin order       369 of 369 pins on the south edge and in order          pass    1 s
-SLVT share      6,627 of 72,470 cells, 9.14 %                           pass    1 s
-Clock slew      worst 51.4 ps at SS                                     pass    125 s
-Stall path      worst 18.1 ps, setup at SS from the stall register to   pass    133 s
-                store row 2's gate enable
+SLVT share      6,480 of 72,472 cells, 8.94 %                           pass    1 s
+Clock slew      worst 50.6 ps at SS                                     pass    143 s
+Stall path      worst 7.5 ps, setup at SS from the stall register to    pass    124 s
+                lane 1's weight-table output gate enable
 Floorplan       12 of 12 items, 16 chains of 649 flops                  pass    5 s
 ==============  ======================================================  ======  ======
 

@@ -171,3 +171,41 @@ P-7    low       The SLVT share is gated only after the      The own SLVT-share 
                  the E-5 wording are not in the plan.        ``handoff/1.2/``. E-5 now names the equivalence
                                                              tool by its role.
 =====  ========  ==========================================  ====================================================  ==========================================
+
+The fourth recipe of the stage, which plans and checks the moves on
+OpenRCX's extraction with smaller guards (``runs/eco_2.rst`` section 3.2),
+was reviewed in the same way by a reader who had the work order and that
+plan. The findings and what was done with them are listed below.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+R-1    high      A command input register at 3.5 ps of       None in the stage. The loss at these ends comes       ``hold_slack_ns`` goal (0.00289 ns) and
+                 sign-off hold reads 1.14 ps in the flow,    through the clock arrival, which no change near them  sign-off hold at FF in both modes: run 15
+                 and the 2 ps port tolerance lets it fall    can give back, and sign-off counts the port budget    read +3.6 ps at ``head_data[83]``, which
+                 to -0.86 ps, or 1.5 ps in sign-off.         from the final mean arrival. The record gives the     had +4.85 ps in release 1.1
+                                                             measured loss.
+R-2    high      Hold repair in the finish step works on     The finish step times its final layout on OpenRCX     the finish step's gate (setup and hold at
+                 the router's extraction, which reads setup  and stops the build where setup or hold is negative.  least 0 on OpenRCX), and sign-off setup
+                 up to 10.3 ps more optimistic, so a hold    Run 15's 10 hold cells left setup at +3.2 ps in the   at SS (+3.7 ps in run 15)
+                 cell can take an end to -10.3 ps in         flow, as before the step.
+                 sign-off after the last OpenRCX check.
+R-3    high      Only mode func is planned, so scan-enable   None needed: the stage's SDC leaves scan_en free, so  sign-off setup and hold in mode shift at
+                 and shift hold paths are not guarded.       scan-in and scan-enable paths are timed at 703 ps     every corner, and the own scan-shift
+                                                             for setup and at the same clock for hold. No buffer   simulation on the 1.2 netlist
+                                                             is removed.
+R-4    high      The hand-off SPEF need not be sign-off's    None needed: on release 1.1 the hand-off SPEF equals  the stage's route rounds, which extract
+                 extraction, so the small bounds need not    sign-off's byte for byte apart from the date line,    every rerouted net, and sign-off
+                 hold on the rerouted nets.                  and the route step extracts every net that it routes  ``parasitics`` and ``slack``
+                                                             again with the same OpenRCX. The residual spread is
+                                                             the timer session (port budgets, two corners).
+R-5    medium    The route step has no outcome for ends      The route step stops the build where setup or hold    the route step's gates (run 15 was
+                 still failing after round 4.                is negative after its last round, and leaves ends     clean in its second round)
+                                                             between 0 and the guard to the finish step's gate.
+R-6    medium    Removed buffers join nets that have no      None needed: no buffer is removed.                    sign-off ``frozen`` (cells_removed 0)
+                 parasitics in the start SPEF.
+R-7    low       The 300 ps slew limit is not derived, and   The limit is the Liberty's 320 ps less 20 ps for the  sign-off ``electrical`` and ``clocks``,
+                 clock leaves and clock slew are not         nets of the finish step's hold cells, on the same     ``frozen`` with clock_tree kept, and the
+                 checked in the route step.                  extraction as sign-off. Clock leaves keep their       own clock-slew check on the 1.2 layout
+                                                             wires but at the changed pins (P-1).
+=====  ========  ==========================================  ====================================================  ==========================================

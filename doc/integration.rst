@@ -264,22 +264,22 @@ are those of release 1.1, and its views are built by ``make eco2-handoff``
 into ``build/eco2/handoff`` and committed in ``handoff/1.2/``.
 
 A top sees three changes. The block draws less power on the workload
-(section 3 of ``runs/eco_2.rst`` gives the figures), so the top's power
+(``runs/eco_2.rst`` section 6 gives the figures), so the top's power
 budget and drop analysis may use the lower figure. The layout now holds
-about 28,600 RVT cells, where release 1.1 had seven clock gates of RVT,
+about 29,300 RVT cells, where release 1.1 had seven clock gates of RVT,
 so the RVT implant layers of the kit's cells cover much of the block in
-the top's GDS and decks. The Liberty
-views differ from those of release 1.1 as below, compared at the first
-entry of each table (the smallest slew and load).
+the top's GDS and decks. The Liberty views differ from those of release
+1.1 as below, compared at the first entry of each table (the smallest
+slew and load).
 
 ============================  ===============================================
 Arc                           Change from release 1.1
 ============================  ===============================================
-clock to vertex outputs       within 0.8 ps at SS, 0.4 ps at FF
-setup of command inputs       -2.8 to +15.9 ps at SS (cmd_data[83] the most)
-hold of command inputs        -25.2 to +2.5 ps at SS, -13.1 to +1.6 ps at FF
-clock tree path, pulse width  within 0.3 ps
-minimum period                +17.1 ps at SS, +18.0 ps at FF
+clock to vertex outputs       -1.9 to +0.7 ps at SS, -1.5 to +0.6 ps at FF
+setup of command inputs       -2.1 to +2.5 ps at SS, -1.0 to +0.8 ps at FF
+hold of command inputs        -1.1 to +2.0 ps at SS, -0.5 to +0.8 ps at FF
+clock tree path, pulse width  within 1.0 ps
+minimum period                +18.9 ps at SS, +18.3 ps at FF
 ============================  ===============================================
 
 The cells between the command and vertex ports and their registers were

@@ -17,7 +17,7 @@ Release  Commit          Layout                               Sign-off configura
 =======  ==============  ===================================  ======================  =================
 1.0      ``92dd82f``     run 10, ``build/bullfinch/6_final``  ``bullfinch``           ``handoff/``
 1.1      ``59f87f9``     ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``      ``handoff/1.1/``
-1.2      ``12ec52d``       ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``      ``handoff/1.2/``
+1.2      ``2d5c33e``     ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``      ``handoff/1.2/``
 =======  ==============  ===================================  ======================  =================
 
 1 Release 1.2
@@ -27,35 +27,36 @@ Release 1.2 has the function, pins, scan chains and timing limits of
 release 1.1 and draws less power. Its cells were given smaller drives and
 higher threshold voltages where the slow corner's slack allowed it, on the
 routed database of release 1.1, by ``flow/power_recovery.tcl`` and
-``flow/power_route.tcl`` (``runs/eco_2.rst``). The stage resized
-36,509 cells, of which 28,665 changed only their threshold voltage, added
-8 hold cells, and removed and moved none. The nets on the pins whose
-shapes changed were routed again at those pins. The netlist is proved equal
-to the patched RTL of release 1.1 (``make eco2-equivalence``), and the
-views are in ``handoff/1.2/``.
+``flow/power_route.tcl`` (``runs/eco_2.rst``), which plan and check the
+moves on OpenRCX's extraction, as sign-off reads the layout. The stage
+resized 38,315 cells, of which 29,962 changed only their threshold
+voltage, added 10 hold cells, and removed and moved none. The nets on the
+pins whose shapes changed were routed again at those pins. The netlist is
+proved equal to the patched RTL of release 1.1 (``make
+eco2-equivalence``), and the views are in ``handoff/1.2/``.
 
-The release run is recorded in ``runs/release_3.rst``. The main figures
+The release run is recorded in ``runs/release_4.rst``. The main figures
 of release 1.2 are given below, beside those of release 1.1.
 
 ================================  =====================  =====================
 Figure                            Release 1.1            Release 1.2
 ================================  =====================  =====================
-Logic power, workload             33.08 mW               31.16 mW
-Power, workload                   70.5 mW                68.6 mW
-Setup slack, SS, both modes       +22.2 ps               +5.3 ps
-Hold slack, FF, both modes        +2.9 ps                +4.4 ps
+Logic power, workload             33.08 mW               30.84 mW
+Power, workload                   70.5 mW                68.3 mW
+Setup slack, SS, both modes       +22.2 ps               +3.7 ps
+Hold slack, FF, both modes        +2.9 ps                +3.6 ps
 Static IR drop                    1.96 %                 1.94 %
-SLVT share                        15.62 %                9.14 %
-Placed cells                      72,462                 72,470
+SLVT share                        15.62 %                8.94 %
+Placed cells                      72,462                 72,472
 Scan chains                       16 x 649               16 x 649
 ================================  =====================  =====================
 
-The logic power misses its target of 31.0 mW by 0.16 mW after three
-recipes, and the miss stands in ``signoff/pending`` with its figure, so
-the sign-off of release 1.2 is open on that item alone (section 6).
-Releases 1.0 and 1.1 are still built by ``make`` from the same commit, to
-the final DEFs of run 10 (sha256 ``cfa37ea2...``) and of ECO 1
-(``f71909dc...``).
+An earlier layout of release 1.2 (run 14, commit ``12ec52d``,
+``runs/release_3.rst``) missed the power goal with 31.16 mW, because its
+guards allowed for the difference between the router's extraction and
+sign-off's. Releases 1.0 and 1.1 are still built by ``make`` from the
+same commit, to the final DEFs of run 10 (sha256 ``cfa37ea2...``) and of
+ECO 1 (``f71909dc...``).
 
 2 Release 1.1
 =============
@@ -165,12 +166,12 @@ reset, the floorplan and the pin order.
 
 The limitations below are known at release. None of them fails a limit.
 
-* **Power goal of release 1.2.** The logic power on the workload is
-  31.16 mW against the release's goal of 31.0 mW, after three recipes of
-  the power recovery (``runs/eco_2.rst`` section 5). The goal is a target
-  of this release, not a limit of the specification, and it stands in
-  ``signoff/pending`` with its figure, so the sign-off of release 1.2 is
-  open on it and its release run fails on it alone.
+* **Margins of release 1.2.** The recovery spent the setup slack of
+  release 1.1 down to +3.7 ps at SS, and hold at FF is +3.6 ps, at a
+  command input register that lost 1.25 ps through the clock arrival,
+  which the stage cannot give back (``doc/design_review.rst`` finding
+  R-1). The stage plans on the same extraction as sign-off, so these are
+  the figures that a top inherits.
 
 * **Typical-only SRAM models.** The fakeram macros have one typical
   Liberty view, read at every corner with twice the OCV derate. Slack at

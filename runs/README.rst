@@ -38,6 +38,7 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 12     eco_2            ECO finish    11.1    0.0     5.2      not logged  0    72,467 cells, ECO 2 on run 11
 13     eco_2            ECO finish    11.1    0.0     5.1      not logged  0    72,468 cells, ECO 2 on run 11
 14     eco_2            ECO finish    11.1    0.0     5.1      not logged  0    72,470 cells, ECO 2 on run 11
+15     eco_2            ECO finish    3.2     0.0     4.1      not logged  0    72,472 cells, ECO 2 on run 11
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -58,11 +59,14 @@ sign-off run of ``signoff_3.rst`` and the release run of ``release_1.rst``
 were made on it. Run 11 is the functional ECO of release 1.1 on the
 routed database of run 10 (``eco_1.rst``), with eight threads. Its global
 route was incremental, on the nets that the ECO changed, and its log gives
-no overflow figure. Runs 12 to 14 are the power recovery of release 1.2 on
+no overflow figure. Runs 12 to 15 are the power recovery of release 1.2 on
 the routed database of run 11 (``eco_2.rst``), with eight threads, each
-with a whole sign-off run. Their setup figure is that of the route step's
-last extraction, held at 11 ps or more by that step, and run 14 is the
-layout of release 1.2.
+with a whole sign-off run. The setup figure of runs 12 to 14 is that of
+the route step's last extraction, held at 11 ps or more by that step.
+Run 15 times the finished layout on OpenRCX's extraction, as sign-off
+does, and holds setup at 3 ps or more after routing. Run 14 was the
+layout of the first release run of 1.2 (``release_3.rst``), and run 15 is
+the layout of release 1.2 (``release_4.rst``).
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout

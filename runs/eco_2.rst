@@ -106,9 +106,13 @@ for hold cells, and cells removed at 0.
 3 Guards
 ========
 
-The guards were derived from a comparison of the flow's extraction with
-sign-off's on the layout of release 1.1, endpoint by endpoint (22,338
-setup and 22,337 hold ends matched by name).
+3.1 Router's extraction, runs 12 to 14
+--------------------------------------
+
+The first three runs planned and checked the moves on the router's own
+extraction. Their guards were derived from a comparison of that
+extraction with sign-off's on the layout of release 1.1, endpoint by
+endpoint (22,338 setup and 22,337 hold ends matched by name).
 
 ==================  =====  ==================================================
 Guard               ps     Basis
@@ -123,11 +127,63 @@ hold                10.5   sign-off's +2.9 ps plus the flow's largest hold
                            optimism, 7.6 ps, at ends under 20 ps
 hold tolerance      1.0    the shift of the port budgets when the mean clock
                            arrival moves with the flops' clock pins
+slew                280    the Liberty's 320 ps over 1.14 (section 5.2)
 ==================  =====  ==================================================
 
 On the 1,274 setup ends under 60 ps the flow was between 0.4 and 21.3 ps
-more pessimistic than sign-off, so the guards are set by the ends that
+more pessimistic than sign-off, so the guards were set by the ends that
 had slack to give, not by the critical ones.
+
+3.2 Sign-off extraction, run 15
+-------------------------------
+
+The router's extraction is not OpenRCX, which sign-off runs on the final
+DEF. The hand-off SPEF of release 1.1, made by OpenRCX from its DEF with
+the kit's rules and via resistance, equals the SPEF of release 1.1's
+sign-off run apart from the date line. Timed with it in the stage's own
+session (flow SDC, slow and fast corner loaded together, parasitics read
+after the constraints), the layout of release 1.1 gave sign-off's worst
+setup slack, +22.2 ps, and the per-end differences below.
+
+============================  ==================  ==================
+Ends, flow minus sign-off     Setup, SS           Hold, FF
+============================  ==================  ==================
+all ends, range               -28.3 to +0.71 ps   -14.2 to +2.08 ps
+all ends, 5th to 95th pct.    -1.77 to +0.03 ps   -5.64 to +0.05 ps
+register inputs, most         within 0.1 ps       within 0.06 ps
+command input registers       --                  -2.36 ps
+SRAM inputs                   --                  +0.7 to +2.08 ps
+output ports                  -28 ps              -14 ps
+============================  ==================  ==================
+
+What remains is the session, not the extraction. The flow fixes the port
+budgets at the mean clock arrival when it reads the constraints, while
+sign-off reads them after its parasitics, and the macros' typical views
+serve both corners of one session. Run 15 therefore plans and checks on
+OpenRCX, and its guards hold only what the nets routed again and the
+finish step may cost.
+
+==================  =====  ==================================================
+Guard               ps     Basis
+==================  =====  ==================================================
+setup, planning     8      the route guard plus 5 ps, the most that routing
+                           again took from an end between plan and route in
+                           run 14
+setup, after route  3      the flow's largest setup optimism, 0.71 ps, and the
+                           hold cells and fill of the finish step
+setup tolerance     0.5    as before
+hold guard          6      the floor plus the tolerance
+hold floor          5      sign-off's +2.9 ps of release 1.1 plus the largest
+                           hold optimism, 2.08 ps at an SRAM input; an end
+                           that starts under it may lose nothing
+hold tolerance      1.0    as before
+port tolerance      2.0    paths from input ports or to output ports, which
+                           the flow reads 2.4 ps (hold) to 28 ps (setup) more
+                           pessimistic than sign-off; they take this in place
+                           of the setup tolerance and the hold floor
+slew                300    the Liberty's 320 ps less a margin for the nets
+                           of the finish step's hold cells
+==================  =====  ==================================================
 
 4 Stage
 =======
@@ -143,27 +199,34 @@ no cell moves. Flops keep their names and their scan pins.
 
 Moves go by kind, in the order of the power that they save for each ps
 of slack (section 2.2): flop drives, other drives, SLVT to LVT, flops to
-RVT and other cells to RVT, twice over. Each kind runs three passes in which a cell may spend a
-quarter, a half and all of its slack above the guard, priced by a rough
-step cost (6 ps for SLVT to LVT, 15 ps for LVT to RVT, 8 ps a halving of
-the drive). A pass makes all its moves at once, then gives back, one cell
-a path at a time and the largest step first, the changes on the worst
-path of every end that fell under a guard. Where no change of the pass
-is on that path, the pass gives back those on its nets, then on the
-clock leaves of its registers, then in its whole fanin. Nets over a slew
-or capacitance limit give back the pass's changes on them, with the slew
-limit held to 280 ps (section 5.2).
+RVT and other cells to RVT, twice over. Each kind runs three passes in
+which a cell may spend a quarter, a half and all of its slack above the
+guard, priced by a rough step cost (6 ps for SLVT to LVT, 15 ps for LVT
+to RVT, 8 ps a halving of the drive). A pass makes all its moves at once,
+then gives back, one cell a path at a time and the largest step first,
+the changes on the worst path of every end that fell under a guard. Where
+no change of the pass is on that path, the pass gives back those on its
+nets, then on the clock leaves of its registers, then in its whole fanin.
+Nets over the slew or capacitance limit give back the pass's changes on
+them.
 
 ``flow/power_route.tcl`` makes the changes on the start database.
 Threshold-voltage swaps keep every pin shape and are made before the
 incremental global route starts. Drive changes are made inside it, and the
 nets on pins whose shapes changed keep their wires but at those pins,
 which the router takes off and routes again. The layout is then extracted,
-and every end under 11 ps and every net over a limit gives back the
-changed cells near it to their start masters, and their nets are routed
-again, until none is left. ``flow/eco_finish.tcl`` of release 1.1 then
-repairs hold to the release's 5 ps margin with every start cell fixed,
-fills and writes the outputs.
+and every end under the route guard, every hold end under its floor and
+every net over a limit gives back the changed cells near it to their
+start masters, and their nets are routed again, until none is left.
+``flow/eco_finish.tcl`` of release 1.1 then repairs hold to the release's
+5 ps margin with every start cell fixed, fills and writes the outputs.
+
+In run 15 both steps read OpenRCX's extraction. The resize step reads the
+hand-off SPEF of release 1.1, and the route step writes its layout as DEF
+after each detailed route, extracts it with ``flow/power_rcx.tcl`` and
+reads the SPEF back (``flow/power_extraction.tcl``). The finish step
+repairs hold on the router's extraction, as release 1.1 did, and times the
+final layout and applies its gates on OpenRCX's.
 
 5 Runs
 ======
@@ -208,15 +271,20 @@ Run    Recipe                                      Logic mW  Setup ps   Hold ps 
        given back
 14     slew limit of the stage 280 ps, interface   31.160    +5.3       +4.4      goals: logic power alone
        cells fixed, flops to RVT before logic                                     over its bound
+15     run 14 planned and checked on OpenRCX,      30.843    +3.7       +3.6      all checks passed but
+       guards of section 3.2                                                      rebuilt and the stale
+                                                                                  pending row
 =====  ==========================================  ========  =========  ========  ==========================
 
 Run 12 checked no slew. Its drive and RVT moves left 893 pins over the
 Liberty's 320 ps at SS, the worst at 597 ps on a weight-write register's
 data input. Run 13 gave back the changes on every net that the flow read
 over a limit, and 18 pins remained over it in sign-off, the worst at
-357 ps where the flow read 314 ps, because sign-off's extraction counts
-the via resistance. Run 14 holds the stage's own checks to 280 ps, the
-Liberty's limit over 1.14.
+357 ps where the flow read 314 ps. Run 14 held the stage's own checks to
+280 ps, the Liberty's limit over 1.14. The record of run 13 put the
+difference down to via resistance, but the router's extraction has the
+kit's via resistance too. The difference is that the router's extraction
+is not OpenRCX (section 3.2).
 
 Run 14 also fixes the cells between the command and vertex ports and their
 registers, so that the block's boundary timing is that of release 1.1.
@@ -233,120 +301,161 @@ cheaper step costs, gave 31.65 and 31.74 mW, because more ends fell under
 the guards and whole passes were given back. Freeing the hold cells and
 port buffers for RVT gave 0.008 mW.
 
+5.3 Run 15
+----------
+
+All three recipes were held back by the 10 ps that the router's
+extraction could read over sign-off's, which the guards of section 3.1
+had to allow at every end. On release 1.1 the stage's session read
+sign-off's slack at every register input within 0.1 ps once it read
+OpenRCX's parasitics (section 3.2), so run 15 keeps the recipe of run 14
+and changes only the extraction and the guards that rested on it.
+
+The first try of run 15 applied the hold floor to every end. The command
+input registers (``u_front_end.head_data[83]`` and four more) start at
+2.5 to 3.3 ps in the flow, under the floor, and lost up to 0.6 ps in each
+flop pass through the clock arrival, which no change near them could give
+back, so 11 of the 12 flop passes were given back whole. Port paths
+therefore take a tolerance of their own (section 3.2). The planning step
+then kept 38,366 changes, for 30.82 mW in the what-if of section 2.2. The
+route step found one setup end under 3 ps (1.2 ps) and one hold end under
+its floor in its first round, gave back 51 cells, and was clean in the
+second. The finish step added 10 hold cells and read +3.2 ps of setup and
++4.1 ps of hold on OpenRCX. Its first form timed the final layout on the
+router's extraction, which read -9.4 ps at SS and stopped the build, so
+it now times on OpenRCX too.
+
+Sign-off read 30.843 mW of logic power, +3.7 ps of setup at SS and +3.6 ps
+of hold at FF. The run failed two checks that do not judge the layout:
+``rebuilt``, because ``handoff/1.2/`` still held the views of run 14, and
+``goals``, because ``signoff/pending`` still listed the power goal that
+now passes. Both were mended for the release run (section 6).
+
 6 Release layout
 ================
 
-Run 14 is the layout of release 1.2. Its figures below come from its
-whole sign-off run (``signoff run signoff/bullfinch_eco2.toml --record``
-on commit ``12ec52d``'s stage, final DEF sha256 ``b8f4394e...``), and the
-class tables from ``scripts/power_classes.py`` on the ``power/instances.tsv``
-of that run and of release 1.1's.
+Run 15 is the layout of release 1.2 (final DEF sha256 ``c594dbb5...``).
+Its figures below come from its whole sign-off run (``signoff run
+signoff/bullfinch_eco2.toml --record`` on the stage of commit
+``e700119``), the release run of ``runs/release_4.rst`` gave the same
+figures, and the class tables come from ``scripts/power_classes.py`` on
+the ``power/instances.tsv`` of that run and of release 1.1's. Run 14,
+the layout of the first release run of 1.2 (``runs/release_3.rst``), is
+given beside it.
 
 6.1 Power
 ---------
 
-The standard cells' power on the workload fell from 33.08 to 31.16 mW,
-5.8 %, as below by class. The clock tree and the gates lost a little
+The standard cells' power on the workload fell from 33.08 to 30.84 mW,
+6.8 %, as below by class. The clock tree and the gates lost a little
 because the resized flops load their leaves less.
 
-======================  ======  ========  ========  ========
-Class                   Cells   1.1, mW   1.2, mW   Change
-======================  ======  ========  ========  ========
-flops                   10,384  11.501    10.577    -0.924
-clock tree                 698   3.962     3.929    -0.033
-clock gates                190   0.871     0.869    -0.002
-hold cells               3,213   0.572     0.571    -0.000
-buffers and inverters   19,026   4.854     4.421    -0.432
-other logic             38,959  11.320    10.792    -0.528
-all                     72,470  33.080    31.160    -1.920
-======================  ======  ========  ========  ========
+======================  ======  ========  ========  ========  ========
+Class                   Cells   1.1, mW   Run 14    Run 15    Change
+======================  ======  ========  ========  ========  ========
+flops                   10,384  11.501    10.577    10.275    -1.226
+clock tree                 698   3.962     3.929     3.919    -0.043
+clock gates                190   0.871     0.869     0.868    -0.003
+hold cells               3,215   0.572     0.571     0.571    -0.001
+buffers and inverters   19,026   4.854     4.421     4.404    -0.450
+other logic             38,959  11.320    10.792    10.806    -0.515
+all                     72,472  33.080    31.160    30.843    -2.237
+======================  ======  ========  ========  ========  ========
 
 By threshold voltage the cells and their power moved as follows.
 
 =====  =========  ========  =========  ========
 Vt     1.1 cells  1.1 mW    1.2 cells  1.2 mW
 =====  =========  ========  =========  ========
-SLVT   11,317     6.990     6,627      4.213
-LVT    61,138     26.079    38,047     19.715
-RVT    7          0.010     27,796     7.232
+SLVT   11,317     6.990     6,480      3.813
+LVT    61,138     26.079    36,700     19.309
+RVT    7          0.010     29,292     7.720
 =====  =========  ========  =========  ========
 
 The moves, with the power of the cells that made them before and after,
-are listed below. Flop drives gave the most for their count.
+are listed below. Flop drives gave the most for their count, and most of
+the gain over run 14 (0.30 mW of 0.32 mW) came from flops.
 
 ===========================  ======  ========  ========  ========
 Move                         Cells   1.1, mW   1.2, mW   Change
 ===========================  ======  ========  ========  ========
-LVT to RVT                   21,798  4.038     3.801     -0.237
-drive                         3,716  1.849     1.552     -0.297
-flop LVT to RVT               3,366  2.495     2.374     -0.121
-SLVT to LVT                   2,510  0.851     0.725     -0.126
-drive and LVT to RVT          1,610  0.783     0.633     -0.149
-flop drive                    1,196  2.264     1.807     -0.458
-SLVT to RVT                     719  0.210     0.172     -0.038
-drive and SLVT to LVT           659  0.323     0.239     -0.084
-flop drive and SLVT to LVT      376  0.609     0.370     -0.239
-flop SLVT to LVT                263  0.400     0.347     -0.053
-drive and SLVT to RVT           148  0.068     0.050     -0.018
-other flop moves                148  0.224     0.190     -0.034
-hold cells added                  8  --        0.001     +0.001
+LVT to RVT                   23,126  4.316     4.059     -0.257
+drive                         3,742  1.977     1.666     -0.310
+flop LVT to RVT               3,471  2.669     2.541     -0.128
+SLVT to LVT                   2,383  0.778     0.661     -0.117
+drive and LVT to RVT          1,693  0.804     0.652     -0.152
+flop drive                    1,289  2.540     2.006     -0.534
+drive and SLVT to LVT           750  0.312     0.232     -0.080
+SLVT to RVT                     685  0.194     0.161     -0.033
+flop drive and SLVT to LVT      585  1.041     0.605     -0.435
+flop SLVT to LVT                281  0.421     0.365     -0.056
+other flop moves                170  0.304     0.251     -0.054
+drive and SLVT to RVT           140  0.061     0.046     -0.015
+hold cells added                 10  --        0.001     +0.001
 ===========================  ======  ========  ========  ========
 
-The cells that changed drew 14.11 mW before and 12.26 mW after. The
-estimate's 1.87 mW at 60 ps came close to the 1.92 mW reached.
+The what-if of section 2.2 on the route step's changes read 30.848 mW,
+within 0.005 mW of sign-off.
 
 6.2 Timing and layout
 ---------------------
 
-The figures below are sign-off's, at every corner in both modes. Total
+The figures below are sign-off's, at every corner in both modes, but the
+stall path and the SLVT share, which come from the own checks of
+``doc/checks.rst`` on the final DEF and its OpenRCX extraction. Total
 negative slack is zero everywhere.
 
-==================================  ==============  ==============
-Figure                              Release 1.1     Release 1.2
-==================================  ==============  ==============
-Setup WNS, SS, func                 +22.2 ps        +5.3 ps
-Setup WNS, SS, shift                +73.2 ps        +73.2 ps
-Hold WNS, FF, func and shift        +2.9 ps         +4.4 ps
-Hold WNS, SS and TT, func           +11.1, +5.8 ps  +14.9, +8.5 ps
-Stall register to enables, SS       +99.4 ps        +18.1 ps
-SLVT share (own check)              15.62 %         9.14 %
-Static IR drop                      1.96 %          1.94 %
-Clock slew, sign-off                37.0 ps         36.7 ps
-Clock skew                          24.1 ps         24.0 ps
-Placed cells                        72,462          72,470
-Cells resized, added, removed       --              36,509, 8, 0
-Cells moved                         --              0
-Nets routed again                   --              13,631
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Figure                              Release 1.1     Run 14          Run 15
+==================================  ==============  ==============  ==============
+Setup WNS, SS, func                 +22.2 ps        +5.3 ps         +3.7 ps
+Setup WNS, SS, shift                +73.2 ps        +73.2 ps        +73.2 ps
+Hold WNS, FF, func and shift        +2.9 ps         +4.4 ps         +3.6 ps
+Hold WNS, SS and TT, func           +11.1, +5.8 ps  +14.9, +8.5 ps  +17.5, +9.5 ps
+Stall register to enables, SS       +99.4 ps        +18.1 ps        +7.5 ps
+SLVT share (own check)              15.62 %         9.14 %          8.94 %
+Static IR drop                      1.96 %          1.94 %          1.94 %
+Clock slew, sign-off                37.0 ps         36.7 ps         36.8 ps
+Clock skew                          24.1 ps         24.0 ps         24.2 ps
+Placed cells                        72,462          72,470          72,472
+Cells resized, added, removed       --              36,509, 8, 0    38,315, 10, 0
+Cells moved                         --              0               0
+Nets routed again                   --              13,631          14,826
+==================================  ==============  ==============  ==============
 
 The worst setup path of release 1.1 ran from lane 2's ``right_a[10]``
 through the cross-product adder to ``cross_a_upper[23]`` at +22.2 ps.
-That path now has more than the guard, and the worst of release 1.2
-runs from the front end's ``seq_phase[0]`` through the access decode to
-the enable of the clock gate of store row 3, set 1, at +5.3 ps. Its two
-SLVT inverters drive 11.6 and 12.9 fF at 127 and 159 ps of slew, which is
-where the flow read 11.1 ps and sign-off 5.8 ps less. The worst hold end
-of release 1.1, a weight table's address input at +2.9 ps, gained slack
-from the slower cells before it, and the worst of release 1.2 is lane 2's
-position-converter magnitude register at +4.4 ps.
+The worst of run 15 runs from the row stage's ``delay_phase[2][0]``
+through the weight-select buffers and the row adder to
+``u_row_stage.upper[3][3][15]`` at +3.7 ps, and the flow read it at
++3.2 ps. The worst hold end of release 1.1, a weight table's address
+input at +2.9 ps, gained slack from the slower cells before it. The
+worst of run 15 is the command input register ``u_front_end.head_data[83]``
+at +3.6 ps, which had +4.85 ps in release 1.1. Its data path from
+``cmd_data[83]`` was kept, and it lost 1.25 ps through the clock
+arrival, which the flow reads with the port budget fixed and sign-off
+with the budget taken from the final mean arrival (finding R-1 of
+``doc/design_review.rst``).
 
 The sign-off run's lines are the following.
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 214 s
-   PASS  slack        36 of 36 items passed, 218 s
-   PASS  frozen       7 of 7 items passed, 263 s
-   PASS  power        3 of 3 items passed, 746 s
-   PASS  ir           2 of 2 items passed, 937 s
-   PASS  drc          3 of 3 items passed, 984 s
-   FAIL  goals        9 of 10 items passed, 0 s
-           fail logic_power_mw: 31.16 (at most 31)
-   SIGNOFF FAIL bullfinch-eco2 (not signed off): 29 passed; failed: goals;
-   not applicable: antenna, levels, faults, record
+   FAIL  rebuilt      0 of 6 items passed, 1 s
+           fail handoff/1.2/bullfinch.lef: differs from build/eco2/handoff/bullfinch.lef
+   PASS  electrical   13 of 13 items passed, 269 s
+   PASS  slack        36 of 36 items passed, 278 s
+   PASS  frozen       7 of 7 items passed, 338 s
+   PASS  power        3 of 3 items passed, 698 s
+   PASS  ir           2 of 2 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 877 s
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail pending/logic_power_mw: nothing fails under the pending row
+           bullfinch-eco2:goals:logic_power_mw: remove the row
+   figures: ... setup_slack_ns=0.003701 hold_slack_ns=0.003605 logic_power_mw=30.843
 
-The run was made before the miss was listed in ``signoff/pending``. With
-the row in place, the same check is open rather than failed.
+The views were copied into ``handoff/1.2/`` and the row was taken out of
+``signoff/pending`` before the release run.
 
 7 DRC windows
 =============
@@ -412,19 +521,20 @@ whole layout, passed on run 14.
 
 The following was left open or not checked.
 
-* The logic power is 31.16 mW against the goal of 31.0 mW, and stands in
-  ``signoff/pending``. Repair buffers that the slack no longer needs were
-  not removed, because a joined net has no parasitics until it is routed,
-  and the stage has no way yet to put a removed buffer back when the
-  route shows that it was needed.
+* Repair buffers that the slack no longer needs were not removed, because
+  a joined net has no parasitics until it is routed, and the stage has no
+  way to put a removed buffer back when the route shows that it was
+  needed. The goal was met without them.
 * The what-if of section 2.2 times nothing and uses release 1.1's
   parasitics and activity, and the figures of section 5.1 come from it.
-  It read within 0.03 mW of sign-off on the recipes of runs 13 and 14.
-* The flow read 11.1 ps of setup after the route step where sign-off read
-  5.3 ps, 5.8 ps of optimism on the new worst path, within the 10.3 ps
-  that the route guard allows for.
-* ``signoff run signoff/bullfinch_eco2.toml --release`` fails on the
-  power goal alone (``runs/release_3.rst``), since the release bars allow
-  no open item.
+  It read within 0.03 mW of sign-off on the recipes of runs 13 and 14,
+  and within 0.005 mW on run 15.
+* The flow read +3.2 ps of setup after the finish step where sign-off read
+  +3.7 ps, and +4.1 ps of hold where sign-off read +3.6 ps at a command
+  input register, whose port budget the flow fixes when it reads the
+  constraints (``doc/design_review.rst`` finding R-1).
+* The finish step still repairs hold on the router's extraction, as in
+  release 1.1. Its 10 hold cells are judged by the OpenRCX timing that
+  follows and by sign-off, not by the route step's guards.
 * The mutants of the flag path and the four-state testbench runs were not
   repeated for release 1.2, whose RTL, bench and patch are release 1.1's.

@@ -7,7 +7,7 @@ evaluate commands for domain points (u, v) on one command stream, and
 returns the position and the unnormalized normal of each point as FP32,
 four vertices every six cycles. It is hardened as one flat ASAP7 block,
 `bullfinch`, with one clock, `core_clk`, at 703 ps (1.422 GHz), 18 SRAM
-macros and 72,470 placed cells. This is release 1.2, a power recovery on
+macros and 72,472 placed cells. This is release 1.2, a power recovery on
 the routed layout of release 1.1, which itself added the orientation flag
 of the evaluate command to release 1.0 as a functional ECO
 (`doc/release.rst`).
@@ -20,81 +20,72 @@ The table compares the specification's targets with the release runs.
 Release 1.0 is layout run 10 (`runs/release_1.rst`). Release 1.1 is that
 layout with the ECO of `runs/eco_1.rst` (`runs/release_2.rst`, commit
 `59f87f9`). Release 1.2 is release 1.1's layout after the power recovery
-of `runs/eco_2.rst`, run 14, and its figures come from the release run of
-`runs/release_3.rst`: `make signoff` from a clean checkout of commit
-`12ec52d`, with the whole sign-off runs of all three layouts and the own
+of `runs/eco_2.rst`, run 15, and its figures come from the release run of
+`runs/release_4.rst`: `make signoff` from a clean checkout of commit
+`2d5c33e`, with the whole sign-off runs of all three layouts and the own
 checks of `doc/checks.rst` on each. Figures at the macros rest on their
 typical-only Liberty and are estimates.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|---|
 | core_clk | 703 ps | 703 ps, met | 703 ps, met | 703 ps, met | sign-off `slack` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, both modes | >= 0 | +22.2 ps | +22.2 ps | +5.3 ps | sign-off `slack` |
-| Hold slack, SS, TT and FF, both modes | >= 0 | +2.9 ps at FF | +2.9 ps at FF | +4.4 ps at FF | sign-off `slack` |
-| Logic power on the workload, TT (goal of release 1.2) | <= 31.0 mW | 33.08 mW | 33.08 mW | 31.16 mW, open | sign-off `goals` |
-| Power on the workload, TT, macros included | none | 70.5 mW | 70.5 mW | 68.6 mW | sign-off `power` |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, both modes | >= 0 | +22.2 ps | +22.2 ps | +3.7 ps | sign-off `slack` |
+| Hold slack, SS, TT and FF, both modes | >= 0 | +2.9 ps at FF | +2.9 ps at FF | +3.6 ps at FF | sign-off `slack` |
+| Logic power on the workload, TT (goal of release 1.2) | <= 31.0 mW | 33.08 mW | 33.08 mW | 30.84 mW | sign-off `goals` |
+| Power on the workload, TT, macros included | none | 70.5 mW | 70.5 mW | 68.3 mW | sign-off `power` |
 | Throughput, sustained workload | >= 500 vertices per kcycle | 669 | 669 | 669 | bench `workload` |
 | Latency, evaluate accept to first vertex | <= 24 cycles | 23 | 23 | 23 | bench `workload` |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | sign-off `mutants` |
 | Mutants of the orientation flag path | all caught | no flag in release 1.0 | 14 of 14 | RTL of 1.1 | `scripts/flag_mutants.sh` (patch) |
-| Stall path, pin to stall register, SS and FF | >= 0 | +147.9 ps setup, +19.8 ps hold | +147.8 ps setup, +19.9 ps hold | +148.1 ps setup, +19.7 ps hold | `scripts/check_stall_path.sh` |
-| Clock-pin slew, every tree pin, SS, TT, FF, both modes | <= 60 ps | 51.7 ps at SS | 51.7 ps at SS | 51.4 ps at SS | `scripts/check_clock_slew.sh` |
-| SLVT share of cells | <= 35% | 15.63% | 15.62% | 9.14% | `scripts/check_slvt_share.py` |
+| Stall path, pin to stall register, SS and FF | >= 0 | +147.9 ps setup, +19.8 ps hold | +147.8 ps setup, +19.9 ps hold | +148.9 ps setup, +19.1 ps hold | `scripts/check_stall_path.sh` |
+| Clock-pin slew, every tree pin, SS, TT, FF, both modes | <= 60 ps | 51.7 ps at SS | 51.7 ps at SS | 50.6 ps at SS | `scripts/check_clock_slew.sh` |
+| SLVT share of cells | <= 35% | 15.63% | 15.62% | 8.94% | `scripts/check_slvt_share.py` |
 | Static IR drop per rail, fed at the top's M8 crossings | <= 3% | 1.96% | 1.96% | 1.94% | sign-off `ir` |
 | Starting utilization | 62% | 62.00% | 62.00% | 62.00% | `scripts/check_floorplan.py` |
 | Outline, fixed at RTL freeze | 1.6:1, long edge south, die 32,360 to 32,385 um2 | 227.502 x 142.290 um, 32,371 um2 | unchanged | unchanged | sign-off `goals`, `frozen` |
-| Placed cells | about 86,000 | 72,419 at L = 4, the largest allowed | 72,462 | 72,470 | sign-off `placement` |
+| Placed cells | about 86,000 | 72,419 at L = 4, the largest allowed | 72,462 | 72,472 | sign-off `placement` |
 | Macros | 8 + 2 (L + 1) | 18 | 18 | 18 | `doc/floorplan.rst` |
 | Scan | 16 chains, balanced | 16 x 648 flops, shift simulated | 16 x 649 flops, shift simulated | 16 x 649 flops, shift simulated | `scripts/check_scan_shift.py` |
 | LEF pin order | as `doc/bullfinch.pins` | 369 of 369 in place | 369 of 369 in place | 369 of 369 in place | `scripts/check_pin_order.py` |
-| ECO size, from each ECO's estimate | 1.1: cells added <= 80, nets <= 250; 1.2: resized <= 45,000, added <= 60, removed 0, nets <= 16,000 | no ECO | 55 added, 12 removed, 159 nets | 36,509 resized, 8 added, 0 removed, 13,631 nets | sign-off `frozen`, `goals` |
+| ECO size, from each ECO's estimate | 1.1: cells added <= 80, nets <= 250; 1.2: resized <= 45,000, added <= 60, removed 0, nets <= 16,000 | no ECO | 55 added, 12 removed, 159 nets | 38,315 resized, 10 added, 0 removed, 14,826 nets | sign-off `frozen`, `goals` |
 
 ## Status
 
-Release 1.2 meets every limit of the specification but is not signed off:
-its logic power on the workload is 31.16 mW against the release's goal of
-31.0 mW, after three recipes of the power recovery (`runs/eco_2.rst`
-section 5). The miss stands in `signoff/pending` with its figure, so the
-sign-off of `bullfinch-eco2` is open on that goal alone, and `signoff run
-signoff/bullfinch_eco2.toml --release` fails on it (`runs/release_3.rst`).
-Every other check of its whole sign-off run and every own check passed on
-its layout. From a clean checkout of commit `12ec52d`, `make signoff`
-built releases 1.0, 1.1 and 1.2, releases 1.0 and 1.1 to their recorded
-final DEFs.
-
-Releases 1.0 and 1.1 are signed off. `make signoff` gives SIGNOFF PASS for
-`bullfinch` and `bullfinch-eco1`, and every own check passes on both
-layouts (`runs/release_2.rst`, `runs/release_3.rst`).
+All three releases are signed off. From a clean checkout of commit
+`2d5c33e`, `make signoff` built releases 1.0, 1.1 and 1.2, releases 1.0
+and 1.1 to their recorded final DEFs, gave SIGNOFF PASS for `bullfinch`,
+`bullfinch-eco1` and `bullfinch-eco2`, and every own check passed on all
+three layouts (`runs/release_4.rst`). `signoff run
+signoff/bullfinch_eco2.toml --release` passed as well. Release 1.2 met its
+power goal with 30.84 mW in its fourth recipe, which plans and checks the
+moves on the same extraction as sign-off (`runs/eco_2.rst` section 5.3).
+Nothing is pending, so the repository holds no `signoff/pending`.
 
 The RTL is frozen as of commit `96519c1`. Release 1.1 changes it only
 through the patch `eco/orientation_flag.patch`, which the build applies to
 a copy in `build/eco1/src`, and release 1.2 only resizes cells of release
-1.1's layout and adds eight hold cells. Both netlists are proved equal to the patched RTL (`make
-eco-equivalence`, `make eco2-equivalence`). Both layouts keep the ports,
-pins, pin order, outline and the place of every cell of the layout before
-them, save the 12 gates that the ECO of release 1.1 removes.
+1.1's layout and adds ten hold cells. Both netlists are proved equal to
+the patched RTL (`make eco-equivalence`, `make eco2-equivalence`). Both
+layouts keep the ports, pins, pin order, outline and the place of every
+cell of the layout before them, save the 12 gates that the ECO of release
+1.1 removes.
 
 These points remain open or rest on estimates (`doc/release.rst`
 section 6):
 
-- The logic power of release 1.2 is 31.16 mW against its goal of 31.0 mW.
-  The cells that still have slack share it along their paths, and no
-  repair buffer is removed, since a joined net has no parasitics until it
-  is routed (`runs/eco_2.rst` section 8).
 - At four lanes, the largest count the architecture allows, the block
-  places 72,470 cells and 18 macros against the planned 86,000 and 16,
+  places 72,472 cells and 18 macros against the planned 86,000 and 16,
   because every unit came out smaller than its estimate
   (`runs/synthesis.rst`).
 - Every figure at the macros rests on their typical-only Liberty, so the
   slack at macro pins, their power and the IR drop are estimates.
 - Hold at FF is +2.9 ps, into a table macro's address input, in releases
-  1.0 and 1.1, and +4.4 ps in release 1.2. The hold repairs aim at 5 ps on
-  the flow's extraction, which read up to 7.6 ps more hold slack than the
-  sign-off's at ends under 20 ps (`runs/eco_2.rst` section 3), so little
-  is left beyond that margin.
-- Setup at SS is +5.3 ps in release 1.2, which spent the slack of release
-  1.1 for power. The flow's own extraction read 11.1 ps on that layout.
+  1.0 and 1.1, and +3.6 ps in release 1.2, at a command input register
+  that lost 1.25 ps through the clock arrival. Setup at SS is +3.7 ps in
+  release 1.2, which spent the slack of release 1.1 for power. Its stage
+  plans on sign-off's extraction, so little is left beyond these figures
+  (`doc/release.rst` section 6).
 - The drop assumes the top's M8 strap plan of `doc/integration.rst`
   section 4. A top with another plan must recompute it.
 - The sign-off command's DRC judges 69 of the 345 windows of this die in a
@@ -151,7 +142,7 @@ and its sections 8 and 9 what changes with releases 1.1 and 1.2.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, power recovery and hand-off scripts |
 | tools/ | all that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
 | scripts/ | testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report and the sign-off power by class |
-| signoff/ | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits, the feed points of the drop analysis and the pending list |
+| signoff/ | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits, the feed points of the drop analysis, and the pending list while an item is open |
 | runs/ | table of layout runs and a record of each run that decided something |
 | handoff/ | LEF, Liberty and resolved SDC views of release 1.0, as `make handoff` wrote them, of release 1.1 in `handoff/1.1/` and of release 1.2 in `handoff/1.2/` |
 
