@@ -183,8 +183,8 @@ The limitations below are known at release. None of them fails a limit.
   layout of release 1.1, 27 draws judged 91 of the 93 windows that hold
   its cells or rerouted wires, all clean, and two windows of wires over a
   store bank were judged by none (``runs/eco_1.rst`` section 6). Release
-  1.2 changed cells or wires in 330 windows, of which the draws of
-  ``runs/eco_2.rst`` section 7 judged 216, all clean, and the other 114,
+  1.2 changed cells or wires in 330 windows, of which the 31 draws of
+  ``runs/eco_2.rst`` section 7 judged 255, all clean, and the other 75,
   mostly over the macros, are listed there.
   The markers in rules that stock ASAP7 blocks also break are not judged,
   and the macros are black boxes in DRC and LVS.

@@ -463,30 +463,36 @@ The views were copied into ``handoff/1.2/`` and the row was taken out of
 The DRC check of a sign-off run judges 69 of the die's 345 windows, drawn
 by a seed. ``scripts/eco_windows.py`` (``--start`` at release 1.1's final
 DEF, ``--final`` at release 1.2's) marks the windows that hold a resized
-or added cell or a wire of a net whose routing changed: 330 of the 345,
-for 13,642 nets with new wires, since resized cells lie everywhere in the
-core. The whole run of run 14 judged 69 of them. The check then ran alone
-on the layout of release 1.2 with further seeds
-(``signoff run signoff/bullfinch_eco2.toml --only drc --seed N``, five
-threads each), as the table gives.
+or added cell or a wire of a net whose routing changed: 330 of the 345 on
+run 15, for 14,835 nets with new wires, since resized cells lie
+everywhere in the core. The whole sign-off run of run 15 judged 69 of
+them. The check then ran alone on the layout of run 15 with 30 further
+seeds (``signoff run signoff/bullfinch_eco2.toml --only drc --seed N -j
+4``, seeds 1 to 16, 101 to 107 and 201 to 207, three at a time), as the
+table gives.
 
-=========================  ==========================
+=========================  ============================
 Draws                      Windows of the change judged
-=========================  ==========================
-run 14, whole run          69 of 330
-and seed 1                 118 of 330
-and seeds 2 to 4           185 of 330
-and seeds 5, 6, 21, 22     216 of 330
-=========================  ==========================
+=========================  ============================
+run 15, whole run          69 of 330
+and seeds 1 to 4           185 of 330
+and seeds 5 to 10          218 of 330
+and seeds 11 to 16         237 of 330
+and seeds 101 to 107       245 of 330
+and seeds 201 to 207       255 of 330
+=========================  ============================
 
-All nine draws passed, with 31,817 to 34,465 markers in the rules that
-stock blocks also break. Each took 11 to 12 min with five threads beside
-other runs. The draws were stopped there, at the end of the time set for
-them, while each still added 5 to 9 windows.
+All 31 draws passed, with 32,644 to 35,488 markers in the rules that
+stock blocks also break. Each took 10 to 19 min on four threads. The
+draws favour windows with many cells: of the 107 windows whose area
+holds no standard-cell origin, because a macro covers them, 9 had been
+drawn after seven draws, against 137 of the 140 windows with 300 cells or
+more. The last 14 draws added 1.3 windows each, so the draws were
+stopped there.
 
-The 114 windows of the change that no draw judged are listed below by
+The 75 windows of the change that no draw judged are listed below by
 window row (from the south, 9.486 um each) and column (from the west,
-9.891 um each). An asterisk marks the 86 windows that hold only rerouted
+9.891 um each). An asterisk marks the 64 windows that hold only rerouted
 wires, the others also hold resized cells. Nearly all of them lie over the
 macros: the weight-table columns on the west and east edges (columns 0
 and 1, and 18 to 22) and the store banks of the north band (rows 10 to
@@ -495,26 +501,26 @@ and 1, and 18 to 22) and the store banks of the north band (rows 10 to
 =====  =================================================================
 Row    Columns
 =====  =================================================================
-0      0*, 1*, 22*
-1      0*, 1, 18*, 19*, 21*, 22*
-2      0*, 18, 19*, 21*, 22*
-3      0*, 2, 3*, 4, 18, 19*, 21*, 22*
-4      0*, 1*, 3*, 18, 19*, 21*
-5      0*, 1*, 18, 19*, 20, 21*, 22*
-6      1*, 18, 19*, 21*, 22*
-7      0*, 1*, 18, 19*, 21*, 22*
+0      0*, 1*
+1      0*, 19*, 22*
+2      0*, 19*, 21*, 22*
+3      0*, 4, 18, 19*, 21*, 22*
+4      0*, 1*, 19*, 21*
+5      0*, 1*, 18, 19*, 21*, 22*
+6      1*, 22*
+7      0*, 1*, 21*, 22*
 8      0*, 1*
-9      0*, 1*, 22
-10     0, 3*, 5, 6*, 7*, 10*, 11*, 12*, 15*, 17, 19*
-11     3*, 5, 6*, 7*, 8, 10*, 12*, 14*, 15*, 16*, 17, 19*
-12     1*, 3*, 6*, 7*, 8, 9, 10*, 11*, 14*, 15*, 16*, 17, 19*, 20
-13     2*, 3*, 4, 6*, 7*, 8, 10*, 12*, 14*, 15*, 16*, 17, 18, 19*
-14     3*, 4, 5, 6*, 7*, 8, 10*, 11*, 12*, 14*, 15*, 16*
+9      1*
+10     0, 8, 10*, 11*
+11     3*, 6*, 7*, 8, 12*, 14*, 15*, 16*, 19*
+12     1*, 3*, 6*, 7*, 8, 10*, 11*, 14*, 15*
+13     2*, 6*, 7*, 8, 12*, 14*, 15*, 16*, 17, 19*
+14     3*, 5, 6*, 7*, 8, 10*, 12*, 15*, 16*
 =====  =================================================================
 
 The router reported no violation on any of these nets after each of its
 rounds, and sign-off's ``routing`` and ``lvs`` checks, which read the
-whole layout, passed on run 14.
+whole layout, passed on run 15 and in the release run.
 
 8 Unchecked and open
 ====================

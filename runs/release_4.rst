@@ -91,3 +91,13 @@ within their bounds of ``runs/signoff.csv`` and no open item:
 
 Release 1.2 is therefore signed off, and releases 1.0 and 1.1 stay signed
 off, as in ``runs/release_2.rst``.
+
+3 DRC draws
+===========
+
+Beside the release run, the DRC check ran alone on the layout of release
+1.2 in the working build, which has the same final DEF, with 30 further
+seeds. With the whole run of run 15 they judged 255 of the 330 windows
+that the power recovery changed, all clean. The 75 others, which the
+draws reach rarely because they lie over the macros, are listed in
+``runs/eco_2.rst`` section 7.

@@ -93,9 +93,10 @@ section 6):
   release 1.1, 27 draws judged 91 of the 93 windows that hold the ECO's
   cells or rerouted wires, all clean, and two windows with ECO wires over
   a store bank were judged by none (`runs/eco_1.rst` section 6). Release
-  1.2 changed cells or wires in 330 of the 345 windows, and the draws of
-  `runs/eco_2.rst` section 7 judged 216 of them, all clean, and the 114
-  others, mostly over the macros, are listed there. The rtl
+  1.2 changed cells or wires in 330 of the 345 windows, and the 31 draws
+  of `runs/eco_2.rst` section 7 judged 255 of them, all clean. The draws
+  favour windows with many cells, and the 75 others, mostly over the
+  macros, are listed there. The rtl
   check left 2,457 of 32,707 compare points to 20,000 random cycles.
 - Sign-off's own draw of mutants need not touch the flag, so the flag path
   rests on the 14 mutants of `scripts/flag_mutants.sh`, all caught.
