@@ -91,3 +91,6 @@ within 2 % of ``runs/signoff.csv``, and failed on the open goal alone:
 
 Release 1.2 is therefore not signed off. Releases 1.0 and 1.1 are, as in
 ``runs/release_2.rst``.
+
+The layout of run 15 replaced that of run 14 as release 1.2, and its
+release run, which passed, is recorded in ``runs/release_4.rst``.
