@@ -11,6 +11,15 @@ file mkdir $out_dir
 
 set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 
+# Settings of the 1.422 GHz block. A speed grade's settings file, named
+# in GRADE_SETTINGS, overrides them.
+set synth_sdc        constraints/flow.sdc
+set synth_effort     medium
+set synth_leak_price 0.1
+if {[info exists env(GRADE_SETTINGS)] && $env(GRADE_SETTINGS) ne ""} {
+  source $env(GRADE_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -55,7 +64,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 # SLVT counts at 1.1 times its area, against 1.04 by default. That keeps it
 # near a quarter of the cells here and leaves room for the flow's repair
 # under the 35% cap.
-set_layout_estimate -figures {leak_price 0.1}
+set_layout_estimate -figures [list leak_price $synth_leak_price]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -79,7 +88,7 @@ set_design_rules -same_polarity
 # Constraints
 # ----------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+read_sdc -read_dir /opt/signoff $synth_sdc
 
 # Port budgets count from the mean clock arrival at the registers. A zero
 # latency keeps them so here, where a real clock would shift inputs by the
@@ -93,7 +102,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 write_netlist $out_dir/bullfinch.v
 write_register_record $out_dir/registers.tsv
