@@ -11,18 +11,26 @@ SHELL       := /bin/bash
 THREADS ?= 4
 LANES   ?=
 
-BUILD_DIR := build/bullfinch
-NETLIST   := $(BUILD_DIR)/synth/bullfinch.v
-SDC       := constraints/flow.sdc
-STAMPS    := $(BUILD_DIR)/stamps
-LOGS      := $(BUILD_DIR)/logs
-HANDOFF   := build/handoff
+# A speed grade runs the same rules in a make of its own, which sets
+# BUILD_DIR, CONSTRAINT_DIR, GRADE_SETTINGS, SYNTH_DIR, HANDOFF and
+# VIEWS_DIR (section Speed grade below).
+BUILD_DIR      := build/bullfinch
+CONSTRAINT_DIR := constraints
+GRADE_SETTINGS :=
+SYNTH_DIR      := .
+HANDOFF        := build/handoff
+VIEWS_DIR      := handoff
+NETLIST        := $(BUILD_DIR)/synth/bullfinch.v
+SDC            := $(CONSTRAINT_DIR)/flow.sdc
+STAMPS         := $(BUILD_DIR)/stamps
+LOGS           := $(BUILD_DIR)/logs
 
-export BUILD_DIR NETLIST SDC THREADS
+export BUILD_DIR NETLIST SDC THREADS CONSTRAINT_DIR GRADE_SETTINGS
 
-RTL         := rtl/bullfinch_pkg.sv $(filter-out rtl/bullfinch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS := constraints/flow.sdc constraints/ports.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
+RTL_DIR     := $(if $(filter .,$(SYNTH_DIR)),rtl,$(SYNTH_DIR)/rtl)
+RTL         := $(RTL_DIR)/bullfinch_pkg.sv $(filter-out $(RTL_DIR)/bullfinch_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+CONSTRAINTS := $(CONSTRAINT_DIR)/flow.sdc $(CONSTRAINT_DIR)/ports.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/vt_recovery.tcl $(GRADE_SETTINGS) $(wildcard tools/hooks_*.tcl) $(CONSTRAINTS) $(wildcard signoff/pending)
 
 .PHONY: all synth place route finish gds picture handoff views view-timing signoff hold-report table-paths bench bench-four-state cases equivalence ci FORCE
 
@@ -66,8 +74,8 @@ FORCE:
 synth: $(STAMPS)/synth
 
 $(STAMPS)/synth: FORCE
-	$(call stage,synth,$(RTL) $(SYNTH_SCRIPTS) $(CONSTRAINTS),$(NETLIST), \
-	  $(SYNTHESIZE) $(BUILD_DIR)/synth $(LANES) > $(LOGS)/synth.log 2>&1,LANES=$(LANES))
+	$(call stage,synth,$(RTL) $(SYNTH_SCRIPTS) $(CONSTRAINTS) $(GRADE_SETTINGS),$(NETLIST), \
+	  ( cd $(SYNTH_DIR) && GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)) $(SYNTHESIZE) $(CURDIR)/$(BUILD_DIR)/synth $(LANES) ) > $(LOGS)/synth.log 2>&1,LANES=$(LANES))
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
@@ -176,12 +184,13 @@ done
 endef
 
 $(STAMPS)/handoff: $(STAMPS)/gds $(STAMPS)/parasitics FORCE
-	$(call stage,handoff,$(STAMPS)/gds $(STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
+	$(call stage,handoff,$(STAMPS)/gds $(STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc doc/bullfinch.pins, \
 	  $(HANDOFF)/bullfinch.gds $(HANDOFF)/bullfinch.v $(HANDOFF)/bullfinch.pins $(HANDOFF_SPEF) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)), \
 	  $(call views,$(BUILD_DIR),$(HANDOFF),$(LOGS)))
 
 views: handoff
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) handoff/
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 # Each Liberty view in a one-instance top against the routed block at its
 # corner, and each resolved SDC read without the sign-off helper at SS and
@@ -354,6 +363,43 @@ eco2-picture: $(ECO2_STAMPS)/finish
 	BUILD_DIR=$(ECO2_DIR) klayout -zz -r flow/layout_image.py >> $(ECO2_LOGS)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Speed grade: 1.6 GHz, release 1.3
+# ----------------------------------------------------------------------------
+
+# Release 1.1's RTL, patched on a copy of the sources as for ECO 1, and
+# eco/speed_grade.patch after it where that exists, implemented anew at
+# 625 ps in the outline and pins of release 1.0. The stages are the rules
+# above, run by a make of their own on build/bullfinch_1600, as
+# grade-route, grade-finish, grade-handoff, grade-views, grade-picture,
+# grade-equivalence and so on.
+GRADE_DIR     := build/bullfinch_1600
+GRADE_SOURCE  := $(GRADE_DIR)/src
+GRADE_STAMPS  := $(GRADE_DIR)/stamps
+GRADE_LOGS    := $(GRADE_DIR)/logs
+GRADE_HANDOFF := $(GRADE_DIR)/handoff
+GRADE_SDC_DIR := constraints/bullfinch_1600
+GRADE_PATCHES := $(ECO_PATCH) $(wildcard eco/speed_grade.patch)
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) CONSTRAINT_DIR=$(GRADE_SDC_DIR) \
+               GRADE_SETTINGS=flow/settings_1600.tcl SYNTH_DIR=$(GRADE_SOURCE) \
+               HANDOFF=$(GRADE_HANDOFF) VIEWS_DIR=handoff/1.3
+
+$(GRADE_STAMPS)/source: FORCE
+	$(call stage,grade_source,$(GRADE_PATCHES) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')), \
+	  $(GRADE_SOURCE)/design.json $(GRADE_DIR)/design.json, \
+	  rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE) && cp -r $(ECO_COPIED) $(GRADE_SOURCE)/ && \
+	  for patch in $(GRADE_PATCHES); do \
+	    patch -d $(GRADE_SOURCE) -p1 --batch --quiet < $$patch || exit 1; \
+	  done > $(GRADE_LOGS)/source.log 2>&1 && \
+	  python3 scripts/eco_design.py $(GRADE_SOURCE) $(GRADE_DIR)/design.json \
+	    --clock-ns 0.625 --flow-sdc $(GRADE_SDC_DIR)/flow.sdc)
+
+grade-source: $(GRADE_STAMPS)/source
+
+grade-%: $(GRADE_STAMPS)/source FORCE
+	@$(GRADE_MAKE) $*
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -381,13 +427,25 @@ ECO2_CHECKS := \
   scripts/check_slvt_share.py:--def=$(ECO2_DIR)/6_final.def \
   scripts/check_stall_path.sh:--def=$(ECO2_DIR)/6_final.def:--spef=$(ECO2_DIR)/6_final.spef:--work=build/checks/eco2/stall_path
 
-signoff: handoff eco-handoff eco2-handoff
+# The same checks on the layout of the 1.6 GHz grade, with its constraints,
+# and its outline, pins and layers held to release 1.0's
+GRADE_CHECKS := \
+  scripts/check_clock_slew.sh:--def=$(GRADE_DIR)/6_final.def:--spef=$(GRADE_DIR)/6_final.spef:--func-sdc=$(GRADE_SDC_DIR)/func.sdc:--shift-sdc=$(GRADE_SDC_DIR)/shift.sdc:--work=build/checks/grade/clock_slew \
+  scripts/check_floorplan.py:--grade-settings=flow/settings_1600.tcl:--floorplan=$(GRADE_DIR)/2_2_scan_swap.def:--placed=$(GRADE_DIR)/3_3_place.def:--routed=$(GRADE_DIR)/6_final.def:--outline-of=$(BUILD_DIR)/6_final.def \
+  scripts/check_pin_order.py:--lef=$(GRADE_HANDOFF)/bullfinch.lef \
+  scripts/check_scan_shift.py:--netlist=$(GRADE_DIR)/6_final.v:--work=build/checks/grade/scan_shift \
+  scripts/check_slvt_share.py:--def=$(GRADE_DIR)/6_final.def \
+  scripts/check_stall_path.sh:--def=$(GRADE_DIR)/6_final.def:--spef=$(GRADE_DIR)/6_final.spef:--sdc=$(GRADE_SDC_DIR)/func.sdc:--work=build/checks/grade/stall_path
+
+signoff: handoff eco-handoff eco2-handoff grade-handoff
 	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
 	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(ECO_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
 	[ -z "$$missing" ] || { echo "signoff: no ECO line for $$missing" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(ECO2_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
 	[ -z "$$missing" ] || { echo "signoff: no line of release 1.2 for $$missing" >&2; exit 1; }
+	@missing="$(filter-out $(foreach check,$(GRADE_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
+	[ -z "$$missing" ] || { echo "signoff: no line of the 1.6 GHz grade for $$missing" >&2; exit 1; }
 	@failed=0; \
 	echo "signoff: release 1.0"; \
 	signoff run signoff/bullfinch.toml || failed=1; \
@@ -428,6 +486,21 @@ signoff: handoff eco-handoff eco2-handoff
 	  script=$${check%%:*}; \
 	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
 	  echo "signoff: $$script on the layout of release 1.2"; \
+	  case $$script in \
+	    *.py) python3 $$script $$arguments || failed=1 ;; \
+	    *.sh) bash $$script $$arguments || failed=1 ;; \
+	  esac; \
+	done; \
+	echo "signoff: release 1.3, the 1.6 GHz grade"; \
+	signoff run signoff/bullfinch_1600.toml || failed=1; \
+	echo "signoff: four-state testbench runs of the grade's sources"; \
+	( cd $(GRADE_SOURCE) && $(FOUR_STATE_BENCH) ) || failed=1; \
+	echo "signoff: four-state reset of the grade's netlist"; \
+	$(FOUR_STATE_RESET) --netlist $(GRADE_DIR)/6_final.v --work build/checks/grade/reset || failed=1; \
+	for check in $(GRADE_CHECKS); do \
+	  script=$${check%%:*}; \
+	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
+	  echo "signoff: $$script on the layout of the 1.6 GHz grade"; \
 	  case $$script in \
 	    *.py) python3 $$script $$arguments || failed=1 ;; \
 	    *.sh) bash $$script $$arguments || failed=1 ;; \

@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's settings file, named in GRADE_SETTINGS, overrides some
+# of the block's settings above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 foreach name {BUILD_DIR THREADS} {
   if {![info exists ::env($name)]} {
     error "environment variable $name is not set"
@@ -113,7 +119,7 @@ proc gate_fail {message} {
 set pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
 
 proc pending_lists {check item} {
-  global pending_file design_top
+  global pending_file level_name
   if {![file exists $pending_file]} {
     return 0
   }
@@ -131,7 +137,7 @@ proc pending_lists {check item} {
     set name      [lindex $parts 0]
     set row_check [lindex $parts 1]
     set row_item  [join [lrange $parts 2 end] :]
-    if {![string match $name $design_top] || $row_check ne $check} {
+    if {![string match $name $level_name] || $row_check ne $check} {
       continue
     }
     if {$row_item eq "" || [string match $row_item $item]} {
@@ -367,6 +373,16 @@ proc gate_supplies {} {
 # ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] vt_recovery.tcl]
+
+# After setup repair, where the settings give an SLVT share
+proc recover_vt {} {
+  global slvt_share_target vt_recovery_margin
+  if {$slvt_share_target ne ""} {
+    recover_slvt $slvt_share_target $vt_recovery_margin
+  }
+}
 
 proc timing_setup {{sdc ""}} {
   global platform_dir dont_use_cells hold_cells clock_wire_layer

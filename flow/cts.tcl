@@ -29,7 +29,8 @@ set_propagated_clock [all_clocks]
 constraints_setup 1
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+recover_vt
 # The macros' data inputs are left to the hold ECO on the routed layout.
 # The estimate here is pessimistic at their pins, and with 45 ps hold
 # checks each of them then took a delay cell more than extraction asks.

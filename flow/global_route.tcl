@@ -22,7 +22,8 @@ global_route -verbose \
 # Hold waits for the extracted wires of the routed layout, since the
 # global route's estimate of the gated clock branches is pessimistic.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+recover_vt
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -7,6 +7,13 @@ source [file join [file dirname [info script]] common.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 
+# The modes' constraints, those of a speed grade where CONSTRAINT_DIR
+# names its folder
+set constraint_dir constraints
+if {[info exists ::env(CONSTRAINT_DIR)]} {
+  set constraint_dir $::env(CONSTRAINT_DIR)
+}
+
 # Corner names of common.tcl against the RC of each. The typical corner
 # reads the slow file, which holds the same single extraction.
 set rc_files {ss slow tt slow ff fast slow slow fast fast}
@@ -23,7 +30,7 @@ proc read_parasitics {} {
 # after the first read is not timed until then.
 proc read_mode {mode} {
   set ::clock_tree_built 1
-  timing_setup constraints/$mode.sdc
+  timing_setup $::constraint_dir/$mode.sdc
   set_propagated_clock [all_clocks]
   read_parasitics
 }

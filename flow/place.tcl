@@ -17,7 +17,8 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+recover_vt
 detailed_placement
 gate_placement
 gate_endpoints

@@ -4,6 +4,8 @@
 # ============================================================================
 
 set design_top        bullfinch
+# Sign-off configuration name, which keys the rows of signoff/pending
+set level_name        bullfinch
 set platform_dir      $::env(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
@@ -121,6 +123,12 @@ set scan_column_width 10.0
 set place_density     0.68
 # Setup repair aims past zero by this much, for what extraction adds
 set setup_margin      10
+# Setup repair only sizes and buffers, so that SLVT stays with synthesis
+set setup_repair_options {-skip_vt_swap}
+# With a share set, SLVT cells go back to LVT after each setup repair
+# until SLVT is at most that share, on paths that keep the margin (ps).
+set slvt_share_target {}
+set vt_recovery_margin 10
 
 # ----------------------------------------------------------------------------
 # Clock tree

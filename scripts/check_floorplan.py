@@ -26,7 +26,11 @@ class CheckError(Exception):
 # Readers
 # ============================================================================
 
-def read_settings(path):
+REQUIRED_SETTINGS = ("target_util", "aspect_ratio", "macro_halo", "scan_chains",
+                     "signal_layers", "clock_layers", "pin_layer", "pin_file")
+
+
+def read_settings(path, required=REQUIRED_SETTINGS):
     """Values of plain 'set NAME VALUE' lines of the flow's settings."""
     settings = {}
     with open(path) as handle:
@@ -34,8 +38,7 @@ def read_settings(path):
             match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line.strip())
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
-    for name in ("target_util", "aspect_ratio", "macro_halo", "scan_chains",
-                 "signal_layers", "clock_layers", "pin_layer", "pin_file"):
+    for name in required:
         if name not in settings:
             raise CheckError(f"{path}: no setting {name}")
     return settings
@@ -184,7 +187,7 @@ def core_box(design):
     return x0, y0, x1, y1
 
 
-def check_outline(design, settings, macros, report):
+def check_outline(design, settings, macros, report, judge_utilization=True):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / units, (y1 - y0) / units
@@ -209,10 +212,34 @@ def check_outline(design, settings, macros, report):
         elif not master.startswith(("TAPCELL", "FILLER")):
             cells += w * h
     utilization = (cells + blocks) / core_area
-    target = float(settings["target_util"])
-    report("starting utilization",
-           f"{100 * utilization:.2f} % (cells {cells:.1f}, macros {blocks:.1f}, core {core_area:.1f} um2)",
-           abs(utilization - target) <= UTIL_TOLERANCE)
+    detail = f"{100 * utilization:.2f} % (cells {cells:.1f}, macros {blocks:.1f}, core {core_area:.1f} um2)"
+    if judge_utilization:
+        target = float(settings["target_util"])
+        report("starting utilization", detail, abs(utilization - target) <= UTIL_TOLERANCE)
+    else:
+        print(f"NOTE  starting utilization: {detail}, reported only, as the outline is another layout's")
+
+
+def check_same_outline(design, reference, report):
+    """Die, core rows and every pin's layer and place as in another layout."""
+    units = design["units"]
+    if reference["units"] != units:
+        raise CheckError(f"the layouts have {units} and {reference['units']} units per um")
+    report("die as the reference layout's", " ".join(f"{n / units:.3f}" for n in design["die"]),
+           design["die"] == reference["die"])
+    report("core as the reference layout's", " ".join(f"{n / units:.3f}" for n in core_box(design)),
+           core_box(design) == core_box(reference))
+    moved = []
+    for name in sorted(set(design["pins"]) | set(reference["pins"])):
+        ours, theirs = design["pins"].get(name), reference["pins"].get(name)
+        if ours is None or theirs is None:
+            moved.append(f"{name}: in one layout only")
+        elif ours["use"] in ("POWER", "GROUND"):
+            continue
+        elif (ours["layer"], ours["place"]) != (theirs["layer"], theirs["place"]):
+            moved.append(f"{name}: {ours['layer']} {ours['place']} against {theirs['layer']} {theirs['place']}")
+    report("pins as the reference layout's",
+           f"{len(moved)} of {len(reference['pins'])} differ", not moved, moved)
 
 
 def macro_boxes(design, macros):
@@ -439,6 +466,11 @@ def main():
     parser.add_argument("--routed", default=os.path.join(BUILD, "6_final.def"))
     parser.add_argument("--no-routed", action="store_true",
                         help="check the routing layers in the settings only")
+    parser.add_argument("--outline-of",
+                        help="DEF of another layout whose die, core and pins this one must keep; "
+                             "the starting utilization is then reported only")
+    parser.add_argument("--grade-settings",
+                        help="a speed grade's settings file, read over the block's")
     arguments = parser.parse_args()
 
     results = []
@@ -453,15 +485,19 @@ def main():
 
     try:
         settings = read_settings(arguments.settings)
+        if arguments.grade_settings:
+            settings.update(read_settings(arguments.grade_settings, required=()))
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = [os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "SL", "R")]
         lefs += [os.path.join(platform, f"{macro}.lef") for macro in ("fakeram_256x64", "fakeram7_128x64")]
         macros = read_lef_macros(lefs)
 
         floorplan = read_def(arguments.floorplan)
-        check_outline(floorplan, settings, macros, report)
+        check_outline(floorplan, settings, macros, report, judge_utilization=not arguments.outline_of)
 
         placed = read_def(arguments.placed)
+        if arguments.outline_of:
+            check_same_outline(placed, read_def(arguments.outline_of), report)
         check_macros(placed, settings, macros, report)
         check_pins(placed, settings, report)
         check_chains(placed, settings, macros, report)

@@ -91,6 +91,25 @@ step eco2_flow make eco2-finish THREADS="$THREADS"
 step eco2_equivalence make eco2-equivalence THREADS="$THREADS"
 
 # ----------------------------------------------------------------------------
+# Release 1.3, the 1.6 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade is release 1.1's RTL implemented anew at 625 ps in release
+# 1.0's outline and pins. Its flow runs through its detailed route, its
+# constraints are held to the grade's limits on its placement, and its
+# netlist is proved equal to its RTL.
+step grade_flow make grade-finish THREADS="$THREADS"
+
+step grade_early signoff run signoff/bullfinch_1600.toml \
+  --early build/bullfinch_1600/3_3_place.def -j "$THREADS" --out build/signoff/ci_grade_early
+
+step grade_floorplan python3 scripts/check_floorplan.py --grade-settings flow/settings_1600.tcl \
+  --floorplan build/bullfinch_1600/2_2_scan_swap.def --placed build/bullfinch_1600/3_3_place.def \
+  --routed build/bullfinch_1600/6_final.def --outline-of build/bullfinch/6_final.def
+
+step grade_equivalence make grade-equivalence THREADS="$THREADS"
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
