@@ -48,3 +48,19 @@ bullfinch-eco2,setup_slack_ns,0.003701
 bullfinch-eco2,synth_cells,63409
 bullfinch-eco2,timed_endpoints,44658
 bullfinch-eco2,wire_length_um,440153
+bullfinch_1600,bench_cycles,628
+bullfinch_1600,bench_eval_latency_cycles,23
+bullfinch_1600,bench_vertices_per_kcycle,669
+bullfinch_1600,cell_area_um2,11044.8
+bullfinch_1600,core_area_um2,30434.8
+bullfinch_1600,die_area_um2,32371.3
+bullfinch_1600,excepted_endpoints,4
+bullfinch_1600,exceptions,6
+bullfinch_1600,hold_slack_ns,0.002803
+bullfinch_1600,max_delays_ns,0.15
+bullfinch_1600,period_ns,0.625
+bullfinch_1600,power_mw,80.5841
+bullfinch_1600,setup_slack_ns,0.027712
+bullfinch_1600,synth_cells,65217
+bullfinch_1600,timed_endpoints,44658
+bullfinch_1600,wire_length_um,440735
