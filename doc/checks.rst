@@ -54,6 +54,15 @@ the reset check on its netlist. Release 1.2 has the RTL, bench and patch
 of release 1.1, so the four-state testbench and the flag mutants are not
 run again for it.
 
+For the 1.6 GHz grade of release 1.3 they run a fourth time, on the
+layout in ``build/bullfinch_1600`` and its views, with the arguments of
+``GRADE_CHECKS``: the timing scripts read the grade's constraints at
+625 ps, and the floorplan check reads the grade's settings over the
+block's and holds the die, the core and every pin to the final DEF of
+release 1.0 (``--outline-of``), reporting the grade's own starting
+utilization instead of holding it to 62 %. The four-state testbench runs
+on the grade's copy of the sources, and the reset check on its netlist.
+
 2 Methods
 =========
 
@@ -227,6 +236,24 @@ Stall path      worst 7.5 ps, setup at SS from the stall register to    pass    
 Floorplan       12 of 12 items, 16 chains of 649 flops                  pass    5 s
 ==============  ======================================================  ======  ======
 
+On the layout of the 1.6 GHz grade (run 17 of ``runs/speed_grade.rst``)
+every check passed, with the figures below, in this session's runs of the
+scripts with the arguments of ``GRADE_CHECKS``.
+
+==============  ======================================================  ======  ======
+Check           Figure                                                  Result  Time
+==============  ======================================================  ======  ======
+Scan shift      16 chains of 649 flops, each shifting 649 cycles        pass    110 s
+                inverted, 10,384 of 10,384 flops in chains
+Reset           cmd_ready and vtx_valid known in 32 of 32 cycles        pass    1 s
+Pin order       369 of 369 pins on the south edge and in order          pass    1 s
+SLVT share      24,059 of 76,341 cells, 31.52 %                         pass    1 s
+Clock slew      worst 50.6 ps at SS, 35.9 ps at TT, 28.2 ps at FF       pass    132 s
+Stall path      worst 15.9 ps, hold at FF from vtx_ready                pass    128 s
+Floorplan       14 of 14 items, die, core and 371 pins as release 1.0,  pass    5 s
+                starting utilization 62.92 % reported
+==============  ======================================================  ======  ======
+
 4 Bad inputs
 ============
 
@@ -256,6 +283,8 @@ Floorplan              ``check_floorplan_bad.def`` as all three layouts:    eigh
                        a square die, one macro without a halo whose pins    because no flop samples core_rst_n, exit 1
                        face the edge, three pins out of order, one on M8
                        and on the north edge
+Floorplan, grade       the grade's run 17 with ``check_floorplan_bad.def``  die, core and pins fail (371 pins differ),
+                       as the reference outline                             exit 1
 =====================  ===================================================  =============================================
 
 5 Limits of the checks

@@ -209,3 +209,46 @@ R-7    low       The 300 ps slew limit is not derived, and   The limit is the Li
                  checked in the route step.                  extraction as sign-off. Clock leaves keep their       own clock-slew check on the 1.2 layout
                                                              wires but at the changed pins (P-1).
 =====  ========  ==========================================  ====================================================  ==========================================
+
+5 Review of the 1.6 GHz grade
+=============================
+
+The plan of the 1.6 GHz grade (release 1.3) was reviewed before its first
+layout by a reader who had only the requirements, the work order and the
+plan, with the estimate of ``runs/speed_grade.rst`` section 1. The findings
+and what was done with them are listed below. The runs named are those of
+``runs/speed_grade.rst``.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+G-1    high      The stall register to the enables has       The segment is reported on the propagated tree at     own stall-path check on run 17: +85.8 ps
+                 +99.4 ps in release 1.1, so 21.4 ps at      the tree, the route and sign-off of every run. The    setup at SS, +83.2 ps hold at FF; the pin
+                 625 ps, and a layout like release 1.2's     grade has no power recovery that spends it. Copies    segment +129.9 ps and +15.9 ps
+                 (+7.5 ps) would miss by 70.5 ps. The        of the stall register were kept in reserve and not
+                 placement figure of the plan is on ideal    needed.
+                 clocks.
+G-2    high      Placement repair ends at 33.8 % SLVT, so    SLVT cells go back to LVT after every setup repair,   run 16 (37.37 %, not a release layout) and
+                 the tree's repair, about 3.5 points more,   down to 32 % on paths that keep 10 ps                 own SLVT check on run 17: 31.52 %, with
+                 takes the layout over the 35 % cap.         (``flow/vt_recovery.tcl``). The retime of a lane      sign-off setup +27.7 ps at SS
+                                                             stage was not needed.
+G-3    low       A macro moved for the grade in the shared   No macro moved. A move would go into                  DEF sha256 of releases 1.0 to 1.2 after
+                 floorplan script moves it in release 1.0    ``flow/settings_1600.tcl``, which only the grade      the grade's flow changes: cfa37ea2,
+                 too and breaks its recorded DEF.            reads, as every other setting of the grade does.      f71909dc and c594dbb5 rebuilt
+G-4    medium    The grade's flow, equivalence and early     The grade's steps run in CI beside the others, and    CI wall time of each step
+                 check add at least 7 minutes to CI's        their wall time is recorded (``runs/README.rst``).    (``runs/README.rst``)
+                 22.5, past the 30 minute aim.
+G-5    low       Committed views of the grade that no        ``[[rebuilt]]`` entries for the LEF, Liberty and      sign-off ``rebuilt`` of
+                 check holds can go stale.                   SDC of ``handoff/1.3``.                               ``bullfinch_1600``
+G-6    low       A top that reads the notes of 1.422 GHz     ``doc/integration.rst`` section 10 gives the clock,   the grade's sign-off ``sdc`` check against
+                 closes its side of each port at the old     the budgets, the top's new shares, the power and the  the locked limits, and the resolved SDC
+                 budgets, 31 to 39.5 ps too late.            views of the grade.                                   in ``handoff/1.3``
+G-7    low       The bench's 669 vertices per kcycle lies    The rates per microsecond are taken from four         bench ``workload`` (669, at least 500)
+                 above four vertices in six cycles, so a     vertices in six cycles: 948.1 at 1.422 GHz and
+                 rate derived from it overstates the         1,066.7 at 1.6 GHz. The bench figure counts from the
+                 block's.                                    first to the last beat and stays as it is.
+G-8    low       The README gives only the stall path from   The README gives both segments at SS and FF for       own stall-path check of every release,
+                 vtx_ready to the stall register, while      every release.                                        ``runs/speed_grade.rst`` section 5
+                 release 1.2's worst segment is the other,
+                 +7.5 ps at SS.
+=====  ========  ==========================================  ====================================================  ==========================================

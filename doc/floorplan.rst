@@ -313,3 +313,19 @@ constraints, prints the summary and writes it to
 the SS extraction that the sign-off command wrote (``parasitics/SS.spef`` in
 its output folder) or ``build/handoff/bullfinch_slow.spef``, which holds the
 same extraction.
+
+8 The 1.6 GHz grade
+===================
+
+The 1.6 GHz grade of release 1.3 is placed by the same floorplan script,
+so it has the outline, pins, macro places, keep-outs, power grid and
+clock entry of this document, and its settings file
+(``flow/settings_1600.tcl``) changes none of them. Its starting
+utilization is 62.92 %, against 62.00 % for release 1.0, because its
+netlist is built for 625 ps. No macro was moved. At every stage of run 17
+the worst paths lie between registers of one unit (the lanes' cross
+product and first multiply, the row stage's phase select), and the worst
+path out of a macro, lane 1's B' table into its weight register, stands
+within 2 ps of the worst at sign-off (``runs/speed_grade.rst``). A move
+for the grade would be set in its settings file, which the 1.422 GHz
+releases do not read, with its reason here.

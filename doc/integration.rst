@@ -288,3 +288,77 @@ of those registers, which carry resized flops. The minimum period grows
 because the recovery spends setup slack inside the block, which the
 block's own sign-off still meets. A top that was timed with the views of
 release 1.1 must be timed again with those of release 1.2.
+
+10 Release 1.3, the 1.6 GHz grade
+=================================
+
+Release 1.3 is the 1.6 GHz grade, ``bullfinch_1600``, for parts that run
+core_clk at 625 ps (``doc/specification.rst`` section 13). It has the
+function of release 1.1, and the same cell name ``bullfinch``, outline,
+pins, pin order, supply straps and macro places as release 1.0: the pin
+sections of its LEF equal those of ``handoff/bullfinch.lef``, and the
+sign-off's ``frozen`` check holds its ports, pins, pin order and outline
+to release 1.0's final DEF. A shader cluster therefore takes either grade
+in the same place. Its views are built by ``make grade-handoff`` into
+``build/bullfinch_1600/handoff``, with the files of section 1, and the
+LEF, Liberty and resolved SDC are committed in ``handoff/1.3/``. Its
+figures come from layout run 17 and its sign-off (``runs/speed_grade.rst``).
+
+A top that takes the grade changes the following.
+
+* core_clk runs at 625 ps, with the uncertainty and derates of section 3.
+* The top's share of each port shrinks with the period, as listed below
+  with the change from release 1.0 in parentheses, and so does the
+  block's.
+* The top balances its port registers to the grade's insertion delay,
+  given below, which is longer than release 1.0's.
+* The power budget and the drop analysis take the grade's power.
+* The top is timed with the Liberty views and the resolved SDC of
+  ``handoff/1.3/``. The grade's block has other cells, so the views of the
+  1.422 GHz releases do not serve it.
+
+The budgets of ``constraints/bullfinch_1600/ports.sdc`` are listed below
+with the least slack of the grade's sign-off on run 17 (setup at SS, hold
+at FF).
+
+=============================  ===  ==================  ===========  ================
+Ports                          Dir  Top share           Block share  Slack (ps)
+=============================  ===  ==================  ===========  ================
+cmd_valid, cmd_type, cmd_data  in   250 ps (-31)        375 ps       +47.9, +2.8
+cmd_ready                      out  250 ps (-31)        375 ps       +178.5, +68.1
+vtx_ready                      in   312.5 ps (-39.5)    312.5 ps     +38.7, +15.6
+vtx_valid, vtx_tag, vtx_data   out  281.25 ps (-34.75)  343.75 ps    +102.2, +61.8
+scan_in, mode func             in   250 ps (-31)        375 ps       +135.6, +10.9
+scan_out, mode func            out  250 ps (-31)        375 ps       +119.8, +68.7
+=============================  ===  ==================  ===========  ================
+
+Mode ``shift`` is that of release 1.0. scan_en keeps 40 % of the period in
+the flow's constraints, 250 ps, and its paths meet this with +16.0 ps of
+setup at SS and +11.4 ps of hold at FF, both at a table macro's chip
+enable (``scripts/report_scan_enable.tcl`` on the hand-off SPEF).
+
+The insertion delay of core_clk on run 17 is listed below in ps, from the
+pin to the clock pins of the 10,384 registers and the 18 macros, each
+midway between its early and late arrival
+(``scripts/report_clock_latency.tcl`` on the hand-off SPEF, one session a
+corner). The macro figures are estimates.
+
+=================  ==============  =====  =====  ===========  =====  =====
+Corner             Registers mean  Min    Max    Macros mean  Min    Max
+=================  ==============  =====  =====  ===========  =====  =====
+SS, 0.63 V, 100 C  279.2           269.2  290.0  279.6        262.6  286.8
+TT, 0.70 V, 25 C   205.4           197.6  212.7  205.5        193.6  210.7
+FF, 0.77 V, 0 C    163.0           156.5  169.2  163.0        153.8  167.0
+=================  ==============  =====  =====  ===========  =====  =====
+
+On the workload at TT and 1.6 GHz the grade draws 80.58 mW, of which
+41.85 mW are the macros at the estimates of 1.69 mW per fakeram_256x64 and
+0.90 mW per fakeram7_128x64, and 38.73 mW the logic, against 70.5 mW for
+release 1.0 at 1.422 GHz. The block's static drop is 1.994 % (13.96 mV) on
+VDD, fed at the M8 crossings of section 4, which leaves 1.006 % to the top.
+The grade holds 24,059 SLVT cells, 31.52 % of its standard cells, so the
+SLVT implant covers more of the block than in release 1.0. Its scan chains
+hold 649 flops each, as in release 1.1. Hold at FF is +2.8 ps at worst, on
+a command input register, so a top that clocks its command registers
+earlier than the register mean above by more than that needs hold cells
+on its side.

@@ -213,3 +213,11 @@ M11    reset during traffic                       No packet accepted before the 
 While the internal reset is asserted cmd_ready and vtx_valid are low. The
 reset sequence and the minimum length of 8 cycles are given in
 ``doc/specification.rst`` section 7.
+
+9 Speed grades
+==============
+
+The 1.6 GHz grade of ``doc/specification.rst`` section 13 has the ports,
+packets, registers, ordering and reset of this document, cycle for cycle.
+Only the period changes, and with it the time that the top has on each
+port, which is given in ``doc/integration.rst`` section 10.

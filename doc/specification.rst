@@ -41,7 +41,7 @@ The table below gives the main figures of the block.
 ======================  ==========================================
 Figure                  Value
 ======================  ==========================================
-Clock                   core_clk, 703 ps
+Clock                   core_clk, 703 ps (625 ps in the grade of section 13)
 Throughput              L vertices every 6 cycles (0.5 vertex per cycle at L = 3)
 Latency                 at most 24 cycles, evaluate accept to first vertex beat
 Control-point store     2 sets x 4 banks of fakeram_256x64, 85 patches a set
@@ -361,3 +361,50 @@ are. The RTL, model and test changes are the patch
 ``eco/orientation_flag.patch``, which the build applies to a copy of the
 sources, and the layout change is the scripted ECO stage described in
 ``runs/eco_1.rst``.
+
+13 Speed grade 1.6 GHz
+======================
+
+GPU parts that pair with LPDDR5X-9600 run the GPU clock plan at one sixth
+of 9,600 MT/s, so their Bullfinch runs core_clk at 625 ps (1.6 GHz). This
+speed grade is release 1.3 of the block, and its sign-off configuration,
+build folder and views carry the level name ``bullfinch_1600``. It takes
+the place of the 1.422 GHz block in the shader cluster, so it keeps the top
+module ``bullfinch``, the ports, pins, pin order and outline of section 12,
+the 18 macros, and the function, testbench and cases of release 1.1. It is
+implemented anew from the RTL of release 1.1, with the flow settings of
+``flow/settings_1600.tcl`` over those of the block and the constraints of
+``constraints/bullfinch_1600/``. The releases at 1.422 GHz are not changed
+by it.
+
+Every cycle of the grade behaves as at 1.422 GHz, so the latency of 23
+cycles and the throughput of four vertices every six cycles hold at both
+clocks. The sustained vertex rate is 948.1 vertices per microsecond at
+1.422 GHz and 1,066.7 at 1.6 GHz.
+
+The figures that differ between the grades are listed below. The port
+budgets keep their shares of the period, and the macro power for the drop
+analysis scales with the clock, because the macros' power is dynamic.
+
+=================================  =====================  =====================
+Figure                             1.422 GHz              1.6 GHz
+=================================  =====================  =====================
+core_clk in mode ``func``          703 ps                 625 ps
+cmd_valid, cmd_type, cmd_data in   281 ps (40 %)          250 ps (40 %)
+cmd_ready out                      281 ps (40 %)          250 ps (40 %)
+vtx_ready in                       352 ps (50 %)          312.5 ps (50 %)
+vtx_valid, vtx_data, vtx_tag out   316 ps (45 %)          281.25 ps (45 %)
+scan ports in mode ``func``        281 ps (40 %)          250 ps (40 %)
+fakeram_256x64 for the drop        1.5 mW                 1.69 mW
+fakeram7_128x64 for the drop       0.8 mW                 0.90 mW
+sign-off configuration             ``bullfinch.toml``     ``bullfinch_1600.toml``
+=================================  =====================  =====================
+
+The uncertainty (21 ps setup, 8 ps hold), the derates, the port drivers and
+loads, the 150 ps bound from core_rst_n into its synchronizer, mode
+``shift`` at 5.0 ns, the SLVT cap of 35 %, the 60 ps clock-pin slew and
+the 3 % drop are the same in both grades. The block's share of the
+vtx_ready path falls from 351 to 312.5 ps, and the time in which the
+stall register must reach every clock-gate enable falls from 682 to
+604 ps after the setup uncertainty. The stall register still lies beside
+the vtx_ready pin, and no stage is added on either segment.
