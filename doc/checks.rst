@@ -237,8 +237,8 @@ Floorplan       12 of 12 items, 16 chains of 649 flops                  pass    
 ==============  ======================================================  ======  ======
 
 On the layout of the 1.6 GHz grade (run 17 of ``runs/speed_grade.rst``)
-every check passed, with the figures below, in this session's runs of the
-scripts with the arguments of ``GRADE_CHECKS``.
+every check passed, with the figures below, with the arguments of
+``GRADE_CHECKS``, and again in the release run of ``runs/release_5.rst``.
 
 ==============  ======================================================  ======  ======
 Check           Figure                                                  Result  Time

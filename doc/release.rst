@@ -10,7 +10,8 @@ Bullfinch releases
 
 The releases of Bullfinch are listed below. Release 1.1 is a functional
 ECO on the routed layout of release 1.0, release 1.2 a power recovery on
-the routed layout of release 1.1, and the repository builds all three.
+the routed layout of release 1.1, and release 1.3 a 1.6 GHz speed grade
+laid out anew from the RTL of release 1.1. The repository builds all four.
 
 =======  ==============  ===================================  ======================  =================
 Release  Commit          Layout                               Sign-off configuration  Committed views
@@ -18,9 +19,52 @@ Release  Commit          Layout                               Sign-off configura
 1.0      ``92dd82f``     run 10, ``build/bullfinch/6_final``  ``bullfinch``           ``handoff/``
 1.1      ``59f87f9``     ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``      ``handoff/1.1/``
 1.2      ``2d5c33e``     ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``      ``handoff/1.2/``
+1.3      ``1a259db``     run 17, ``build/bullfinch_1600``     ``bullfinch_1600``      ``handoff/1.3/``
 =======  ==============  ===================================  ======================  =================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is the 1.6 GHz speed grade, ``bullfinch_1600``, for parts that
+run core_clk at 625 ps (``doc/specification.rst`` section 13). It has the
+function, testbench and cases of release 1.1, and the cell name, outline,
+pins, pin order and macro places of release 1.0, so it takes the place of
+the 1.422 GHz block in the shader cluster. It is laid out anew from the
+patched RTL of release 1.1 by the flow of release 1.0 with the settings
+of ``flow/settings_1600.tcl``, which synthesize at high effort, let setup
+repair swap cells to SLVT, and take the needless swaps back after each
+repair (``runs/speed_grade.rst``). No stage needed a change of RTL. The
+netlist is proved equal to that RTL (``make grade-equivalence``), the
+views are in ``handoff/1.3/``, and the sign-off's ``frozen`` check holds
+its ports, pins, pin order and outline to release 1.0's final DEF.
+
+The release run is recorded in ``runs/release_5.rst``. The main figures of
+release 1.3 are given below, beside those of release 1.1, whose RTL it
+has.
+
+================================  =====================  =====================
+Figure                            Release 1.1            Release 1.3
+================================  =====================  =====================
+core_clk                          703 ps                 625 ps
+Setup slack, SS, both modes       +22.2 ps               +27.7 ps
+Hold slack, FF, both modes        +2.9 ps                +2.8 ps
+Logic power, workload             33.08 mW               38.73 mW
+Power, workload                   70.5 mW                80.6 mW
+Static IR drop                    1.96 %                 1.99 %
+SLVT share                        15.62 %                31.52 %
+Placed cells                      72,462                 76,341
+Scan chains                       16 x 649               16 x 649
+Vertex rate                       948.1 per us           1,066.7 per us
+================================  =====================  =====================
+
+The first layout of the grade (run 16) met 625 ps with 37.37 % of its
+cells SLVT, over the cap of 35 %, and is not a release layout. The final
+DEF of run 17 has the sha256 ``63190be0...``. Releases
+1.0, 1.1 and 1.2 are still built by ``make`` from the same commit, to
+their final DEFs (sha256 ``cfa37ea2...``, ``f71909dc...`` and
+``c594dbb5...``).
+
+2 Release 1.2
 =============
 
 Release 1.2 has the function, pins, scan chains and timing limits of
@@ -58,7 +102,7 @@ sign-off's. Releases 1.0 and 1.1 are still built by ``make`` from the
 same commit, to the final DEFs of run 10 (sha256 ``cfa37ea2...``) and of
 ECO 1 (``f71909dc...``).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 reads bit 24 of the evaluate packet as the orientation flag.
@@ -105,7 +149,7 @@ Release 1.0 is still built by ``make`` from the same commit, to the final
 DEF of layout run 10 (sha256 ``cfa37ea2...``), and signed off by
 ``signoff/bullfinch.toml`` with its views in ``handoff/``.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of Bullfinch is commit ``92dd82f`` of this repository.
@@ -118,7 +162,7 @@ passed, and ``signoff run signoff/bullfinch.toml --release`` passed as well.
 Later commits on main change only the records and documents that name the
 release.
 
-4 Views
+5 Views
 =======
 
 ``make handoff`` builds every view below from the final layout into
@@ -146,7 +190,7 @@ held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
 latency, reset, scan and power that a top needs.
 
-5 Limits
+6 Limits
 ========
 
 The block was signed off by the sign-off command (version 1.6d) against
@@ -161,10 +205,17 @@ the targets that the command does not measure: SLVT share, clock-tree
 slew, the stall path at both corners, the scan chains, the four-state
 reset, the floorplan and the pin order.
 
-6 Known limitations
+7 Known limitations
 ===================
 
 The limitations below are known at release. None of them fails a limit.
+
+* **Margins of release 1.3.** The 1.6 GHz grade holds +2.8 ps of hold at
+  FF, at a command input register, and 31.52 % of its cells are SLVT,
+  against the cap of 35 %. Its new layout was judged by DRC in 243 of the
+  345 windows of the die, in 19 draws, all clean, and 93 windows, mostly
+  over the macros, were judged by none (``runs/release_5.rst``
+  section 3).
 
 * **Margins of release 1.2.** The recovery spent the setup slack of
   release 1.1 down to +3.7 ps at SS, and hold at FF is +3.6 ps, at a

@@ -39,6 +39,8 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 13     eco_2            ECO finish    11.1    0.0     5.1      not logged  0    72,468 cells, ECO 2 on run 11
 14     eco_2            ECO finish    11.1    0.0     5.1      not logged  0    72,470 cells, ECO 2 on run 11
 15     eco_2            ECO finish    3.2     0.0     4.1      not logged  0    72,472 cells, ECO 2 on run 11
+16     speed_grade      finish        10.7    0.0     5.0      0           0    75,932 cells, 625 ps, SLVT 37.4 %
+17     speed_grade      finish        10.5    0.0     4.8      0           0    76,341 cells, 625 ps, SLVT 31.5 %
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -66,11 +68,29 @@ the route step's last extraction, held at 11 ps or more by that step.
 Run 15 times the finished layout on OpenRCX's extraction, as sign-off
 does, and holds setup at 3 ps or more after routing. Run 14 was the
 layout of the first release run of 1.2 (``release_3.rst``), and run 15 is
-the layout of release 1.2 (``release_4.rst``).
+the layout of release 1.2 (``release_4.rst``). Runs 16 and 17 are the
+1.6 GHz grade of release 1.3, implemented anew from the RTL of release
+1.1 at 625 ps in the outline of release 1.0 (``speed_grade.rst``), run 16
+with six threads and run 17 with eight. Their timing is against the
+grade's flow SDC. Run 16 broke the SLVT cap, and run 17, with the SLVT
+recovery after each repair, is the layout of release 1.3.
+
+CI (``.ci/run``) ran on a clean checkout of commit ``1a259db`` with an
+empty home folder, beside the release run of ``release_5.rst``, and passed
+its 18 steps in 31 min 54 s. The steps of the 1.6 GHz grade took 392 s of
+that: its flow through the finish stage 197 s, its early sign-off 158 s,
+the floorplan check 14 s and its equivalence proof 23 s. The longest steps
+were the power recovery of release 1.2 (333 s) and the sign-off of lock,
+design, bench, coverage and mutants of releases 1.0 and 1.1 (257 s and
+249 s).
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout
 ``tests/cases/check_floorplan_bad.def`` (a square die, one macro without a
 halo whose pins face the edge, three pins out of order, one on M8 and on
 the north edge), it fails eight checks, stops where no flop samples
-core_rst_n, and exits with 1.
+core_rst_n, and exits with 1. On the grade's run 17 it passes 14 items,
+the die, the core and the pins of release 1.0's final DEF among them, and
+reports the starting utilization (62.92 %). Given that small layout as
+the reference instead (``--outline-of``), it fails the die, core and pin
+items and exits with 1.

@@ -174,6 +174,10 @@ was mended before run 17 and is not a layout run.
 3 Sign-off
 ==========
 
+The final DEF of run 17 has the sha256 ``63190be0592b3848...``, and a
+clean checkout of the release commit built it again to the same hash
+(``runs/release_5.rst``).
+
 The whole sign-off run of ``signoff/bullfinch_1600.toml`` on run 17 passed
 29 checks. It failed ``rebuilt``, because ``handoff/1.3`` was not yet
 written when it started, and ``record``, because the configuration had no
@@ -282,7 +286,9 @@ Run 16 broke the SLVT cap and is not a release layout. Only two of the
 three attempts that the specification allows were needed. The macro
 figures (slack at their pins, power and drop) rest on their typical-only
 Liberty. The sign-off's DRC judged 69 of the 345 windows of the die in
-its run, and the rtl check left 2,441 of 32,707 compare points to
+its run, and 18 further draws brought that to 243, all clean, leaving 93
+windows, mostly over the macros, unjudged (``runs/release_5.rst``
+section 3). The rtl check left 2,441 of 32,707 compare points to
 random cycles. Hold at FF is +2.8 ps on a command input register, about
 the margin of release 1.0's +2.9 ps. No macro was moved. The worst paths
 at every stage run between registers of one unit, and the worst path
