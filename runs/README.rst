@@ -75,14 +75,15 @@ with six threads and run 17 with eight. Their timing is against the
 grade's flow SDC. Run 16 broke the SLVT cap, and run 17, with the SLVT
 recovery after each repair, is the layout of release 1.3.
 
-CI (``.ci/run``) ran on a clean checkout of commit ``1a259db`` with an
-empty home folder, beside the release run of ``release_5.rst``, and passed
-its 18 steps in 31 min 54 s. The steps of the 1.6 GHz grade took 392 s of
-that: its flow through the finish stage 197 s, its early sign-off 158 s,
-the floorplan check 14 s and its equivalence proof 23 s. The longest steps
-were the power recovery of release 1.2 (333 s) and the sign-off of lock,
-design, bench, coverage and mutants of releases 1.0 and 1.1 (257 s and
-249 s).
+CI (``.ci/run``) ran on a clean checkout of commit ``3b755b8`` with an
+empty home folder, alone on the machine, and passed its 18 steps in
+29 min 32 s. The steps of the 1.6 GHz grade took 361 s of that: its flow
+through the finish stage 192 s, its early sign-off 133 s, the floorplan
+check 13 s and its equivalence proof 23 s. The longest steps were the
+power recovery of release 1.2 (297 s) and the sign-off of lock, design,
+bench, coverage and mutants of releases 1.0 and 1.1 (261 s and 234 s).
+An earlier CI run on commit ``1a259db``, beside the release run of
+``release_5.rst``, passed in 31 min 54 s.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout

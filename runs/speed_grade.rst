@@ -44,8 +44,11 @@ cells after repair. Without threshold swaps the repair stopped 22.7 ps
 short on 151 endpoints, 150 in the lanes and one in the row stage. With
 them every variant closed at the placement, and the high effort of
 synthesis, which builds at medium as well and keeps the faster netlist,
-closed with the most slack and the fewest SLVT cells. It was taken for
-the grade, with the SLVT price of the 1.422 GHz block.
+closed with the most slack, and with fewer SLVT cells than the medium
+effort. A higher SLVT price in synthesis cut its SLVT cells to 9.6 %, but
+repair then swapped nearly as many and closed with less slack. The high
+effort was taken for the grade, with the SLVT price of the 1.422 GHz
+block.
 
 The table below gives each unit of that netlist in the grade's own
 placement (run 17), whose repair then also takes SLVT cells back to
@@ -160,11 +163,13 @@ lane's normal register into its FP32 conversion, and the repair on the
 global route closed it. The final layout holds 31.52 % SLVT and meets
 setup and hold in the flow. Its global route ended with no gcell edge
 short of tracks, and its tightest area, at (181.3, 35.3) um in the
-south-east of the core, was filled to 89 % of what detailed routing can take, with
-M4 the busiest layer at 31 %. The picture (``doc/layout_1600.png``) shows
-the macros of release 1.0 in their places and the logic spread as in
-that release. Its worst flow path runs from scan_en to a
-table macro's chip enable, which the sign-off's modes hold constant.
+south-east of the core, was filled to 89 % of what detailed routing can
+take, with M4 the busiest layer at 31 %. The picture
+(``doc/layout_1600.png``, copied from what ``make grade-picture`` draws)
+shows the macros of release 1.0 in their places
+and the logic spread as in that release. Its worst flow path runs from
+scan_en to a table macro's chip enable, which the sign-off's modes hold
+constant.
 
 A first try of the recovery counted only the path's own cells and let
 the worst slack fall from +12.3 to +0.1 ps on the global route of run 16,
@@ -224,10 +229,11 @@ Sign-off's power check gave 80.58 mW on the workload at TT and 1.6 GHz, of
 which 41.85 mW are the macros (their typical Liberty power plus 1.69 mW
 per fakeram_256x64 and 0.90 mW per fakeram7_128x64) and 38.73 mW the
 logic. ``scripts/power_classes.py`` sorted the logic by class, against
-release 1.1 at 1.422 GHz on the same workload, as below.
+release 1.1 at 1.422 GHz on the same workload, as below, with run 17's
+count of cells in each class.
 
 ======================  =======  ==================  ==================
-Class                   Cells    Release 1.1 (mW)    Run 17 (mW)
+Class                   Run 17   Release 1.1 (mW)    Run 17 (mW)
 ======================  =======  ==================  ==================
 flops                   10,384   11.50               12.68
 clock tree              860      2.27                4.41
@@ -241,9 +247,9 @@ all                     76,341   33.08               38.73
 The clock alone would raise release 1.1's 33.08 mW to 37.2 mW. The rest
 comes from the grade's 24,059 SLVT cells (14.41 mW, against 6.99 mW for
 11,317 in release 1.1), its larger repair and its clock tree, of 860
-buffers against 698. Leakage is 2.66 mW of
-the total. The power check reads activity from a run without cell
-delays, so glitch power is left out, and the macro figures are estimates.
+buffers against 698. Leakage is 2.66 mW of the total. The power check
+reads activity from a run without cell delays, so glitch power is left
+out, and the macro figures are estimates.
 
 5 Drop, clock slew and stall path
 =================================
