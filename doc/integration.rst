@@ -142,6 +142,13 @@ The top must balance its registers on the command and vertex interfaces to
 the register mean of each corner. A top register clocked earlier or later
 than that moves the difference between its own share and the block's.
 
+The least hold slack inside the block at FF is small: +2.9 ps in releases
+1.0 and 1.1, +3.6 ps in release 1.2 and +2.8 ps in release 1.3 (the
+release runs of ``runs/release_4.rst`` and ``runs/release_5.rst``). A top
+that drives core_clk with another slew than the BUFx2_ASAP7_75t_R, or
+times the block flat from its netlist and parasitics, must time the
+block's internal hold at FF again and repair any miss inside the block.
+
 4 Power
 =======
 

@@ -30,6 +30,26 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
+# Free space
+# ----------------------------------------------------------------------------
+
+# Stop before the first step when build/ cannot hold the run. On a full
+# disk every simulation and stage fails with write errors that hide the
+# cause.
+CI_FREE_GB=${CI_FREE_GB:-15}
+mkdir -p build
+free_gb=$(df -Pk build/. | awk 'NR == 2 && $4 ~ /^[0-9]+$/ {print int($4 / 1048576)}')
+if [ -z "$free_gb" ]; then
+  echo "ci: could not read the free space under build/"
+  exit 1
+fi
+if [ "$free_gb" -lt "$CI_FREE_GB" ]; then
+  echo "ci: $free_gb GB free under build/, the run needs $CI_FREE_GB GB"
+  exit 1
+fi
+echo "ci: $free_gb GB free under build/"
+
+# ----------------------------------------------------------------------------
 # Model and test cases
 # ----------------------------------------------------------------------------
 

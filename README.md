@@ -183,7 +183,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python needs
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests; sign-off of lock, design, bench, coverage and mutants; the flow through detailed routing, the hold ECO and the finish stage, with their gates; the early sign-off on the placed DEF; the floorplan check; the equivalence proof of the final netlist; then for release 1.1 the patched model tests, sign-off of lock, design, bench, coverage and mutants of the patched sources, the flag-path mutants, the ECO stages through their detailed route and the equivalence proof of the ECO netlist against the patched RTL; then for release 1.2 the power-recovery stages through their detailed route and finish, and the equivalence proof of their netlist; then for the 1.6 GHz grade its flow through detailed routing, the hold ECO and the finish stage, its early sign-off, the floorplan check against the outline and pins of release 1.0, and its equivalence proof |
+| `make ci` | the test command: a check that build/ has 15 GB free; model tests; sign-off of lock, design, bench, coverage and mutants; the flow through detailed routing, the hold ECO and the finish stage, with their gates; the early sign-off on the placed DEF; the floorplan check; the equivalence proof of the final netlist; then for release 1.1 the patched model tests, sign-off of lock, design, bench, coverage and mutants of the patched sources, the flag-path mutants, the ECO stages through their detailed route and the equivalence proof of the ECO netlist against the patched RTL; then for release 1.2 the power-recovery stages through their detailed route and finish, and the equivalence proof of their netlist; then for the 1.6 GHz grade its flow through detailed routing, the hold ECO and the finish stage, its early sign-off, the floorplan check against the outline and pins of release 1.0, and its equivalence proof |
 | `make bench` | the eleven testbench runs on the RTL of release 1.0 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make route`, `make gds` | the flow up to that stage, in `build/bullfinch` (`route` includes the hold ECO on the routed layout) |
