@@ -11,15 +11,17 @@ SHELL       := /bin/bash
 THREADS ?= 4
 LANES   ?=
 
-# A speed grade runs the same rules in a make of its own, which sets
-# BUILD_DIR, CONSTRAINT_DIR, GRADE_SETTINGS, SYNTH_DIR, HANDOFF and
-# VIEWS_DIR (section Speed grade below).
+# A speed grade or a derivative runs the same rules in a make of its own,
+# which sets BUILD_DIR, CONSTRAINT_DIR, GRADE_SETTINGS, SYNTH_DIR, HANDOFF,
+# VIEWS_DIR and PLACE_AFTER (sections Speed grade and Compact derivative
+# below).
 BUILD_DIR      := build/bullfinch
 CONSTRAINT_DIR := constraints
 GRADE_SETTINGS :=
 SYNTH_DIR      := .
 HANDOFF        := build/handoff
 VIEWS_DIR      := handoff
+PLACE_AFTER    := scan_stitch
 NETLIST        := $(BUILD_DIR)/synth/bullfinch.v
 SDC            := $(CONSTRAINT_DIR)/flow.sdc
 STAMPS         := $(BUILD_DIR)/stamps
@@ -100,8 +102,13 @@ $(STAMPS)/global_place: $(STAMPS)/pdn FORCE
 $(STAMPS)/scan_stitch: $(STAMPS)/global_place FORCE
 	$(call layout,scan_stitch,global_place,$(BUILD_DIR)/3_2_stitch.odb)
 
-$(STAMPS)/place: $(STAMPS)/scan_stitch FORCE
-	$(call layout,place,scan_stitch,$(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/3_3_place.def)
+# A layout whose settings ask for spare cells places them after the
+# stitch, in a stage of its own (PLACE_AFTER=spare_cells).
+$(STAMPS)/spare_cells: $(STAMPS)/scan_stitch FORCE
+	$(call layout,spare_cells,scan_stitch,$(BUILD_DIR)/3_2_spare.odb)
+
+$(STAMPS)/place: $(STAMPS)/$(PLACE_AFTER) FORCE
+	$(call layout,place,$(PLACE_AFTER),$(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/3_3_place.def)
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -307,6 +314,7 @@ ECO2_LOGS    := $(ECO2_DIR)/logs
 ECO2_HANDOFF := $(ECO2_DIR)/handoff
 ECO2_SPEF    := $(ECO2_HANDOFF)/bullfinch_slow.spef $(ECO2_HANDOFF)/bullfinch_fast.spef
 
+.PHONY: compact-source
 .PHONY: eco2-resize eco2-route eco2-finish eco2-handoff eco2-views eco2-picture eco2-equivalence
 
 POWER_SCRIPTS := flow/power_route.tcl flow/power_paths.tcl flow/power_settings.tcl \
@@ -400,6 +408,37 @@ grade-%: $(GRADE_STAMPS)/source FORCE
 	@$(GRADE_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# Compact derivative, release 1.4
+# ----------------------------------------------------------------------------
+
+# Release 1.1's RTL, patched on a copy of the sources as for ECO 1,
+# implemented anew at 703 ps in an outline of 90% of release 1.0's die,
+# with spare cells. Its stages run by a make of their own on
+# build/bullfinch_compact, as compact-finish, compact-handoff,
+# compact-views, compact-picture, compact-equivalence and so on.
+COMPACT_DIR     := build/bullfinch_compact
+COMPACT_SOURCE  := $(COMPACT_DIR)/src
+COMPACT_STAMPS  := $(COMPACT_DIR)/stamps
+COMPACT_LOGS    := $(COMPACT_DIR)/logs
+COMPACT_HANDOFF := $(COMPACT_DIR)/handoff
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) CONSTRAINT_DIR=constraints \
+                 GRADE_SETTINGS=flow/settings_compact.tcl SYNTH_DIR=$(COMPACT_SOURCE) \
+                 HANDOFF=$(COMPACT_HANDOFF) VIEWS_DIR=handoff/1.4 PLACE_AFTER=spare_cells
+
+$(COMPACT_STAMPS)/source: FORCE
+	$(call stage,compact_source,$(ECO_PATCH) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')), \
+	  $(COMPACT_SOURCE)/design.json $(COMPACT_DIR)/design.json, \
+	  rm -rf $(COMPACT_SOURCE) && mkdir -p $(COMPACT_SOURCE) && cp -r $(ECO_COPIED) $(COMPACT_SOURCE)/ && \
+	  patch -d $(COMPACT_SOURCE) -p1 --batch --quiet < $(ECO_PATCH) > $(COMPACT_LOGS)/source.log 2>&1 && \
+	  python3 scripts/eco_design.py $(COMPACT_SOURCE) $(COMPACT_DIR)/design.json)
+
+compact-source: $(COMPACT_STAMPS)/source
+
+compact-%: $(COMPACT_STAMPS)/source FORCE
+	@$(COMPACT_MAKE) $*
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -437,7 +476,17 @@ GRADE_CHECKS := \
   scripts/check_slvt_share.py:--def=$(GRADE_DIR)/6_final.def \
   scripts/check_stall_path.sh:--def=$(GRADE_DIR)/6_final.def:--spef=$(GRADE_DIR)/6_final.spef:--sdc=$(GRADE_SDC_DIR)/func.sdc:--work=build/checks/grade/stall_path
 
-signoff: handoff eco-handoff eco2-handoff grade-handoff
+# The same checks on the derivative's layout, whose floorplan check takes
+# its own outline, starting utilization and die ceiling from its settings
+COMPACT_CHECKS := \
+  scripts/check_clock_slew.sh:--def=$(COMPACT_DIR)/6_final.def:--spef=$(COMPACT_DIR)/6_final.spef:--work=build/checks/compact/clock_slew \
+  scripts/check_floorplan.py:--grade-settings=flow/settings_compact.tcl:--floorplan=$(COMPACT_DIR)/2_2_scan_swap.def:--placed=$(COMPACT_DIR)/3_3_place.def:--routed=$(COMPACT_DIR)/6_final.def \
+  scripts/check_pin_order.py:--lef=$(COMPACT_HANDOFF)/bullfinch.lef \
+  scripts/check_scan_shift.py:--netlist=$(COMPACT_DIR)/6_final.v:--work=build/checks/compact/scan_shift \
+  scripts/check_slvt_share.py:--def=$(COMPACT_DIR)/6_final.def \
+  scripts/check_stall_path.sh:--def=$(COMPACT_DIR)/6_final.def:--spef=$(COMPACT_DIR)/6_final.spef:--work=build/checks/compact/stall_path
+
+signoff: handoff eco-handoff eco2-handoff grade-handoff compact-handoff
 	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
 	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(ECO_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
@@ -446,6 +495,8 @@ signoff: handoff eco-handoff eco2-handoff grade-handoff
 	[ -z "$$missing" ] || { echo "signoff: no line of release 1.2 for $$missing" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(GRADE_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
 	[ -z "$$missing" ] || { echo "signoff: no line of the 1.6 GHz grade for $$missing" >&2; exit 1; }
+	@missing="$(filter-out $(foreach check,$(COMPACT_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
+	[ -z "$$missing" ] || { echo "signoff: no line of the compact derivative for $$missing" >&2; exit 1; }
 	@failed=0; \
 	echo "signoff: release 1.0"; \
 	signoff run signoff/bullfinch.toml || failed=1; \
@@ -501,6 +552,21 @@ signoff: handoff eco-handoff eco2-handoff grade-handoff
 	  script=$${check%%:*}; \
 	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
 	  echo "signoff: $$script on the layout of the 1.6 GHz grade"; \
+	  case $$script in \
+	    *.py) python3 $$script $$arguments || failed=1 ;; \
+	    *.sh) bash $$script $$arguments || failed=1 ;; \
+	  esac; \
+	done; \
+	echo "signoff: release 1.4, the compact derivative"; \
+	signoff run signoff/bullfinch_compact.toml || failed=1; \
+	echo "signoff: four-state testbench runs of the derivative's sources"; \
+	( cd $(COMPACT_SOURCE) && $(FOUR_STATE_BENCH) ) || failed=1; \
+	echo "signoff: four-state reset of the derivative's netlist"; \
+	$(FOUR_STATE_RESET) --netlist $(COMPACT_DIR)/6_final.v --work build/checks/compact/reset || failed=1; \
+	for check in $(COMPACT_CHECKS); do \
+	  script=$${check%%:*}; \
+	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
+	  echo "signoff: $$script on the layout of the compact derivative"; \
 	  case $$script in \
 	    *.py) python3 $$script $$arguments || failed=1 ;; \
 	    *.sh) bash $$script $$arguments || failed=1 ;; \

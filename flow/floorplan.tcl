@@ -287,6 +287,18 @@ tapcell \
   -halo_width_x   $macro_halo \
   -halo_width_y   $macro_halo
 
+# The rows left between the macros' halos are the area that the standard
+# cells get, and the cell area after scan over it their density.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / ($dbu * $dbu)}]
+}
+set outline [open [report_file 2_1_floorplan outline] a]
+puts $outline [format "%-26s %10.1f um2" "row area beside macros" $row_area]
+puts $outline [format "%-26s %10.2f %%" "cell density in the rows" [expr {100.0 * $cell_area / $row_area}]]
+close $outline
+
 # ============================================================================
 # Checkpoint
 # ============================================================================

@@ -5,7 +5,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 3_2_stitch
+# A layout with spare cells takes them from a stage of their own.
+if {[info exists spare_gates]} {
+  load_checkpoint 3_2_spare
+} else {
+  load_checkpoint 3_2_stitch
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -12,7 +12,7 @@ import sys
 KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                           "platforms", "asap7", "verilog", "stdcell")
 FLAVOUR = re.compile(r"^(\w+_ASAP7_75t)_(R|L|SL)$")
-STATE_CELLS = re.compile(r"^(DFF|DHL|DLL|SDFL|ASYNC)")
+STATE_CELLS = re.compile(r"^(DFFL|DFFH[^Q]|DFFHQx|DHL|DLL|SDFL|ASYNC)")
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # The kit's scan flop updates its output through a table primitive, which
@@ -27,6 +27,26 @@ module {name} (QN, D, SE, SI, CLK);
   input D, SE, SI, CLK;
 
   wire next = ~(SE ? SI : D);
+  reg previous;
+
+  always @(CLK) begin
+    if (previous === 1'b0 && CLK === 1'b1) begin
+      QN <= next;
+    end else if (previous !== 1'b1 && CLK !== 1'b0 && QN !== next) begin
+      QN <= 1'bx;
+    end
+    previous = CLK;
+  end
+endmodule
+"""
+
+# The spare flops take the same form, without the scan multiplexer.
+PLAIN_FLOP = """\
+module {name} (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  wire next = ~D;
   reg previous;
 
   always @(CLK) begin
@@ -90,6 +110,9 @@ def write_models(names, output, folder=KIT_MODELS):
             raise ModelError(f"{name}: no model is kept for this sequential cell")
         if name.startswith("SDFH"):
             texts.append(SCAN_FLOP.format(name=name))
+            continue
+        if name.startswith("DFFHQN"):
+            texts.append(PLAIN_FLOP.format(name=name))
             continue
         kit_name = match.group(1) + "_R"
         if kit_name not in modules:

@@ -196,6 +196,9 @@ def check_outline(design, settings, macros, report, judge_utilization=True):
     long_edge = "south" if width > height else "west"
     report("aspect ratio", f"{aspect:.4f} ({width:.3f} x {height:.3f} um, long edge {long_edge})",
            abs(aspect - target) <= target * ASPECT_TOLERANCE and width > height)
+    if "die_area_max" in settings:
+        ceiling = float(settings["die_area_max"])
+        report("die area", f"{width * height:.1f} um2, at most {ceiling:.1f}", width * height <= ceiling)
 
     cx0, cy0, cx1, cy1 = core_box(design)
     row_height = macros["TAPCELL_ASAP7_75t_L"]["size"][1]
@@ -451,6 +454,15 @@ def check_chains(design, settings, macros, report):
               if pin == "SE" and inst in flops}
     report("scan enable on every flop", f"{len(enable)} of {len(flops)}", enable == flops,
            sorted(flops - enable)[:5])
+
+    # Full scan: a flop without scan is only allowed as a spare cell, whose
+    # name starts with the spare prefix of the settings.
+    plain = sorted(name for name, component in design["components"].items()
+                   if re.match(r"(DFF|DHL|DLL)", component["master"]))
+    prefix = settings.get("spare_prefix")
+    strays = [name for name in plain if not (prefix and name.startswith(prefix + "_"))]
+    report("flops outside the chains", f"{len(plain)}, {len(plain) - len(strays)} of them spare cells",
+           not strays, strays)
 
 
 # ============================================================================

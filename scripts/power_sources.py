@@ -12,6 +12,7 @@ first VDD strap M8_OFFSET above the die's south edge.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -78,7 +79,7 @@ def main():
 
     lines = [
         "# " + "=" * 76,
-        "# bullfinch.power.toml",
+        "# " + os.path.basename(args.toml_file),
         "# Supply feed points for the drop analysis",
         "# " + "=" * 76,
         "#",

@@ -1,0 +1,113 @@
+# ============================================================================
+# bullfinch_compact.toml
+# Sign-off configuration of the compact derivative, release 1.4
+# ============================================================================
+
+include = ["signoff/bullfinch_compact.limits.toml", "signoff/bullfinch_compact.power.toml"]
+name    = "bullfinch_compact"
+design  = "build/bullfinch_compact/design.json"
+
+# Release 1.1's RTL, bench and cases, implemented anew at 703 ps in a
+# smaller outline
+[files]
+synth = "build/bullfinch_compact/synth/bullfinch.v"
+def   = "build/bullfinch_compact/6_final.def"
+gds   = "build/bullfinch_compact/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Interface
+# ----------------------------------------------------------------------------
+
+# The derivative shows the shader cluster the interface of release 1.0 in
+# the same order along the south edge. Its outline and pin shapes differ.
+[frozen]
+start  = "build/bullfinch/6_final.def"
+keep   = ["ports", "pin_order"]
+reason = "the compact derivative keeps the ports and pin order of release 1.0 in a smaller outline"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships only an empty stub for the table macro.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Reset and scan
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core_rst_n is asynchronous to the block and enters a two-flop synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Ports that the specification's limits leave open
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no data in functional mode. They keep the command
+# interface's 40% budget there, so that no endpoint is left unconstrained.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.281]
+output_ns = [0.0, 0.281]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+# The clock and the reset take only a driver. core_rst_n is bounded by its
+# set_max_delay into the synchronizer.
+[[timing.port]]
+name   = "core_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Shift mode runs at 5.0 ns with every port at 40% of the period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views of release 1.4
+# ----------------------------------------------------------------------------
+
+# make compact-handoff writes them from the derivative's layout, and make
+# compact-views copies them into handoff/1.4/.
+[[rebuilt]]
+committed = "handoff/1.4/bullfinch.lef"
+built     = "build/bullfinch_compact/handoff/bullfinch.lef"
+
+[[rebuilt]]
+committed = "handoff/1.4/bullfinch_*.lib"
+built     = "build/bullfinch_compact/handoff/bullfinch_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.4/bullfinch_*.sdc"
+built     = "build/bullfinch_compact/handoff/bullfinch_*.sdc"
