@@ -30,13 +30,15 @@ run core_clk at 625 ps (``doc/specification.rst`` section 13). It has the
 function, testbench and cases of release 1.1, and the cell name, outline,
 pins, pin order and macro places of release 1.0, so it takes the place of
 the 1.422 GHz block in the shader cluster. It is laid out anew from the
-patched RTL of release 1.1 by the flow of release 1.0 with the settings
-of ``flow/settings_1600.tcl``, which synthesize at high effort, let setup
+patched RTL of release 1.1 by the flow of release 1.0 with the settings of
+``flow/settings_1600.tcl``, which synthesize at high effort, let setup
 repair swap cells to SLVT, and take the needless swaps back after each
-repair (``runs/speed_grade.rst``). No stage needed a change of RTL. The
-netlist is proved equal to that RTL (``make grade-equivalence``), the
-views are in ``handoff/1.3/``, and the sign-off's ``frozen`` check holds
-its ports, pins, pin order and outline to release 1.0's final DEF.
+repair (``runs/speed_grade.rst``). It met 625 ps in run 17, its second
+layout run, without a change to the RTL. It is synthesized and laid out in
+``build/bullfinch_1600``, its netlist is proved equal to that RTL (``make
+grade-equivalence``), the views are in ``handoff/1.3/``, and the
+sign-off's ``frozen`` check holds its ports, pins, pin order and outline
+to release 1.0's final DEF.
 
 The release run is recorded in ``runs/release_5.rst``. The main figures of
 release 1.3 are given below, beside those of release 1.1, whose RTL it
@@ -70,14 +72,15 @@ their final DEFs (sha256 ``cfa37ea2...``, ``f71909dc...`` and
 Release 1.2 has the function, pins, scan chains and timing limits of
 release 1.1 and draws less power. Its cells were given smaller drives and
 higher threshold voltages where the slow corner's slack allowed it, on the
-routed database of release 1.1, by ``flow/power_recovery.tcl`` and
-``flow/power_route.tcl`` (``runs/eco_2.rst``), which plan and check the
-moves on OpenRCX's extraction, as sign-off reads the layout. The stage
-resized 38,315 cells, of which 29,962 changed only their threshold
-voltage, added 10 hold cells, and removed and moved none. The nets on the
-pins whose shapes changed were routed again at those pins. The netlist is
-proved equal to the patched RTL of release 1.1 (``make
-eco2-equivalence``), and the views are in ``handoff/1.2/``.
+routed database of release 1.1, in run 15 of ``runs/eco_2.rst``, by
+``flow/power_recovery.tcl`` and ``flow/power_route.tcl``, which plan and
+check the moves on OpenRCX's extraction, as sign-off reads the layout. The
+stage resized 38,315 cells, of which 29,962 changed only their threshold
+voltage, added 10 hold cells, and removed and moved none, so the ports,
+pins, pin order, outline and the place of every cell of release 1.1 are
+kept. The nets on the pins whose shapes changed were routed again at those
+pins. The netlist is proved equal to the patched RTL of release 1.1
+(``make eco2-equivalence``), and the views are in ``handoff/1.2/``.
 
 The release run is recorded in ``runs/release_4.rst``. The main figures
 of release 1.2 are given below, beside those of release 1.1.
@@ -98,9 +101,10 @@ Scan chains                       16 x 649               16 x 649
 An earlier layout of release 1.2 (run 14, commit ``12ec52d``,
 ``runs/release_3.rst``) missed the power goal with 31.16 mW, because its
 guards allowed for the difference between the router's extraction and
-sign-off's. Releases 1.0 and 1.1 are still built by ``make`` from the
-same commit, to the final DEFs of run 10 (sha256 ``cfa37ea2...``) and of
-ECO 1 (``f71909dc...``).
+sign-off's. Run 15, the fourth recipe, met the goal with 30.84 mW
+(``runs/eco_2.rst`` section 5.3). Releases 1.0 and 1.1 are still built by
+``make`` from the same commit, to the final DEFs of run 10 (sha256
+``cfa37ea2...``) and of ECO 1 (``f71909dc...``).
 
 3 Release 1.1
 =============
@@ -116,15 +120,18 @@ returns the same vertices in both releases.
 The change is an ECO on the routed database of release 1.0. The frozen RTL
 and the release 1.0 flow are unchanged. ``make eco-source`` applies
 ``eco/orientation_flag.patch`` (RTL, model, cases and bench) to a copy of
-the sources, the copy is synthesized with the release's script, and the
-ECO stages add the changed logic to the release's final database: 55 cells
-added, 12 removed, none moved or resized, and 159 nets routed again, with
-16 new scan flops, one in each chain (``runs/eco_1.rst``). ``make
-eco-handoff`` writes the views of the ECO layout into
-``build/eco1/handoff``, and ``make eco-views`` copies the LEF, Liberty and
-resolved SDC into ``handoff/1.1/``. The pins of the LEF are those of
-release 1.0, which sign-off's ``frozen`` check (pins and pin order) and
-``scripts/check_pin_order.py`` show.
+the sources in ``build/eco1/src``, the copy is synthesized with the
+release's script, and the ECO stages add the changed logic to the
+release's final database: 55 cells added, 12 removed, none moved or
+resized, and 159 nets routed again, with 16 new scan flops, one in each
+chain (``runs/eco_1.rst``). The ports, pins, pin order and outline of
+release 1.0 are kept, and so is the place of every cell save the 12 that
+the ECO removes. The ECO netlist is proved equal to the patched RTL
+(``make eco-equivalence``). ``make eco-handoff`` writes the views of the
+ECO layout into ``build/eco1/handoff``, and ``make eco-views`` copies the
+LEF, Liberty and resolved SDC into ``handoff/1.1/``. The pins of the LEF
+are those of release 1.0, which sign-off's ``frozen`` check (pins and pin
+order) and ``scripts/check_pin_order.py`` show.
 
 The release run is recorded in ``runs/release_2.rst``. From a clean
 checkout of the release commit, ``make signoff`` built release 1.0 and the
@@ -165,12 +172,24 @@ release.
 5 Views
 =======
 
-``make handoff`` builds every view below from the final layout into
-``build/handoff``. The text views that integration reads without running
-the flow are committed in ``handoff/``, each marked in its header as
-written by ``make handoff``, and the whole sign-off run proves them equal
-to the rebuilt ones (check ``rebuilt``). ``make views`` copies them there
-after a layout change.
+Each release has a hand-off target that builds every view below from its
+final layout, and a target that copies the text views into the
+repository after a layout change. Those are the views that integration
+reads without running the flow, each marked in its header as written by
+the hand-off target. The whole sign-off run of each configuration proves
+the committed set equal to the rebuilt one (check ``rebuilt``). The
+targets and folders of each release are listed below.
+
+=======  =========================  ==================================  ======================  ===============
+Release  Hand-off target            Build folder                        Copy target             Committed in
+=======  =========================  ==================================  ======================  ===============
+1.0      ``make handoff``           ``build/handoff``                   ``make views``          ``handoff/``
+1.1      ``make eco-handoff``       ``build/eco1/handoff``              ``make eco-views``      ``handoff/1.1/``
+1.2      ``make eco2-handoff``      ``build/eco2/handoff``              ``make eco2-views``     ``handoff/1.2/``
+1.3      ``make grade-handoff``     ``build/bullfinch_1600/handoff``    ``make grade-views``    ``handoff/1.3/``
+=======  =========================  ==================================  ======================  ===============
+
+Every release writes the files listed below.
 
 =========================================  ===========  ==============================================
 File                                       Committed    Written by
@@ -188,7 +207,8 @@ Each Liberty view agrees with the routed block within 1 ps on 642 of its
 644 pin figures (``runs/handoff_views.rst``). The pin order of the LEF is
 held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
-latency, reset, scan and power that a top needs.
+latency, reset, scan and power that a top needs, and its sections 8, 9
+and 10 what changes with releases 1.1, 1.2 and 1.3.
 
 6 Limits
 ========
@@ -203,57 +223,197 @@ kcycle and at most 24 cycles of latency on the workload; and the outline
 fixed at RTL freeze. The project's own checks (``doc/checks.rst``) cover
 the targets that the command does not measure: SLVT share, clock-tree
 slew, the stall path at both corners, the scan chains, the four-state
-reset, the floorplan and the pin order.
+reset, the floorplan and the pin order. Release 1.3 is held to
+``signoff/bullfinch_1600.limits.toml``, which differs from these only in
+the clock, the port budgets and the macro power for the drop.
 
-7 Known limitations
-===================
+The README compares the main targets with the figures of each release.
+The other targets are listed below, with the figures of the same release
+runs: commit ``2d5c33e`` for releases 1.0 to 1.2 (``runs/release_4.rst``)
+and commit ``1a259db`` for release 1.3 (``runs/release_5.rst``). Power is
+taken by sign-off's ``power`` check on the workload at TT, macros
+included, and for release 1.3 at 1.6 GHz. The vertex rate is four
+vertices every six cycles at the release's clock (``doc/specification.rst``
+section 13). The flag-path mutants are those of
+``scripts/flag_mutants.sh`` in the patch.
 
-The limitations below are known at release. None of them fails a limit.
+=========================  =======  ============  ============  ============  ==============
+Target                     Limit    Release 1.0   Release 1.1   Release 1.2   Release 1.3
+=========================  =======  ============  ============  ============  ==============
+Power, macros included     none     70.5 mW       70.5 mW       68.3 mW       80.6 mW
+Vertex rate                none     948.1 per us  948.1 per us  948.1 per us  1,066.7 per us
+Flag-path mutants caught   all      no flag       14 of 14      RTL of 1.1    RTL of 1.1
+=========================  =======  ============  ============  ============  ==============
 
-* **Margins of release 1.3.** The 1.6 GHz grade holds +2.8 ps of hold at
-  FF, at a command input register, and 31.52 % of its cells are SLVT,
-  against the cap of 35 %. Its new layout was judged by DRC in 243 of the
-  345 windows of the die, in 19 draws, all clean, and 93 windows, mostly
-  over the macros, were judged by none (``runs/release_5.rst``
-  section 3).
+The size of each ECO was limited from its estimate and held by sign-off's
+``frozen`` and ``goals`` checks, as listed below. Releases 1.0 and 1.3 are
+new layouts without an ECO.
 
-* **Margins of release 1.2.** The recovery spent the setup slack of
-  release 1.1 down to +3.7 ps at SS, and hold at FF is +3.6 ps, at a
-  command input register that lost 1.25 ps through the clock arrival,
-  which the stage cannot give back (``doc/design_review.rst`` finding
-  R-1). The stage plans on the same extraction as sign-off, so these are
-  the figures that a top inherits.
+=======  ===========================================================  ================================================
+Release  Limit                                                        Result
+=======  ===========================================================  ================================================
+1.1      at most 80 cells added and 250 nets                          55 added, 12 removed, 159 nets
+1.2      at most 45,000 resized and 60 added, none removed,           38,315 resized, 10 added, 0 removed, 14,826 nets
+         at most 16,000 nets
+=======  ===========================================================  ================================================
 
+7 Open points and estimates
+===========================
+
+The points below are open or rest on estimates at release. None of them
+fails a limit.
+
+* **Size.** At four lanes, the largest count that the architecture
+  allows, the block places 72,419 cells in release 1.0 and 72,472 in
+  release 1.2, with 18 macros, against the planned 86,000 and 16, because
+  every unit came out smaller than its estimate (``runs/synthesis.rst``).
 * **Typical-only SRAM models.** The fakeram macros have one typical
   Liberty view, read at every corner with twice the OCV derate. Slack at
   the macro pins, the macros' power and therefore the static drop are
   estimates.
+* **Margins of releases 1.0 to 1.2.** Hold at FF is +2.9 ps in releases
+  1.0 and 1.1, into a table macro's address input. The recovery of
+  release 1.2 spent the setup slack of release 1.1 down to +3.7 ps at SS,
+  and its hold at FF is +3.6 ps, at a command input register that lost
+  1.25 ps through the clock arrival, which the stage cannot give back
+  (``doc/design_review.rst`` finding R-1). The stage plans on the same
+  extraction as sign-off, so little is left beyond these figures, and
+  they are the ones that a top inherits.
+* **Margins of release 1.3.** The 1.6 GHz grade holds +2.8 ps of hold at
+  FF, at a command input register, and 31.52 % of its cells are SLVT,
+  against the cap of 35 %.
 * **DRC on sampled windows.** The sign-off command's DRC judges 69 of the
   345 windows of 10 um of this die in a run. Five draws on run 10 covered
   185 of them, all clean (``runs/release_1.rst`` section 3). On the ECO
   layout of release 1.1, 27 draws judged 91 of the 93 windows that hold
-  its cells or rerouted wires, all clean, and two windows of wires over a
-  store bank were judged by none (``runs/eco_1.rst`` section 6). Release
-  1.2 changed cells or wires in 330 windows, of which the 31 draws of
-  ``runs/eco_2.rst`` section 7 judged 255, all clean, and the other 75,
-  mostly over the macros, are listed there.
-  The markers in rules that stock ASAP7 blocks also break are not judged,
-  and the macros are black boxes in DRC and LVS.
+  its cells or rerouted wires, all clean, and two windows of ECO wires
+  over a store bank were judged by none (``runs/eco_1.rst`` section 6).
+  Release 1.2 changed cells or wires in 330 windows, of which the 31 draws
+  of ``runs/eco_2.rst`` section 7 judged 255, all clean. The draws favour
+  windows with many cells, and the other 75, mostly over the macros, are
+  listed there. The 1.6 GHz grade is a new layout. Its whole sign-off run
+  and 18 further draws, 19 in all, judged 243 of the 336 windows that
+  hold its cells or wires, all clean, and the other 93, mostly over the
+  macros, were judged by none
+  (``runs/release_5.rst`` section 3). The markers in rules that stock
+  ASAP7 blocks also break are not judged, and the macros are black boxes
+  in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws
   need not touch the orientation flag, so release 1.1 rests for it on the
   14 mutants of ``scripts/flag_mutants.sh`` in the patch, every one caught
   (``doc/verification.rst`` section 9.3).
-* **Unobservable mutants.** Fifteen mutants of three draws survive,
-  because no port sequence that the specification allows can show them.
-  Each is listed with its reason in ``doc/verification.rst`` section 8.
+* **Unobservable mutants.** Fifteen mutants of three draws survive in
+  release 1.0, because no port sequence that the specification allows can
+  show them. Each is listed with its reason in ``doc/verification.rst``
+  section 8.
 * **Assumed M8 plan.** The drop of 1.96 % was computed with the supplies
   fed where the top's M8 straps are assumed to cross the block's M7 pins
   (``doc/integration.rst`` section 4). A top with another plan must
   compute it again, and the drops of the two levels add.
-* **Random cycles in the rtl check.** 2,458 of 32,659 compare points in
-  the lanes' split multipliers rest on 20,000 random cycles, not a proof.
-  The equivalence check itself proves the final netlist equal to the RTL,
-  with scan_en at 0.
-* **Size.** At four lanes, the largest count that the architecture
-  allows, the block places 72,419 cells and 18 macros against the planned
-  86,000 and 16 (``runs/synthesis.rst``).
+* **Random cycles in the rtl check.** Compare points in the lanes' split
+  multipliers rest on 20,000 random cycles, not a proof: 2,458 of 32,659
+  in release 1.0, 2,457 of 32,707 in release 1.1 and 2,441 in the 1.6 GHz
+  grade. The equivalence check itself proves the final netlist equal to
+  the RTL, with scan_en at 0.
+* **Shift mode in plain OpenSTA.** In shift mode, OpenSTA with the kit's
+  clock gate leaves the register inputs behind the gates untimed, which
+  the sign-off command times (``runs/handoff_views.rst``). A top that
+  times shift mode with the kit's Liberty meets the same gap.
+
+8 Make targets
+==============
+
+The project needs the sign-off command ``signoff``, the tools that
+``tools/README.rst`` lists, the ASAP7 platform of OpenROAD-flow-scripts in
+``$FLOW_HOME`` and the Python packages of ``model/requirements.txt``. A
+stage reruns only when the content of its inputs changes.
+
+``make ci`` is the test command that CI calls. It first checks that
+``build/`` has 15 GB free. For release 1.0 it then runs the model tests,
+the sign-off of lock, design, bench, coverage and mutants, the flow
+through detailed routing, the hold ECO and the finish stage with their
+gates, the early sign-off on the placed DEF, the floorplan check and the
+equivalence proof of the final netlist. For release 1.1 it runs the
+patched model tests, the sign-off of lock, design, bench, coverage and
+mutants of the patched sources, the flag-path mutants, the ECO stages
+through their detailed route and the equivalence proof of the ECO netlist
+against the patched RTL. For release 1.2 it runs the power-recovery
+stages through their detailed route and finish, and the equivalence proof
+of their netlist. For the 1.6 GHz grade it runs the flow through detailed
+routing, the hold ECO and the finish stage, the early sign-off, the
+floorplan check against the outline and pins of release 1.0, and the
+equivalence proof.
+
+``make signoff`` rebuilds what changed, then runs the sign-off command
+and the own checks on release 1.0, again on release 1.1 with the
+flag-path mutants, again on release 1.2, and again on the 1.6 GHz grade
+with its four-state testbench runs.
+
+The other targets are listed below.
+
+===================================================================  ====================================================================
+Target                                                               Result
+===================================================================  ====================================================================
+``make bench``                                                       the eleven testbench runs on the RTL of release 1.0
+``make cases``                                                       regenerates ``tests/cases/`` from the reference model
+``make place``, ``make route``, ``make gds``                         the flow up to that stage, in ``build/bullfinch``
+                                                                     (``route`` includes the hold ECO on the routed layout)
+``make handoff``                                                     GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at the slow and
+                                                                     fast corners, the resolved SDC of both modes and the pin order in
+                                                                     ``build/handoff``
+``make views``                                                       copies the LEF, Liberty and SDC views into ``handoff/``
+``make view-timing``                                                 each Liberty view in a one-instance top against the routed block,
+                                                                     and the resolved SDC read without the sign-off helper
+``make eco-source``, ``make eco-finish``                             the patched copy of the sources in ``build/eco1/src``, and the
+                                                                     ECO layout of release 1.1 in ``build/eco1``
+``make eco-handoff``, ``make eco-views``                             the views of release 1.1 in ``build/eco1/handoff``, and their
+                                                                     copy into ``handoff/1.1/``
+``make eco-equivalence``                                             the equivalence proof of the ECO netlist against the patched RTL
+``make eco2-finish``, ``make eco2-handoff``, ``make eco2-views``     the power recovery of release 1.2 on the layout of release 1.1 in
+                                                                     ``build/eco2``, its views in ``build/eco2/handoff``, and their
+                                                                     copy into ``handoff/1.2/``
+``make eco2-equivalence``                                            the equivalence proof of the netlist of release 1.2 against the
+                                                                     patched RTL
+``make grade-finish``, ``make grade-handoff``, ``make grade-views``  the 1.6 GHz grade of release 1.3 in ``build/bullfinch_1600``
+                                                                     (its copy of the sources in ``src/``), its views in
+                                                                     ``build/bullfinch_1600/handoff``, and their copy into
+                                                                     ``handoff/1.3/``
+``make grade-STAGE``                                                 any stage of the flow, run for the 1.6 GHz grade
+``make grade-equivalence``                                           the equivalence proof of the grade's netlist against its RTL
+``make hold-report``, ``make table-paths``                           hold buffers of the final layout by pin class and cause, and the
+                                                                     weight-table paths and channel routing
+===================================================================  ====================================================================
+
+9 Repository
+============
+
+The folders of the repository are listed below. ``build/`` holds what
+``make`` builds and is not part of the repository.
+
+================  =====================================================================================
+Folder            Content
+================  =====================================================================================
+``doc/``          specification, interface, floorplan, verification, model, own checks, design review,
+                  integration notes, releases and pin order
+``rtl/``          SystemVerilog, one module per file
+``model/``        NumPy reference model and the case generator
+``eco/``          the patch of release 1.1 to the RTL, model, cases and bench
+``tests/cases/``  generated testbench cases, and the small bad inputs of the own checks
+``tb/``           self-checking testbench and the table macro's simulation model
+``constraints/``  SDC of the modes ``func`` and ``shift``, and the flow's SDC, with those of the
+                  1.6 GHz grade in ``constraints/bullfinch_1600/``
+``flow/``         floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, power
+                  recovery and hand-off scripts, the settings of the block and of the 1.6 GHz grade
+                  (``settings_1600.tcl``), and the grade's SLVT recovery
+``tools/``        all that names the synthesis, layout, simulation and equivalence tools, described
+                  in ``tools/README.rst``
+``scripts/``      testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report and
+                  the sign-off power by class
+``signoff/``      sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3 (``bullfinch_1600.toml``),
+                  the locked limits of both grades, the feed points of the drop analysis, and the
+                  pending list while an item is open
+``runs/``         table of layout runs and a record of each run that decided something
+``handoff/``      LEF, Liberty and resolved SDC views of release 1.0 as ``make handoff`` wrote them,
+                  of release 1.1 in ``handoff/1.1/``, of release 1.2 in ``handoff/1.2/`` and of the
+                  1.6 GHz grade in ``handoff/1.3/``
+================  =====================================================================================
