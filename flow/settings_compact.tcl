@@ -42,9 +42,12 @@ set m7_offset         0.944
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Groups of common gates and one flop, on a grid over the rows, sized to
-# about 1% of the standard-cell area. The kit has no 2:1 multiplexer, so
-# AO22x1 with one of the group's inverters stands in for one.
+# Groups of common gates and one flop, on a grid over the rows whose pitch
+# puts 1% of the cell area of this stage into groups, and in the channels
+# that the grid misses. Repair, the clock tree and the hold cells then add
+# about as much to the function as the channels add to the spares. The
+# kit has no 2:1 multiplexer, so AO22x1 with one of the group's inverters
+# stands in for one.
 set spare_prefix      spare
 set spare_share       0.01
 set spare_tie         TIELOx1_ASAP7_75t_L
