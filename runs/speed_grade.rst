@@ -244,7 +244,14 @@ other logic             41,447   8.58                14.25
 all                     76,341   33.08               38.73
 ======================  =======  ==================  ==================
 
-The clock alone would raise release 1.1's 33.08 mW to 37.2 mW. The rest
+The release 1.1 column sums only the cells whose names the grade's
+layout also has, so it does not add up to 33.08 mW, and its clock tree,
+hold and other rows are too low. Summed over its own cells
+(``scripts/power_classes.py --each``, added for the compact derivative),
+release 1.1 draws 11.50 mW in flops, 3.96 mW in the clock tree, 0.87 mW
+in clock gates, 0.57 mW in hold cells, 4.85 mW in buffers and inverters
+and 11.32 mW in other logic. The clock alone would raise release 1.1's
+33.08 mW to 37.2 mW. The rest
 comes from the grade's 24,059 SLVT cells (14.41 mW, against 6.99 mW for
 11,317 in release 1.1), its larger repair and its clock tree, of 860
 buffers against 698. Leakage is 2.66 mW of the total. The power check

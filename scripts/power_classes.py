@@ -15,7 +15,8 @@ import sys
 from collections import defaultdict
 
 MASTER = re.compile(r"^(?P<base>.+?)x(?P<drive>\d+p\d+|\d+|p\d+)(f|DC)?_ASAP7_75t_(?P<vt>L|SL|R)$")
-CLASSES = ["flops", "clock tree", "clock gates", "hold cells", "buffers and inverters", "other logic"]
+CLASSES = ["flops", "clock tree", "clock gates", "hold cells", "buffers and inverters", "other logic",
+           "spare cells"]
 
 
 def read(path):
@@ -39,6 +40,8 @@ def read(path):
 
 
 def cell_class(name, cell):
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("SDF"):
         return "flops"
     if cell.startswith("ICG"):
@@ -69,6 +72,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("start", help="instances.tsv of the start's sign-off run")
     parser.add_argument("final", help="instances.tsv of the final layout's sign-off run")
+    parser.add_argument("--each", action="store_true",
+                        help="sum each run over its own cells, for two layouts made apart")
     arguments = parser.parse_args()
     try:
         start, final = read(arguments.start), read(arguments.final)
@@ -77,15 +82,25 @@ def main():
         return 1
 
     print("Power by class, mW")
-    print(f"{'class':24} {'cells':>7} {'start':>8} {'final':>8} {'change':>8}")
+    if arguments.each:
+        print(f"{'class':24} {'cells':>7} {'cells':>7} {'start':>8} {'final':>8} {'change':>8}")
+    else:
+        print(f"{'class':24} {'cells':>7} {'start':>8} {'final':>8} {'change':>8}")
     for which in CLASSES:
         names = [name for name, (cell, _) in final.items() if cell_class(name, cell) == which]
-        before = sum(start[name][1] for name in names if name in start) * 1e3
+        if arguments.each:
+            own = [name for name, (cell, _) in start.items() if cell_class(name, cell) == which]
+            before = sum(start[name][1] for name in own) * 1e3
+            counts = f"{len(own):7d} {len(names):7d}"
+        else:
+            before = sum(start[name][1] for name in names if name in start) * 1e3
+            counts = f"{len(names):7d}"
         after = sum(final[name][1] for name in names) * 1e3
-        print(f"{which:24} {len(names):7d} {before:8.3f} {after:8.3f} {after - before:8.3f}")
+        print(f"{which:24} {counts} {before:8.3f} {after:8.3f} {after - before:8.3f}")
     total_start = sum(power for _, power in start.values()) * 1e3
     total_final = sum(power for _, power in final.values()) * 1e3
-    print(f"{'all':24} {len(final):7d} {total_start:8.3f} {total_final:8.3f} {total_final - total_start:8.3f}")
+    counts = f"{len(start):7d} {len(final):7d}" if arguments.each else f"{len(final):7d}"
+    print(f"{'all':24} {counts} {total_start:8.3f} {total_final:8.3f} {total_final - total_start:8.3f}")
 
     print()
     print("Power by threshold voltage, mW")
