@@ -31,7 +31,7 @@ Script                           Measures                                Limit
 ``scripts/check_slvt_share.py``  SLVT share of the placed cells          35 %
 ``scripts/check_clock_slew.sh``  slew at every clock-tree pin            60 ps, both modes, SS, TT and FF
 ``scripts/check_stall_path.sh``  slack of both stall-path segments       no negative slack, setup and hold, SS and FF
-``scripts/check_floorplan.py``   outline, macros, pins, chains, layers   the floorplan and scan targets, 12 items
+``scripts/check_floorplan.py``   outline, macros, pins, chains, layers   the floorplan and scan targets, 13 items
 ===============================  ======================================  ==========================================
 
 ``make signoff`` runs every ``scripts/check_*`` after the sign-off command.
@@ -62,6 +62,23 @@ block's and holds the die, the core and every pin to the final DEF of
 release 1.0 (``--outline-of``), reporting the grade's own starting
 utilization instead of holding it to 62 %. The four-state testbench runs
 on the grade's copy of the sources, and the reset check on its netlist.
+
+For the compact derivative of release 1.4 they run a fifth time, on the
+layout in ``build/bullfinch_compact`` and its views, with the arguments of
+``COMPACT_CHECKS``. The timing scripts read the constraints of release
+1.0, and the floorplan check reads the derivative's settings over the
+block's: it holds the die to the ceiling of ``die_area_max``, the starting
+utilization to the derivative's own figure, and the macros, pins, chains
+and layers to the targets of ``doc/floorplan.rst`` section 9. The
+four-state testbench runs on the derivative's copy of the sources, and the
+reset check on its netlist.
+
+Two items were added to the floorplan check for the derivative. The die
+area is judged where the settings give ``die_area_max``, and every flop
+that is not a scan flop must be a spare cell, named with the settings'
+``spare_prefix``. The scan shift and reset checks model the spare flop
+(DFFHQNx1) as they model the scan flop, and still refuse any other flop
+without scan.
 
 2 Methods
 =========
@@ -285,6 +302,9 @@ Floorplan              ``check_floorplan_bad.def`` as all three layouts:    eigh
                        and on the north edge
 Floorplan, grade       the grade's run 17 with ``check_floorplan_bad.def``  die, core and pins fail (371 pins differ),
                        as the reference outline                             exit 1
+Floorplan, derivative  run 18 with a die ceiling of 29,000 um2              die area fails (29,043.5 um2), exit 1
+Floorplan, derivative  run 18 read with the block's settings, which name    flops outside the chains fail (69, none of
+                       no spare prefix                                      them spare cells), exit 1
 =====================  ===================================================  =============================================
 
 5 Limits of the checks

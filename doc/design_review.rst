@@ -252,3 +252,55 @@ G-8    low       The README gives only the stall path from   The README gives bo
                  release 1.2's worst segment is the other,
                  +7.5 ps at SS.
 =====  ========  ==========================================  ====================================================  ==========================================
+
+6 Review of the compact derivative
+==================================
+
+The plan of the compact derivative (release 1.4) was reviewed before its
+first layout by a reader who had only the requirements, the work order
+and the plan, with the estimate of ``runs/compact.rst`` section 1. The
+findings and what was done with them are listed below. The runs named are
+those of ``runs/compact.rst``.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+C-1    medium    The trial route of the estimate kept one    No blockage was added. The routed runs show that the  global route after the tree and detailed
+                 overflowing track, before the tree, hold    channel is no tighter than release 1.0's east table   route of runs 18 to 20: 2, 1 and 3
+                 cells and spares. The tightest gcell lies   column, whose tightest gcell was 91 %: the router     overflowing tracks, tightest gcell 90 % in
+                 in lane 3's table channel (6.06 um of       clears it in every run, and a partial blockage would  lane 3's channel, 0 router violations;
+                 rows between the halos), which all 138      move the channel's read registers away from their     CI's detailed route of the derivative
+                 pins of the outer table leave past the      table.
+                 inner one on M5 and up.
+C-2    medium    One more layout takes CI from 29:32 past    CI runs two chains side by side: releases 1.0, 1.1,   CI wall time of each step
+                 the 30-minute aim, and chains side by side  1.2 and the derivative in one, the function checks    (``runs/README.rst``)
+                 can change a layout if a thread count       and the 1.6 GHz grade in the other. Each layout runs
+                 differs from its recorded one. The          at the thread count of its recorded layout (six for
+                 grade's floorplan check reads release       release 1.0, eight for the rest), and the grade's
+                 1.0's final DEF, which the other chain      floorplan check waits for release 1.0's flow.
+                 builds.
+C-3    low       The plan's reason for the new table         ``doc/floorplan.rst`` section 9.2 gives the real      the macro table of ``doc/floorplan.rst``
+                 arrangement was wrong: three side-by-side   reasons: release 1.0's east column would now end on   section 9.2, taken from run 20's DEF, and
+                 pairs with the 15.12 um drop still fit in   the core's south edge under the vertex pins, and      the floorplan check's macro items
+                 the east, ending on the core's edge, and    lane 1's pair now stands on its own side. The
+                 the west column ends 2.16 um, not           distances are corrected.
+                 4.32 um, above the core's edge.
+C-4    low       The plan's channel and gap widths (10.04,   The document gives the widths of the placed macros    the flow's macro gate (site and macro
+                 0.54 um) differ from its coordinates        (10.01 and 0.56 um in the band, 10.01 and 10.06 um    grid) and the floorplan check on run 20
+                 (10.01, 0.56 um), and a macro placed from   in the table columns). The script snaps every macro
+                 the text would fall off the site grid.      to the site and macro grids, as before.
+C-5    low       The spare flops are clocked and in no       Every spare cell is named ``spare_``. The floorplan   floorplan check on run 20 (88 of 88 flops
+                 chain, so a full-scan count is 69 flops     check allows a flop outside the chains only with      outside the chains are spare cells) and on
+                 short, and the equivalence proof sees       that prefix, the scan and reset checks model the      run 18 with the block's settings (fails);
+                 registers and gates that the RTL lacks.     spare flop, and the records count spares apart.       ``make compact-equivalence`` and sign-off
+                 The share was quoted against the wrong      The share is given against the final function's       ``equiv`` and ``rtl`` on run 20
+                 area.                                       cell area (1.03 % on run 20).
+=====  ========  ==========================================  ====================================================  ==========================================
+
+The review found no fault in the outline, the macro area, the pins, the
+row-partial broadcast and the store's reads, the drop with 60 feed points,
+the stall path, hold at FF or the SLVT share. It asked for two figures,
+which the runs give. The pins stand on the M5 tracks of offset 0.012 um,
+as in release 1.0, and sign-off's routing, DRC and LVS checks pass on
+them. Each spare tie cell drives 23 pins, and sign-off's electrical check
+finds no slew or capacitance over the limits on run 20.

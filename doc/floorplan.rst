@@ -329,3 +329,161 @@ path out of a macro, lane 1's B' table into its weight register, stands
 within 2 ps of the worst at sign-off (``runs/speed_grade.rst``). A move
 for the grade would be set in its settings file, which the 1.422 GHz
 releases do not read, with its reason here.
+
+9 The compact derivative
+========================
+
+The compact derivative of release 1.4, ``bullfinch_compact``, has the
+netlist of release 1.1 in a die of 90 % of release 1.0's. The same
+floorplan script places it, with the values of
+``flow/settings_compact.tcl`` over those of this document. The band, the
+keep-outs, the clock entry, the pin layer and the pin order stay as above.
+The outline, the weight tables, the pin pitch and the M7 straps change,
+and spare cells are added. The figures come from the netlist of the
+derivative's synthesis and its layout run 20 (``runs/compact.rst``).
+
+9.1 Outline
+-----------
+
+The die may take 29,134 um2 at 1.6:1. The core is derived from that
+ceiling in whole rows and sites, with the margins of section 1, as
+listed below beside release 1.0.
+
+==============================  ======================  ======================
+Figure                          Release 1.0             Derivative
+==============================  ======================  ======================
+Standard cells of the netlist   63,306                  63,409
+Cell area after scan swap       9,641.0 um2             9,666.2 um2
+Rows x sites                    511 x 4,085             483 x 3,864
+Core                            220.590 x 137.970 um    208.656 x 130.410 um
+Die                             227.502 x 142.290 um    215.568 x 134.730 um
+Die area                        32,371 um2              29,043.5 um2 (89.7 %)
+Starting utilization            62.00 %                 69.44 %
+Rows beside the macros          18,588.3 um2            15,148.6 um2
+Cell density in those rows      51.87 %                 63.81 %
+==============================  ======================  ======================
+
+One row more (484 rows, 216.000 x 135.000 um) would give 29,160 um2,
+above the ceiling. The rows beside the macros are those left after the
+macros' halos cut them, and the density is the cell area after scan over
+them. It rises by 12 points, while the macros keep their 9,229.4 um2.
+
+9.2 Macros
+----------
+
+The band is that of section 2.1, centred in the narrower core, with
+16.52 um west and 16.65 um east of it. Its channels are 10.01 um wide and
+its pairs 0.56 um apart, on the site grid. Below the band, 86.4 um are
+left from the core's south edge to the band's lower edge, against 95.0 um
+in release 1.0. Release 1.0's east column of three pairs side by side,
+15.12 um below the band, would now end on the core's south edge and cover
+x 168.6 to 212.1 um there, under the last 60 vertex pins and the scan
+outputs, where vertex_output sits. The ten tables are therefore split by
+lane: the west column holds the row stage's pair and those of lanes 0 and
+1, the east column those of lanes 3 and 2. Each column then holds the
+pairs of the two lane slices on its side, so lane 1's pair stands beside
+its own half of the core and not two slices away. Every pair stands side
+by side. A stacked row pair would need 92.9 um of height with the two
+lane pairs under it.
+
+The west column drops 12.96 um below the band, so that a 15.12 um strip
+is left under the mouth of channel 0, and ends 2.16 um above the core's
+south edge. The east column keeps release 1.0's drop of 15.12 um, which
+leaves a 17.28 um strip under channel 3, and ends at y = 25.92 um, so the
+south-east corner stays free of macros. The table channels are 10.01 um
+wide in the west and 10.06 um in the east. The placement of every macro
+(lower-left corner) is listed below.
+
+=================================  ===============  ==================  ======
+Macro                              Master           Place (um)          Orient
+=================================  ===============  ==================  ======
+store row 0, set 0 (A_0)           fakeram_256x64   (19.980, 88.560)    FN
+store row 0, set 1 (B_0)           fakeram_256x64   (46.710, 88.560)    N
+store row 1, set 0 (A_1)           fakeram_256x64   (63.990, 88.560)    FN
+store row 1, set 1 (B_1)           fakeram_256x64   (90.720, 88.560)    N
+store row 2, set 0 (A_2)           fakeram_256x64   (108.000, 88.560)   FN
+store row 2, set 1 (B_2)           fakeram_256x64   (134.730, 88.560)   N
+store row 3, set 0 (A_3)           fakeram_256x64   (152.010, 88.560)   FN
+store row 3, set 1 (B_3)           fakeram_256x64   (178.740, 88.560)   N
+row stage B                        fakeram7_128x64  (3.456, 51.840)     FN
+row stage B'                       fakeram7_128x64  (30.186, 51.840)    FN
+lane 0 B                           fakeram7_128x64  (3.456, 28.080)     FN
+lane 0 B'                          fakeram7_128x64  (30.186, 28.080)    FN
+lane 1 B                           fakeram7_128x64  (3.456, 4.320)      FN
+lane 1 B'                          fakeram7_128x64  (30.186, 4.320)     FN
+lane 3 B                           fakeram7_128x64  (195.372, 49.680)   N
+lane 3 B'                          fakeram7_128x64  (168.588, 49.680)   N
+lane 2 B                           fakeram7_128x64  (195.372, 25.920)   N
+lane 2 B'                          fakeram7_128x64  (168.588, 25.920)   N
+=================================  ===============  ==================  ======
+
+9.3 Pins
+--------
+
+The pins keep the layer (M5), the edge and the order of section 3, with
+core_clk at the centre of the south edge. The pitch is the one at which
+the 220 ports east of core_clk fit in half the die width less the 4 um
+corner, (107.784 - 4) / 220 = 0.472 um, rounded down to M5 tracks: 0.432 um
+(nine tracks, against ten in release 1.0). The pins then run as follows.
+
+======================================  ========================
+Pins                                    x (um)
+======================================  ========================
+scan_in[0] to scan_in[15]               43.836 to 50.316
+cmd_valid to cmd_data[127]              50.748 to 107.340
+core_clk, core_rst_n, scan_en           107.772 to 108.636
+vtx_valid to vtx_data[191]              109.068 to 195.900
+scan_out[0] to scan_out[15]             196.332 to 202.812
+======================================  ========================
+
+The first twelve scan inputs (43.836 to 48.588 um) lie under lane 1's
+table pair in the west column. Their wires leave on M5 over the tables,
+which block only M1 to M4, and they carry shift data at 200 MHz.
+
+9.4 Power grid
+--------------
+
+The grid is that of section 4, fitted to the narrower core. The M7 pitch
+of 10.8 um holds 20 pairs of supply pins instead of 21, placed from an
+offset of 0.944 um, so that the outer straps stand 0.7 and 1.2 um from the
+core's west and east edges. VDD straps are centred at x = 5.424 + 10.8 k um
+and VSS straps at 4.400 + 10.8 k um (k = 0 to 19). With the top's M8 plan
+of ``doc/integration.rst`` section 4 the drop analysis feeds each net at
+60 crossings (``signoff/bullfinch_compact.power.toml``, written by
+``scripts/power_sources.py``), against 63 in release 1.0.
+
+9.5 Spare cells
+---------------
+
+The derivative carries spare gate groups for a later metal-only fix,
+placed by ``flow/spare_cells.tcl`` after the scan stitch and before
+repair. A group stands in one row and holds the cells below, 1.268 um2
+in all. The kit has no 2:1 multiplexer, so AO22x1 with one of the group's
+inverters stands in for one.
+
+=====================  =====  ============================================
+Cell                   Count  Connection
+=====================  =====  ============================================
+TIELOx1                1      drives every input of the group
+INVx2                  2      input tied low, output open
+BUFx2                  1      input tied low, output open
+NAND2x1                2      inputs tied low, output open
+NOR2x1                 2      inputs tied low, output open
+AOI21x1                1      inputs tied low, output open
+AOI22x1                1      inputs tied low, output open
+AO22x1                 1      inputs tied low, output open
+DFFHQNx1               1      D tied low, clock on core_clk, QN open
+=====================  =====  ============================================
+
+Groups are placed on a square grid over the rows, whose pitch (13.90 um)
+puts 1 % of the cell area of that stage into groups. Grid points on a
+macro are dropped, so a second pass on a grid three times finer adds a
+group wherever none is within 1.5 pitches, which puts groups into the
+bank and table channels. Run 20 holds 88 groups (80 on the grid, 8 in the
+channels), 1,056 cells and 111.6 um2. The gates and tie cells are held
+from repair (dont_touch), and the flops are left free, so the tree builder
+takes them as sinks. Every spare cell is LVT and its name starts with
+``spare_``. The records count them apart from the function's cells, and
+the floorplan check allows no flop outside the chains but them. The spare
+flops are not scan flops, so a fix that uses one adds a flop outside the
+chains.

@@ -14,7 +14,9 @@ core_clk at 703 ps, one reset, core_rst_n, and 369 signal pins on the
 south edge. It uses M1 to M7 and leaves M8 and M9 to the top's power grid.
 The layout figures below come from layout run 10, the final layout, built
 by ``make`` from commit ``540d102`` (``runs/place_route_5.rst``), and from
-the whole sign-off run on it, signoff_3 (``runs/signoff_3.rst``).
+the whole sign-off run on it, signoff_3 (``runs/signoff_3.rst``). The
+later releases are covered in sections 8 to 11, the compact derivative of
+release 1.4, in a smaller outline with other pin positions, in section 11.
 
 1 Views
 =======
@@ -369,3 +371,101 @@ hold 649 flops each, as in release 1.1. Hold at FF is +2.8 ps at worst, on
 a command input register, so a top that clocks its command registers
 earlier than the register mean above by more than that needs hold cells
 on its side.
+
+11 Release 1.4, the compact derivative
+======================================
+
+Release 1.4 is the compact derivative, ``bullfinch_compact``, for parts
+that give each shader cluster's Bullfinch 10 % less die. It has the
+function, clock, constraints and port budgets of release 1.1 and the cell
+name ``bullfinch``, in a die of 215.568 x 134.730 um (29,043.5 um2, long
+edge south) instead of 227.502 x 142.290 um. The ports and their order on
+the south edge are those of release 1.0, which the sign-off's ``frozen``
+check holds to release 1.0's final DEF, but the pins stand closer and the
+supply straps are fewer. Its views are built by ``make compact-handoff``
+into ``build/bullfinch_compact/handoff``, with the files of section 1, and
+the LEF, Liberty and resolved SDC are committed in ``handoff/1.4/``. Its
+figures come from layout run 20 and its sign-off (``runs/compact.rst``).
+
+A top that takes the derivative changes the following.
+
+* The block's place in the cluster shrinks to the new outline, and the
+  channel to the vertex cache and the patch fetch unit follows the pins
+  below.
+* The top's wires to the 369 pins land at a pitch of 0.432 um (nine M5
+  tracks) instead of 0.480 um.
+* The top's M8 straps cross 20 VDD and 20 VSS M7 pins instead of 21 of
+  each, at the x given below. The M8 plan of section 4 keeps its pitch
+  and offsets.
+* The top balances its port registers to the derivative's insertion
+  delay, given below, which is about 11 ps shorter than release 1.0's.
+* The top is timed with the views of ``handoff/1.4/``. The derivative has
+  other cells and places, so the views of the other releases do not
+  serve it.
+
+The pins are 0.024 x 0.084 um shapes on M5 at the south edge, in the
+order of ``doc/bullfinch.pins``. The pin groups are listed below with the
+x of their first and last pin centre.
+
+=================================  =====  ==========  ==========
+Pins                               Count  First (um)  Last (um)
+=================================  =====  ==========  ==========
+scan_in[0] to scan_in[15]          16     43.836      50.316
+cmd_valid, cmd_ready               2      50.748      51.180
+cmd_type[0] to cmd_type[1]         2      51.612      52.044
+cmd_data[0] to cmd_data[127]       128    52.476      107.340
+core_clk, core_rst_n, scan_en      3      107.772     108.636
+vtx_valid, vtx_ready               2      109.068     109.500
+vtx_tag[0] to vtx_tag[7]           8      109.932     112.956
+vtx_data[0] to vtx_data[191]       192    113.388     195.900
+scan_out[0] to scan_out[15]        16     196.332     202.812
+=================================  =====  ==========  ==========
+
+The supply pins are 0.544 um wide M7 straps from y = 2.151 to 132.579 um,
+with centres at x = 5.424 + 10.8 k um for VDD and 4.400 + 10.8 k um for
+VSS (k = 0 to 19). With VDD M8 straps at y = 10.8, 54.0 and 97.2 um and
+VSS straps at 32.4, 75.6 and 118.8 um, as in section 4, the block is fed
+at 60 crossings a net (``signoff/bullfinch_compact.power.toml``).
+
+The budgets are those of section 3. The least slack of the derivative's
+sign-off on run 20 is listed below (setup at SS, hold at FF).
+
+=============================  ===  =========  ===========  ===============
+Ports                          Dir  Top share  Block share  Slack (ps)
+=============================  ===  =========  ===========  ===============
+cmd_valid, cmd_type, cmd_data  in   281 ps     422 ps       +44.2, +13.1
+cmd_ready                      out  281 ps     422 ps       +209.7, +72.2
+vtx_ready                      in   352 ps     351 ps       +37.9, +17.5
+vtx_valid, vtx_tag, vtx_data   out  316 ps     387 ps       +143.9, +60.1
+scan_in, mode func             in   281 ps     422 ps       +167.3, +14.7
+scan_out, mode func            out  281 ps     422 ps       +149.0, +60.1
+=============================  ===  =========  ===========  ===============
+
+The insertion delay of core_clk on run 20 is listed below in ps, from the
+pin to the clock pins of the 10,472 registers (the 88 spare flops among
+them) and the 18 macros, each midway between its early and late arrival
+(``scripts/report_clock_latency.tcl`` on the hand-off SPEF, one session a
+corner). The macro figures are estimates.
+
+=================  ==============  =====  =====  ===========  =====  =====
+Corner             Registers mean  Min    Max    Macros mean  Min    Max
+=================  ==============  =====  =====  ===========  =====  =====
+SS, 0.63 V, 100 C  252.2           237.6  265.7  252.7        245.2  256.6
+TT, 0.70 V, 25 C   186.1           174.8  197.1  186.0        180.9  190.3
+FF, 0.77 V, 0 C    148.5           139.1  157.7  148.1        144.3  152.6
+=================  ==============  =====  =====  ===========  =====  =====
+
+On the workload at TT the derivative draws 69.97 mW, of which 37.44 mW
+are the macros at the estimates of section 4 and 32.53 mW the logic,
+0.58 mW of it for the spare cells and the clock buffers that serve only
+them. The block's static drop is 2.03 % (14.2 mV) on VDD, which leaves
+0.97 % to the top. Hold at FF is +3.2 ps at worst, on a scan hop inside
+lane 0, so the note at the end of section 3 holds for the derivative as
+well.
+
+The derivative carries 88 spare gate groups for a metal-only fix, placed
+as ``doc/floorplan.rst`` section 9.5 describes, with every function cell
+within 20 um of a group. Their instance names start with ``spare_``, their
+gates' outputs are open, and their flops are clocked by core_clk with D
+tied low. A top that runs its own equivalence or scan checks on the
+netlist must leave them out by that name.

@@ -11,7 +11,9 @@ Bullfinch releases
 The releases of Bullfinch are listed below. Release 1.1 is a functional
 ECO on the routed layout of release 1.0, release 1.2 a power recovery on
 the routed layout of release 1.1, and release 1.3 a 1.6 GHz speed grade
-laid out anew from the RTL of release 1.1. The repository builds all four.
+laid out anew from the RTL of release 1.1, and release 1.4 a compact
+derivative laid out anew from the same RTL in 90 % of the die. The
+repository builds all five.
 
 =======  ==============  ===================================  ======================  =================
 Release  Commit          Layout                               Sign-off configuration  Committed views
@@ -20,9 +22,55 @@ Release  Commit          Layout                               Sign-off configura
 1.1      ``59f87f9``     ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``      ``handoff/1.1/``
 1.2      ``2d5c33e``     ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``      ``handoff/1.2/``
 1.3      ``1a259db``     run 17, ``build/bullfinch_1600``     ``bullfinch_1600``      ``handoff/1.3/``
+1.4      ``695a0f4``     run 20, ``build/bullfinch_compact``  ``bullfinch_compact``   ``handoff/1.4/``
 =======  ==============  ===================================  ======================  =================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 is the compact derivative, ``bullfinch_compact``, for parts
+that give the block 10 % less die (``doc/specification.rst`` section 14).
+It has the function, testbench, cases, clock and constraints of release
+1.1, and the cell name, ports and pin order of release 1.0, in a die of
+215.568 x 134.730 um. It is laid out anew from the patched RTL of release
+1.1 by the flow of release 1.0 with the settings of
+``flow/settings_compact.tcl``, which set the outline, split the lane table
+pairs two and two between the west and east columns, fit the M7 straps to
+the narrower core and add 88 spare gate groups (``doc/floorplan.rst``
+section 9, ``runs/compact.rst``). Its first layout met every target, and
+run 20, its third, which only changed the spare cells, is the release
+layout. It is synthesized and laid out in ``build/bullfinch_compact``, its
+netlist is proved equal to that RTL (``make compact-equivalence``), the
+views are in ``handoff/1.4/``, and the sign-off's ``frozen`` check holds
+its ports and pin order to release 1.0's final DEF.
+
+The main figures of release 1.4 are given below, beside those of release
+1.1, whose RTL it has, from the whole sign-off run and the own checks on
+run 20 (``runs/compact.rst``).
+
+================================  =====================  =====================
+Figure                            Release 1.1            Release 1.4
+================================  =====================  =====================
+Die                               227.502 x 142.290 um   215.568 x 134.730 um
+Die area                          32,371 um2             29,043.5 um2
+Starting utilization              62.00 %                69.44 %
+Pin pitch, south edge             0.480 um               0.432 um
+Setup slack, SS, both modes       +22.2 ps               +23.1 ps
+Hold slack, FF, both modes        +2.9 ps                +3.2 ps
+Logic power, workload             33.08 mW               32.53 mW
+Power, workload                   70.5 mW                69.97 mW
+Static IR drop                    1.96 %                 2.03 %
+SLVT share                        15.62 %                14.90 %
+Placed cells                      72,462                 74,940, 1,056 of them spare
+Scan chains                       16 x 649               16 x 649
+================================  =====================  =====================
+
+The final DEF of run 20 has the sha256 ``888dabcd...``. Releases 1.0 to
+1.3 are still built by ``make`` from the same commit, to their final DEFs
+(sha256 ``cfa37ea2...``, ``f71909dc...``, ``c594dbb5...`` and
+``63190be0...``).
+
+2 Release 1.3
 =============
 
 Release 1.3 is the 1.6 GHz speed grade, ``bullfinch_1600``, for parts that
@@ -66,7 +114,7 @@ DEF of run 17 has the sha256 ``63190be0...``. Releases
 their final DEFs (sha256 ``cfa37ea2...``, ``f71909dc...`` and
 ``c594dbb5...``).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 has the function, pins, scan chains and timing limits of
@@ -106,7 +154,7 @@ sign-off's. Run 15, the fourth recipe, met the goal with 30.84 mW
 ``make`` from the same commit, to the final DEFs of run 10 (sha256
 ``cfa37ea2...``) and of ECO 1 (``f71909dc...``).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 reads bit 24 of the evaluate packet as the orientation flag.
@@ -156,7 +204,7 @@ Release 1.0 is still built by ``make`` from the same commit, to the final
 DEF of layout run 10 (sha256 ``cfa37ea2...``), and signed off by
 ``signoff/bullfinch.toml`` with its views in ``handoff/``.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Bullfinch is commit ``92dd82f`` of this repository.
@@ -169,7 +217,7 @@ passed, and ``signoff run signoff/bullfinch.toml --release`` passed as well.
 Later commits on main change only the records and documents that name the
 release.
 
-5 Views
+6 Views
 =======
 
 Each release has a hand-off target that builds every view below from its
@@ -180,14 +228,15 @@ the hand-off target. The whole sign-off run of each configuration proves
 the committed set equal to the rebuilt one (check ``rebuilt``). The
 targets and folders of each release are listed below.
 
-=======  =========================  ==================================  ======================  ===============
-Release  Hand-off target            Build folder                        Copy target             Committed in
-=======  =========================  ==================================  ======================  ===============
-1.0      ``make handoff``           ``build/handoff``                   ``make views``          ``handoff/``
-1.1      ``make eco-handoff``       ``build/eco1/handoff``              ``make eco-views``      ``handoff/1.1/``
-1.2      ``make eco2-handoff``      ``build/eco2/handoff``              ``make eco2-views``     ``handoff/1.2/``
-1.3      ``make grade-handoff``     ``build/bullfinch_1600/handoff``    ``make grade-views``    ``handoff/1.3/``
-=======  =========================  ==================================  ======================  ===============
+=======  =========================  ===================================  ======================  ===============
+Release  Hand-off target            Build folder                         Copy target             Committed in
+=======  =========================  ===================================  ======================  ===============
+1.0      ``make handoff``           ``build/handoff``                    ``make views``          ``handoff/``
+1.1      ``make eco-handoff``       ``build/eco1/handoff``               ``make eco-views``      ``handoff/1.1/``
+1.2      ``make eco2-handoff``      ``build/eco2/handoff``               ``make eco2-views``     ``handoff/1.2/``
+1.3      ``make grade-handoff``     ``build/bullfinch_1600/handoff``     ``make grade-views``    ``handoff/1.3/``
+1.4      ``make compact-handoff``   ``build/bullfinch_compact/handoff``  ``make compact-views``  ``handoff/1.4/``
+=======  =========================  ===================================  ======================  ===============
 
 Every release writes the files listed below.
 
@@ -207,10 +256,10 @@ Each Liberty view agrees with the routed block within 1 ps on 642 of its
 644 pin figures (``runs/handoff_views.rst``). The pin order of the LEF is
 held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
-latency, reset, scan and power that a top needs, and its sections 8, 9
-and 10 what changes with releases 1.1, 1.2 and 1.3.
+latency, reset, scan and power that a top needs, and its sections 8 to
+11 what changes with releases 1.1 to 1.4.
 
-6 Limits
+7 Limits
 ========
 
 The block was signed off by the sign-off command (version 1.6d) against
@@ -225,29 +274,33 @@ the targets that the command does not measure: SLVT share, clock-tree
 slew, the stall path at both corners, the scan chains, the four-state
 reset, the floorplan and the pin order. Release 1.3 is held to
 ``signoff/bullfinch_1600.limits.toml``, which differs from these only in
-the clock, the port budgets and the macro power for the drop.
+the clock, the port budgets and the macro power for the drop, and release
+1.4 to ``signoff/bullfinch_compact.limits.toml``, whose only difference
+is the outline: a die of at most 29,134 um2.
 
 The README compares the main targets with the figures of each release.
 The other targets are listed below, with the figures of the same release
 runs: commit ``2d5c33e`` for releases 1.0 to 1.2 (``runs/release_4.rst``)
-and commit ``1a259db`` for release 1.3 (``runs/release_5.rst``). Power is
+and commit ``1a259db`` for release 1.3 (``runs/release_5.rst``), and the
+whole sign-off run on run 20 of commit ``695a0f4`` for release 1.4
+(``runs/compact.rst``). Power is
 taken by sign-off's ``power`` check on the workload at TT, macros
 included, and for release 1.3 at 1.6 GHz. The vertex rate is four
 vertices every six cycles at the release's clock (``doc/specification.rst``
 section 13). The flag-path mutants are those of
 ``scripts/flag_mutants.sh`` in the patch.
 
-=========================  =======  ============  ============  ============  ==============
-Target                     Limit    Release 1.0   Release 1.1   Release 1.2   Release 1.3
-=========================  =======  ============  ============  ============  ==============
-Power, macros included     none     70.5 mW       70.5 mW       68.3 mW       80.6 mW
-Vertex rate                none     948.1 per us  948.1 per us  948.1 per us  1,066.7 per us
-Flag-path mutants caught   all      no flag       14 of 14      RTL of 1.1    RTL of 1.1
-=========================  =======  ============  ============  ============  ==============
+=========================  =======  ============  ============  ============  ==============  ============
+Target                     Limit    Release 1.0   Release 1.1   Release 1.2   Release 1.3     Release 1.4
+=========================  =======  ============  ============  ============  ==============  ============
+Power, macros included     none     70.5 mW       70.5 mW       68.3 mW       80.6 mW         69.97 mW
+Vertex rate                none     948.1 per us  948.1 per us  948.1 per us  1,066.7 per us  948.1 per us
+Flag-path mutants caught   all      no flag       14 of 14      RTL of 1.1    RTL of 1.1      RTL of 1.1
+=========================  =======  ============  ============  ============  ==============  ============
 
 The size of each ECO was limited from its estimate and held by sign-off's
-``frozen`` and ``goals`` checks, as listed below. Releases 1.0 and 1.3 are
-new layouts without an ECO.
+``frozen`` and ``goals`` checks, as listed below. Releases 1.0, 1.3 and
+1.4 are new layouts without an ECO.
 
 =======  ===========================================================  ================================================
 Release  Limit                                                        Result
@@ -257,7 +310,7 @@ Release  Limit                                                        Result
          at most 16,000 nets
 =======  ===========================================================  ================================================
 
-7 Open points and estimates
+8 Open points and estimates
 ===========================
 
 The points below are open or rest on estimates at release. None of them
@@ -282,6 +335,10 @@ fails a limit.
 * **Margins of release 1.3.** The 1.6 GHz grade holds +2.8 ps of hold at
   FF, at a command input register, and 31.52 % of its cells are SLVT,
   against the cap of 35 %.
+* **Margins of release 1.4.** The compact derivative holds +3.2 ps of
+  hold at FF, on a scan hop inside lane 0, and its cells fill 74 % of the
+  core. Its spare flops are not scan flops, and no metal-only fix has
+  been tried on the spare set.
 * **DRC on sampled windows.** The sign-off command's DRC judges 69 of the
   345 windows of 10 um of this die in a run. Five draws on run 10 covered
   185 of them, all clean (``runs/release_1.rst`` section 3). On the ECO
@@ -295,7 +352,10 @@ fails a limit.
   and 18 further draws, 19 in all, judged 243 of the 336 windows that
   hold its cells or wires, all clean, and the other 93, mostly over the
   macros, were judged by none
-  (``runs/release_5.rst`` section 3). The markers in rules that stock
+  (``runs/release_5.rst`` section 3). The compact derivative is a new
+  layout on a die of 308 windows, of which its whole sign-off run judged
+  62 and further draws the number that ``runs/compact.rst`` section 6
+  gives, all clean. The markers in rules that stock
   ASAP7 blocks also break are not judged, and the macros are black boxes
   in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws
@@ -306,21 +366,22 @@ fails a limit.
   release 1.0, because no port sequence that the specification allows can
   show them. Each is listed with its reason in ``doc/verification.rst``
   section 8.
-* **Assumed M8 plan.** The drop of 1.96 % was computed with the supplies
-  fed where the top's M8 straps are assumed to cross the block's M7 pins
-  (``doc/integration.rst`` section 4). A top with another plan must
+* **Assumed M8 plan.** The drop of 1.96 % (2.03 % in the compact
+  derivative) was computed with the supplies fed where the top's M8
+  straps are assumed to cross the block's M7 pins (``doc/integration.rst``
+  sections 4 and 11). A top with another plan must
   compute it again, and the drops of the two levels add.
 * **Random cycles in the rtl check.** Compare points in the lanes' split
   multipliers rest on 20,000 random cycles, not a proof: 2,458 of 32,659
-  in release 1.0, 2,457 of 32,707 in release 1.1 and 2,441 in the 1.6 GHz
-  grade. The equivalence check itself proves the final netlist equal to
+  in release 1.0, 2,457 of 32,707 in release 1.1, 2,441 in the 1.6 GHz
+  grade and 2,459 of 32,710 in the compact derivative. The equivalence check itself proves the final netlist equal to
   the RTL, with scan_en at 0.
 * **Shift mode in plain OpenSTA.** In shift mode, OpenSTA with the kit's
   clock gate leaves the register inputs behind the gates untimed, which
   the sign-off command times (``runs/handoff_views.rst``). A top that
   times shift mode with the kit's Liberty meets the same gap.
 
-8 Make targets
+9 Make targets
 ==============
 
 The project needs the sign-off command ``signoff``, the tools that
@@ -329,7 +390,11 @@ The project needs the sign-off command ``signoff``, the tools that
 stage reruns only when the content of its inputs changes.
 
 ``make ci`` is the test command that CI calls. It first checks that
-``build/`` has 15 GB free. For release 1.0 it then runs the model tests,
+``build/`` has 15 GB free, runs the model tests and makes the patched copy
+of the sources, and then runs two chains side by side, each layout at the
+thread count of its recorded layout. The first chain holds the layouts of
+releases 1.0, 1.1, 1.2 and 1.4, the second the function checks and the
+1.6 GHz grade. For release 1.0 it runs
 the sign-off of lock, design, bench, coverage and mutants, the flow
 through detailed routing, the hold ECO and the finish stage with their
 gates, the early sign-off on the placed DEF, the floorplan check and the
@@ -342,12 +407,16 @@ stages through their detailed route and finish, and the equivalence proof
 of their netlist. For the 1.6 GHz grade it runs the flow through detailed
 routing, the hold ECO and the finish stage, the early sign-off, the
 floorplan check against the outline and pins of release 1.0, and the
-equivalence proof.
+equivalence proof. For the compact derivative it runs the flow through
+detailed routing, the hold ECO and the finish stage, the early sign-off,
+the floorplan check with the derivative's settings, and the equivalence
+proof. Each step's wall time is printed at the end.
 
 ``make signoff`` rebuilds what changed, then runs the sign-off command
 and the own checks on release 1.0, again on release 1.1 with the
-flag-path mutants, again on release 1.2, and again on the 1.6 GHz grade
-with its four-state testbench runs.
+flag-path mutants, again on release 1.2, again on the 1.6 GHz grade with
+its four-state testbench runs, and again on the compact derivative with
+its four-state testbench runs.
 
 The other targets are listed below.
 
@@ -380,12 +449,19 @@ Target                                                               Result
                                                                      ``handoff/1.3/``
 ``make grade-STAGE``                                                 any stage of the flow, run for the 1.6 GHz grade
 ``make grade-equivalence``                                           the equivalence proof of the grade's netlist against its RTL
+``make compact-finish``, ``make compact-handoff``,                   the compact derivative of release 1.4 in ``build/bullfinch_compact``
+``make compact-views``                                               (its copy of the sources in ``src/``), its views in
+                                                                     ``build/bullfinch_compact/handoff``, and their copy into
+                                                                     ``handoff/1.4/``
+``make compact-STAGE``                                               any stage of the flow, run for the compact derivative, such as
+                                                                     ``compact-picture`` or ``compact-table-paths``
+``make compact-equivalence``                                         the equivalence proof of the derivative's netlist against its RTL
 ``make hold-report``, ``make table-paths``                           hold buffers of the final layout by pin class and cause, and the
                                                                      weight-table paths and channel routing
 ===================================================================  ====================================================================
 
-9 Repository
-============
+10 Repository
+=============
 
 The folders of the repository are listed below. ``build/`` holds what
 ``make`` builds and is not part of the repository.
@@ -402,18 +478,19 @@ Folder            Content
 ``tb/``           self-checking testbench and the table macro's simulation model
 ``constraints/``  SDC of the modes ``func`` and ``shift``, and the flow's SDC, with those of the
                   1.6 GHz grade in ``constraints/bullfinch_1600/``
-``flow/``         floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, power
-                  recovery and hand-off scripts, the settings of the block and of the 1.6 GHz grade
-                  (``settings_1600.tcl``), and the grade's SLVT recovery
+``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing, finish,
+                  ECO, power recovery and hand-off scripts, the settings of the block, of the 1.6 GHz
+                  grade (``settings_1600.tcl``) and of the compact derivative
+                  (``settings_compact.tcl``), and the grade's SLVT recovery
 ``tools/``        all that names the synthesis, layout, simulation and equivalence tools, described
                   in ``tools/README.rst``
 ``scripts/``      testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report and
                   the sign-off power by class
-``signoff/``      sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3 (``bullfinch_1600.toml``),
-                  the locked limits of both grades, the feed points of the drop analysis, and the
-                  pending list while an item is open
+``signoff/``      sign-off configurations of releases 1.0, 1.1, 1.2, 1.3 (``bullfinch_1600.toml``) and
+                  1.4 (``bullfinch_compact.toml``), the locked limits of each, the feed points of the
+                  drop analysis in each outline, and the pending list while an item is open
 ``runs/``         table of layout runs and a record of each run that decided something
 ``handoff/``      LEF, Liberty and resolved SDC views of release 1.0 as ``make handoff`` wrote them,
-                  of release 1.1 in ``handoff/1.1/``, of release 1.2 in ``handoff/1.2/`` and of the
-                  1.6 GHz grade in ``handoff/1.3/``
+                  of release 1.1 in ``handoff/1.1/``, of release 1.2 in ``handoff/1.2/``, of the
+                  1.6 GHz grade in ``handoff/1.3/`` and of the compact derivative in ``handoff/1.4/``
 ================  =====================================================================================

@@ -408,3 +408,22 @@ vtx_ready path falls from 351 to 312.5 ps, and the time in which the
 stall register must reach every clock-gate enable falls from 682 to
 604 ps after the setup uncertainty. The stall register still lies beside
 the vtx_ready pin, and no stage is added on either segment.
+
+14 Compact derivative
+=====================
+
+GPU parts that need die area back carry the compact derivative, release
+1.4 of the block, whose sign-off configuration, build folder and views
+carry the level name ``bullfinch_compact``. It has the function,
+testbench and cases of release 1.1, the clock, modes, constraints and
+limits of section 1, the 18 macros at L = 4, the top module ``bullfinch``,
+the ports of section 2 and the pin order of ``doc/bullfinch.pins``. Its
+die takes at most 90 % of the die of section 12, 29,134 um2, still a
+rectangle at 1.6:1 with the long edge south, so its starting
+utilization (69.44 %) follows from the die and not from the 62 % of
+section 9. It is implemented anew from the RTL of release
+1.1, with the flow settings of ``flow/settings_compact.tcl`` over those of
+the block, and carries spare gate groups for a later metal-only fix. Its
+outline, macro places, pin pitch, supply straps and spare cells are
+derived in ``doc/floorplan.rst`` section 9. The other releases are not
+changed by it.

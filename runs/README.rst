@@ -41,6 +41,9 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 15     eco_2            ECO finish    3.2     0.0     4.1      not logged  0    72,472 cells, ECO 2 on run 11
 16     speed_grade      finish        10.7    0.0     5.0      0           0    75,932 cells, 625 ps, SLVT 37.4 %
 17     speed_grade      finish        10.5    0.0     4.8      0           0    76,341 cells, 625 ps, SLVT 31.5 %
+18     compact          finish        16.1    0.0     5.0      0           0    73,870 cells (828 spare), die 29,044 um2
+19     compact          finish        16.9    0.0     4.7      0           0    1,008 spare cells, not signed off
+20     compact          finish        9.7     0.0     5.1      0           0    74,940 cells (1,056 spare), die 29,044 um2
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -74,6 +77,15 @@ the layout of release 1.2 (``release_4.rst``). Runs 16 and 17 are the
 with six threads and run 17 with eight. Their timing is against the
 grade's flow SDC. Run 16 broke the SLVT cap, and run 17, with the SLVT
 recovery after each repair, is the layout of release 1.3.
+Runs 18 to 20 are the compact derivative of release 1.4, the RTL of
+release 1.1 laid out anew at 703 ps in 90 % of the die, with eight threads
+(``compact.rst``). Their global routes after the tree ended with 2, 1
+and 3 overflowing tracks and no gcell edge short of tracks, which the
+column gives as 0, as for the runs before, and the router cleared them.
+Run 18 passed
+every check of its whole sign-off run but the first ``record``, runs 19
+and 20 changed only the spare cells, and run 20 is the layout of release
+1.4.
 
 CI (``.ci/run``) ran on a clean checkout of commit ``3b755b8`` with an
 empty home folder, alone on the machine, and passed its 18 steps in

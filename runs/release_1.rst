@@ -100,4 +100,4 @@ DRC ran on 185 of the 345 windows over five draws, and the markers in
 rules that stock blocks also break were not judged. The macros are black boxes in DRC and
 LVS. The rtl check left 2,458 of 32,659 compare points to 20,000 random
 cycles. The drop assumes the top's M8 plan of ``doc/integration.rst``
-section 4. ``doc/release.rst`` section 7 lists these with their reasons.
+section 4. ``doc/release.rst`` section 8 lists these with their reasons.

@@ -114,4 +114,4 @@ The macros are black boxes in DRC and LVS, and the markers in rules that
 stock blocks also break are not judged. The rtl check left 2,457 of
 32,707 compare points of release 1.1 to 20,000 random cycles. The drop
 assumes the top's M8 plan of ``doc/integration.rst`` section 4.
-``doc/release.rst`` section 7 lists these with their reasons.
+``doc/release.rst`` section 8 lists these with their reasons.
