@@ -7,25 +7,34 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+# Each layout is built at the thread count of its recorded layout, so that
+# CI builds the same layout as the release run. The sign-off runs of the
+# function take THREADS.
+THREADS=${THREADS:-6}
 export THREADS
+RELEASE_10_THREADS=6
+ECO_THREADS=8
+GRADE_THREADS=8
+COMPACT_THREADS=8
 
-passed=0
-failed=0
-failures=()
+RESULTS=build/ci
+rm -rf "$RESULTS"
+mkdir -p "$RESULTS"
 
+# A step prints one line when it ends and appends its result to its
+# chain's file: name, passed or FAILED, wall seconds.
 step() {
-  local name=$1
-  shift
-  echo "ci: $name"
+  local chain=$1
+  local name=$2
+  shift 2
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
+  if "$@" > "$RESULTS/$name.log" 2>&1; then
+    echo "$name passed $((SECONDS - start))" >> "$RESULTS/$chain.results"
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED after $((SECONDS - start)) s"
+    echo "$name FAILED $((SECONDS - start))" >> "$RESULTS/$chain.results"
+    echo "ci: $name FAILED after $((SECONDS - start)) s, log follows"
+    tail -n 40 "$RESULTS/$name.log" | sed "s/^/ci: $name: /"
   fi
 }
 
@@ -37,7 +46,6 @@ step() {
 # disk every simulation and stage fails with write errors that hide the
 # cause.
 CI_FREE_GB=${CI_FREE_GB:-15}
-mkdir -p build
 free_gb=$(df -Pk build/. | awk 'NR == 2 && $4 ~ /^[0-9]+$/ {print int($4 / 1048576)}')
 if [ -z "$free_gb" ]; then
   echo "ci: could not read the free space under build/"
@@ -50,91 +58,97 @@ fi
 echo "ci: $free_gb GB free under build/"
 
 # ----------------------------------------------------------------------------
-# Model and test cases
+# Shared start
 # ----------------------------------------------------------------------------
 
-step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
+# The patched copy of the sources is made once, before both chains read it.
+step start model python3 -m pytest -q -p no:cacheprovider model/test_model.py
+step start eco_source make eco-source THREADS="$ECO_THREADS"
 
 # ----------------------------------------------------------------------------
-# Lock, design, testbench, coverage and mutants
+# Chain 1: releases 1.0, 1.1, 1.2 and the derivative
 # ----------------------------------------------------------------------------
 
-step function signoff run signoff/bullfinch.toml \
-  --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
+# Releases 1.1 and 1.2 start from the routed database of the release before
+# them, so they run in order. The stages fail on an unconstrained endpoint,
+# an unmatched constraint, an illegal macro, an unconnected supply, an
+# unrouted net, a router violation or a negative slack that
+# signoff/pending does not list.
+layouts() {
+  step layouts flow make finish THREADS="$RELEASE_10_THREADS"
+  touch "$RESULTS/release_10.ended"
+  step layouts early signoff run signoff/bullfinch.toml \
+    --early build/bullfinch/3_3_place.def -j "$THREADS" --out build/signoff/ci_early
+  step layouts floorplan python3 scripts/check_floorplan.py
+  step layouts equivalence make equivalence THREADS="$RELEASE_10_THREADS"
+
+  step layouts eco_flow make eco-finish THREADS="$ECO_THREADS"
+  step layouts eco_equivalence make eco-equivalence THREADS="$ECO_THREADS"
+
+  step layouts eco2_flow make eco2-finish THREADS="$ECO_THREADS"
+  step layouts eco2_equivalence make eco2-equivalence THREADS="$ECO_THREADS"
+
+  # The derivative is release 1.1's RTL laid out anew in its own outline,
+  # with spare cells. Its floorplan check takes that outline from its
+  # settings.
+  step layouts compact_flow make compact-finish THREADS="$COMPACT_THREADS"
+  step layouts compact_early signoff run signoff/bullfinch_compact.toml \
+    --early build/bullfinch_compact/3_3_place.def -j "$THREADS" --out build/signoff/ci_compact_early
+  step layouts compact_floorplan python3 scripts/check_floorplan.py --grade-settings flow/settings_compact.tcl \
+    --floorplan build/bullfinch_compact/2_2_scan_swap.def --placed build/bullfinch_compact/3_3_place.def \
+    --routed build/bullfinch_compact/6_final.def
+  step layouts compact_equivalence make compact-equivalence THREADS="$COMPACT_THREADS"
+}
 
 # ----------------------------------------------------------------------------
-# Flow at full size through detailed routing
+# Chain 2: function checks and the 1.6 GHz grade
 # ----------------------------------------------------------------------------
 
-# The stages fail on an unconstrained endpoint, an unmatched constraint, an
-# illegal macro, an unconnected supply, an unrouted net, a router violation
-# or a negative slack that signoff/pending does not list.
-step flow make finish THREADS="$THREADS"
+# Lock, design, testbench, coverage and mutants of release 1.0 and of the
+# patched sources, then the grade, which is release 1.1's RTL at 625 ps in
+# release 1.0's outline and pins.
+function_and_grade() {
+  step function function signoff run signoff/bullfinch.toml \
+    --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
+  step function eco_model python3 -m pytest -q -p no:cacheprovider build/eco1/src/model/test_model.py
+  step function eco_function signoff run signoff/bullfinch_eco1.toml \
+    --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_eco_function
+  step function eco_mutants bash build/eco1/src/scripts/flag_mutants.sh
 
-step early signoff run signoff/bullfinch.toml \
-  --early build/bullfinch/3_3_place.def -j "$THREADS" --out build/signoff/ci_early
+  step function grade_flow make grade-finish THREADS="$GRADE_THREADS"
+  step function grade_early signoff run signoff/bullfinch_1600.toml \
+    --early build/bullfinch_1600/3_3_place.def -j "$THREADS" --out build/signoff/ci_grade_early
+  while [ ! -e "$RESULTS/release_10.ended" ]; do
+    sleep 10
+  done
+  step function grade_floorplan python3 scripts/check_floorplan.py --grade-settings flow/settings_1600.tcl \
+    --floorplan build/bullfinch_1600/2_2_scan_swap.def --placed build/bullfinch_1600/3_3_place.def \
+    --routed build/bullfinch_1600/6_final.def --outline-of build/bullfinch/6_final.def
+  step function grade_equivalence make grade-equivalence THREADS="$GRADE_THREADS"
+}
 
-step floorplan python3 scripts/check_floorplan.py
-
-step equivalence make equivalence
-
-# ----------------------------------------------------------------------------
-# Release 1.1, the ECO on the routed layout
-# ----------------------------------------------------------------------------
-
-# The patch applies to a copy of the sources, whose model, bench, coverage
-# and mutants run as the release's do. The ECO stage then runs on the
-# release's final database through its detailed route, and its netlist is
-# proved equal to the patched RTL.
-step eco_source make eco-source THREADS="$THREADS"
-
-step eco_model python3 -m pytest -q -p no:cacheprovider build/eco1/src/model/test_model.py
-
-step eco_function signoff run signoff/bullfinch_eco1.toml \
-  --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_eco_function
-
-step eco_mutants bash build/eco1/src/scripts/flag_mutants.sh
-
-step eco_flow make eco-finish THREADS="$THREADS"
-
-step eco_equivalence make eco-equivalence THREADS="$THREADS"
-
-# ----------------------------------------------------------------------------
-# Release 1.2, the power recovery on the routed layout of release 1.1
-# ----------------------------------------------------------------------------
-
-# The stage resizes cells on release 1.1's final database, routes the nets
-# whose pins changed through its detailed route, and its netlist is proved
-# equal to the patched RTL.
-step eco2_flow make eco2-finish THREADS="$THREADS"
-
-step eco2_equivalence make eco2-equivalence THREADS="$THREADS"
-
-# ----------------------------------------------------------------------------
-# Release 1.3, the 1.6 GHz grade
-# ----------------------------------------------------------------------------
-
-# The grade is release 1.1's RTL implemented anew at 625 ps in release
-# 1.0's outline and pins. Its flow runs through its detailed route, its
-# constraints are held to the grade's limits on its placement, and its
-# netlist is proved equal to its RTL.
-step grade_flow make grade-finish THREADS="$THREADS"
-
-step grade_early signoff run signoff/bullfinch_1600.toml \
-  --early build/bullfinch_1600/3_3_place.def -j "$THREADS" --out build/signoff/ci_grade_early
-
-step grade_floorplan python3 scripts/check_floorplan.py --grade-settings flow/settings_1600.tcl \
-  --floorplan build/bullfinch_1600/2_2_scan_swap.def --placed build/bullfinch_1600/3_3_place.def \
-  --routed build/bullfinch_1600/6_final.def --outline-of build/bullfinch/6_final.def
-
-step grade_equivalence make grade-equivalence THREADS="$THREADS"
+# The grade's floorplan check reads release 1.0's final DEF, which chain 1
+# builds first, so chain 2 waits for that step to end.
+layouts &
+layouts_pid=$!
+function_and_grade &
+function_pid=$!
+wait "$layouts_pid" "$function_pid"
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-if [ "$failed" -gt 0 ]; then
-  echo "ci: failed: ${failures[*]}"
+echo "ci: wall time of each step, s"
+cat "$RESULTS"/start.results "$RESULTS"/layouts.results "$RESULTS"/function.results \
+  | awk '{printf "ci:   %-22s %-7s %5d\n", $1, $2, $3}'
+passed=$(cat "$RESULTS"/*.results | grep -c " passed ")
+failed=$(cat "$RESULTS"/*.results | grep -c " FAILED ")
+expected=22
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "ci: $((passed + failed)) of $expected steps reported a result"
+  failed=$((failed + expected - passed - failed))
 fi
+echo "ci: total $SECONDS s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
