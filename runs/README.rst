@@ -87,15 +87,37 @@ every check of its whole sign-off run but the first ``record``, runs 19
 and 20 changed only the spare cells, and run 20 is the layout of release
 1.4.
 
-CI (``.ci/run``) ran on a clean checkout of commit ``3b755b8`` with an
-empty home folder, alone on the machine, and passed its 18 steps in
-29 min 32 s. The steps of the 1.6 GHz grade took 361 s of that: its flow
-through the finish stage 192 s, its early sign-off 133 s, the floorplan
-check 13 s and its equivalence proof 23 s. The longest steps were the
-power recovery of release 1.2 (297 s) and the sign-off of lock, design,
-bench, coverage and mutants of releases 1.0 and 1.1 (261 s and 234 s).
-An earlier CI run on commit ``1a259db``, beside the release run of
-``release_5.rst``, passed in 31 min 54 s.
+CI (``.ci/run``) ran on a clean checkout of commit ``e802762`` with an
+empty home folder, alone on the machine, and passed its 22 steps in
+20 min 11 s. Its two chains ran side by side: the layouts of releases
+1.0, 1.1, 1.2 and 1.4 in 1,086 s and the function checks and the 1.6 GHz
+grade in 1,202 s. The wall time of each step is listed below, and all
+five final DEFs came out at their recorded sha256 (``cfa37ea2``,
+``f71909dc``, ``c594dbb5``, ``63190be0`` and ``888dabcd``), release 1.0
+built with six threads and the others with eight. The build folder took
+8.5 GB.
+
+========================================  =====  ========================================  =====
+Chain of the layouts                      s      Chain of the function and the grade       s
+========================================  =====  ========================================  =====
+release 1.0 flow through finish           132    sign-off of lock, design, bench,          297
+                                                 coverage and mutants, release 1.0
+early sign-off, release 1.0               184    model tests of the patched sources        7
+floorplan check, release 1.0              10     sign-off of the function, release 1.1     278
+equivalence, release 1.0                  23     flag-path mutants                         228
+ECO flow, release 1.1                     50     grade flow through finish                 165
+equivalence, release 1.1                  24     early sign-off, grade                     184
+power recovery flow, release 1.2          284    floorplan check, grade                    20
+equivalence, release 1.2                  25     equivalence, grade                        23
+derivative flow through finish            117
+early sign-off, derivative                204
+floorplan check, derivative               11
+equivalence, derivative                   22
+========================================  =====  ========================================  =====
+
+The model tests (2 s) and the patched copy of the sources ran first. The
+previous CI, with every step in one line, took 29 min 32 s on commit
+``3b755b8`` for four releases.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout
@@ -107,3 +129,9 @@ the die, the core and the pins of release 1.0's final DEF among them, and
 reports the starting utilization (62.92 %). Given that small layout as
 the reference instead (``--outline-of``), it fails the die, core and pin
 items and exits with 1.
+On the derivative's run 20, with the derivative's settings, it passes 14
+items, the die area of 29,043.5 um2 against the ceiling of 29,134 um2 and
+the 88 spare flops outside the chains among them. With a ceiling of
+29,000 um2 the die area fails, and read with the block's settings, which
+name no spare prefix, the flops outside the chains fail (69 of run 18),
+each time with exit status 1.
