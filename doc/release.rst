@@ -44,9 +44,11 @@ netlist is proved equal to that RTL (``make compact-equivalence``), the
 views are in ``handoff/1.4/``, and the sign-off's ``frozen`` check holds
 its ports and pin order to release 1.0's final DEF.
 
-The main figures of release 1.4 are given below, beside those of release
-1.1, whose RTL it has, from the whole sign-off run and the own checks on
-run 20 (``runs/compact.rst``).
+The release run is recorded in ``runs/release_6.rst``: ``make signoff``
+on a clean checkout of commit ``9b0403f`` built all five layouts and
+passed every sign-off and own check. The main figures of release 1.4 are
+given below, beside those of release 1.1, whose RTL it has
+(``runs/compact.rst``).
 
 ================================  =====================  =====================
 Figure                            Release 1.1            Release 1.4
@@ -282,8 +284,8 @@ The README compares the main targets with the figures of each release.
 The other targets are listed below, with the figures of the same release
 runs: commit ``2d5c33e`` for releases 1.0 to 1.2 (``runs/release_4.rst``)
 and commit ``1a259db`` for release 1.3 (``runs/release_5.rst``), and the
-whole sign-off run on run 20 of commit ``695a0f4`` for release 1.4
-(``runs/compact.rst``). Power is
+release run of commit ``9b0403f`` for release 1.4
+(``runs/release_6.rst``). Power is
 taken by sign-off's ``power`` check on the workload at TT, macros
 included, and for release 1.3 at 1.6 GHz. The vertex rate is four
 vertices every six cycles at the release's clock (``doc/specification.rst``
@@ -353,9 +355,9 @@ fails a limit.
   hold its cells or wires, all clean, and the other 93, mostly over the
   macros, were judged by none
   (``runs/release_5.rst`` section 3). The compact derivative is a new
-  layout on a die of 308 windows, of which its whole sign-off run judged
-  62 and further draws the number that ``runs/compact.rst`` section 6
-  gives, all clean. The markers in rules that stock
+  layout on a die of 308 windows, of which its whole sign-off run and 12
+  further draws judged 214, all clean, and the other 94, mostly over the
+  macros, were judged by none (``runs/compact.rst`` section 6). The markers in rules that stock
   ASAP7 blocks also break are not judged, and the macros are black boxes
   in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws

@@ -43,7 +43,7 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 17     speed_grade      finish        10.5    0.0     4.8      0           0    76,341 cells, 625 ps, SLVT 31.5 %
 18     compact          finish        16.1    0.0     5.0      0           0    73,870 cells (828 spare), die 29,044 um2
 19     compact          finish        16.9    0.0     4.7      0           0    1,008 spare cells, not signed off
-20     compact          finish        9.7     0.0     5.1      0           0    74,940 cells (1,056 spare), die 29,044 um2
+20     compact          finish        9.7     0.0     5.1      0           0    74,940 cells (1,056 spare), make at 9b0403f
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -85,7 +85,7 @@ column gives as 0, as for the runs before, and the router cleared them.
 Run 18 passed
 every check of its whole sign-off run but the first ``record``, runs 19
 and 20 changed only the spare cells, and run 20 is the layout of release
-1.4.
+1.4, of its release run (``release_6.rst``) and of CI at ``e802762``.
 
 CI (``.ci/run``) ran on a clean checkout of commit ``e802762`` with an
 empty home folder, alone on the machine, and passed its 22 steps in

@@ -82,7 +82,10 @@ tables, and the busiest layers were M4 (31.9 %) and M6 (31.1 %).
 From these figures the outline closes and routes. Placement repair met
 the clock in every unit with 17.6 ps to spare, about release 1.0's
 placement, and the global route left the one overflowing track that the
-router clears. The outline is tight in three places. The lanes' first
+router clears. The sixteen control points leave the four bank pairs of the
+band, whose width and channels are those of release 1.0, and the store
+keeps +54.4 ps after repair, so the store's reads are not where the
+outline is tight. It is tight in three places. The lanes' first
 multiply binds, fed by the row partials that the row stage under the band
 broadcasts to every lane across the core, so the lanes stand nearest the
 clock. The tightest routing is in lane 3's table channel, where all 138
@@ -277,13 +280,19 @@ stall register to enables, hold FF       98.9         92.8
 =============
 
 The sign-off's DRC judged 62 of the die's 308 windows of about 10 um in
-the whole run, all clean. The DRC check also ran alone on run 20 with
-further seeds, listed below.
+the whole run, all clean. The DRC check then ran alone on run 20 with 12
+further seeds (1 to 12), each in 10 to 15 minutes on four threads, and
+every draw passed with 62 windows. Together the 13 runs judged 214 of the
+308 windows, all clean. Of the 94 windows that no run reached, 26 hold
+standard cells and the others lie over the macros or in the die's
+margin. The windows were read from each run's clipped layouts, as
+``scripts/eco_windows.py`` reads them, against run 20's final DEF.
 
 7 Not met or not checked
 ========================
 
-Every target of the sign-off and of the own checks was met on run 20.
+Every target of the sign-off and of the own checks was met on run 20,
+and 94 of its 308 DRC windows were judged by no run (section 6).
 Run 19 was not signed off, and run 18's whole run is not that of the
 release layout. The macro figures (slack at their pins, power and drop)
 rest on their typical-only Liberty. Hold at FF is +3.2 ps on a scan hop

@@ -26,8 +26,9 @@ signoff` on a clean checkout of commit `1a259db` (`runs/release_5.rst`),
 which rebuilt all four layouts to their recorded final DEFs. Release 1.3
 has its own limits (`signoff/bullfinch_1600.limits.toml`), which differ
 only in the clock, the port budgets and the macro power for the drop.
-The column of release 1.4 comes from the whole sign-off run and the own
-checks on run 20 of commit `695a0f4` (`runs/compact.rst`), whose limits
+The column of release 1.4 comes from `make signoff` on a clean checkout of
+commit `9b0403f` (`runs/release_6.rst`), which rebuilt all five layouts
+to their recorded final DEFs, and its limits
 (`signoff/bullfinch_compact.limits.toml`) differ only in the outline.
 Figures at the macros are estimates, because the macros have a
 typical-only Liberty. `doc/release.rst` section 7 gives the other targets.
@@ -55,13 +56,13 @@ typical-only Liberty. `doc/release.rst` section 7 gives the other targets.
 
 ## Status
 
-Release 1.4 passed the whole sign-off (SIGNOFF PASS for
-`bullfinch_compact`) and every own check on run 20, its release layout.
-Releases 1.0 to 1.3 are signed off. On a clean checkout of commit `1a259db`,
-`make signoff` gave SIGNOFF PASS for `bullfinch`, `bullfinch-eco1`,
-`bullfinch-eco2` and `bullfinch_1600`, every own check passed on all four
-layouts, and `signoff run signoff/bullfinch_1600.toml --release` passed
-as well (`runs/release_5.rst`).
+All five releases are signed off. On a clean checkout of commit
+`9b0403f`, `make signoff` built releases 1.0 to 1.3 to their recorded
+final DEFs and the compact derivative to run 20's, gave SIGNOFF PASS for
+`bullfinch`, `bullfinch-eco1`, `bullfinch-eco2`, `bullfinch_1600` and
+`bullfinch_compact`, and every own check passed on all five layouts
+(`runs/release_6.rst`). The release bars of each new layout passed
+(`signoff run --release`, `runs/release_5.rst` and `runs/release_6.rst`).
 Nothing is pending, so there is no `signoff/pending`. The RTL is frozen as
 of commit `96519c1`, and later releases change it only through
 `eco/orientation_flag.patch`. Open points and estimates, such as the
