@@ -21,9 +21,10 @@ placed cells and spare gates for a metal-only fix.
 
 The columns of releases 1.0, 1.1 and 1.2 come from `make signoff` on a
 clean checkout of commit `2d5c33e` (`runs/release_4.rst`). The column of
-release 1.3 and the stall-path rows of every column come from `make
-signoff` on a clean checkout of commit `1a259db` (`runs/release_5.rst`),
-which rebuilt all four layouts to their recorded final DEFs. Release 1.3
+release 1.3 and the stall-path rows of the first four columns come from
+`make signoff` on a clean checkout of commit `1a259db`
+(`runs/release_5.rst`), which rebuilt all four layouts to their recorded
+final DEFs. Release 1.3
 has its own limits (`signoff/bullfinch_1600.limits.toml`), which differ
 only in the clock, the port budgets and the macro power for the drop.
 The column of release 1.4 comes from `make signoff` on a clean checkout of
