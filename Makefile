@@ -439,6 +439,111 @@ compact-%: $(COMPACT_STAMPS)/source FORCE
 	@$(COMPACT_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# Metal-only fix on the compact derivative, release 1.5
+# ----------------------------------------------------------------------------
+
+# The derivative's sources with eco/load_set_wrap.patch after the
+# orientation flag's, synthesized by the derivative's script. The changed
+# logic is mapped onto spare gates of release 1.4's final layout, and only
+# the nets that it changes are routed again, on V1 to M4. No cell is added,
+# removed or moved.
+FIX_DIR      := build/compact_eco1
+FIX_SOURCE   := $(FIX_DIR)/src
+FIX_STAMPS   := $(FIX_DIR)/stamps
+FIX_LOGS     := $(FIX_DIR)/logs
+FIX_HANDOFF  := $(FIX_DIR)/handoff
+FIX_PATCHES  := $(ECO_PATCH) eco/load_set_wrap.patch
+FIX_SPEF     := $(FIX_HANDOFF)/bullfinch_slow.spef $(FIX_HANDOFF)/bullfinch_fast.spef
+FIX_SETTINGS := flow/settings_compact.tcl
+FIX_SCRIPTS  := flow/settings_metal_fix.tcl flow/metal_fix_route.tcl flow/splice_def.py flow/metal_fix_finish.tcl
+FIX_ENV       = BUILD_DIR=$(FIX_DIR) GRADE_SETTINGS=$(abspath $(FIX_SETTINGS)) \
+                FIX_START=$(COMPACT_DIR)/6_final.def FIX_PATCH=$(FIX_DIR)/fix.tcl
+
+.PHONY: fix-source fix-synth fix-map fix-route fix-finish fix-gds fix-handoff fix-views fix-picture fix-masks fix-equivalence
+
+fix-source: $(FIX_STAMPS)/source
+fix-synth: $(FIX_STAMPS)/synth
+fix-map: $(FIX_STAMPS)/map
+fix-route: $(FIX_STAMPS)/route
+fix-finish: $(FIX_STAMPS)/finish
+fix-gds: $(FIX_STAMPS)/gds
+fix-handoff: $(FIX_STAMPS)/handoff
+
+$(FIX_STAMPS)/source: FORCE
+	$(call stage,fix_source,$(FIX_PATCHES) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')), \
+	  $(FIX_SOURCE)/design.json $(FIX_DIR)/design.json, \
+	  rm -rf $(FIX_SOURCE) && mkdir -p $(FIX_SOURCE) && cp -r $(ECO_COPIED) $(FIX_SOURCE)/ && \
+	  for patch in $(FIX_PATCHES); do \
+	    patch -d $(FIX_SOURCE) -p1 --batch --quiet < $$patch || exit 1; \
+	  done > $(FIX_LOGS)/source.log 2>&1 && \
+	  python3 scripts/eco_design.py $(FIX_SOURCE) $(FIX_DIR)/design.json)
+
+$(FIX_STAMPS)/synth: $(FIX_STAMPS)/source FORCE
+	$(call stage,fix_synth,$(FIX_STAMPS)/source $(SYNTH_SCRIPTS) $(FIX_SETTINGS),$(FIX_DIR)/synth/bullfinch.v, \
+	  ( cd $(FIX_SOURCE) && GRADE_SETTINGS=$(abspath $(FIX_SETTINGS)) $(SYNTHESIZE) $(CURDIR)/$(FIX_DIR)/synth $(LANES) ) > $(FIX_LOGS)/synth.log 2>&1,LANES=$(LANES))
+
+# Release 1.4's final layout, built by the derivative's own make. That
+# make reads this file too, with its stage rules for the same stamp.
+ifneq ($(BUILD_DIR),$(COMPACT_DIR))
+$(COMPACT_STAMPS)/finish: $(COMPACT_STAMPS)/source FORCE
+	@$(COMPACT_MAKE) finish
+endif
+
+# The changed register inputs, their new logic in spare gates and the
+# group that takes it, from the two syntheses and release 1.4's layout
+$(FIX_STAMPS)/map: $(FIX_STAMPS)/synth $(COMPACT_STAMPS)/finish FORCE
+	$(call stage,fix_map,$(FIX_STAMPS)/synth $(COMPACT_DIR)/synth/bullfinch.v $(COMPACT_DIR)/6_final.v $(COMPACT_DIR)/6_final.def flow/spare_map.py flow/eco_netlist.py,$(FIX_DIR)/fix.tcl, \
+	  mkdir -p $(FIX_DIR)/reports && \
+	  python3 flow/spare_map.py --release $(COMPACT_DIR)/synth/bullfinch.v --patched $(FIX_DIR)/synth/bullfinch.v \
+	    --layout $(COMPACT_DIR)/6_final.v --def $(COMPACT_DIR)/6_final.def $(ECO_CELL_VIEWS) --net-prefix wrap_fix \
+	    --out $(FIX_DIR)/fix.tcl --report $(FIX_DIR)/reports/fix_map.rpt > $(FIX_LOGS)/map.log 2>&1)
+
+# The fix's nets routed among the held wires, then spliced into release
+# 1.4's DEF
+$(FIX_STAMPS)/route: $(FIX_STAMPS)/map FORCE
+	$(call stage,fix_route,$(FIX_STAMPS)/map $(COMPACT_DIR)/6_final.def $(FIX_SCRIPTS) $(FLOW_COMMON) $(FIX_SETTINGS),$(FIX_DIR)/6_1_fix_splice.def, \
+	  $(FIX_ENV) $(PLACE_ROUTE) $(FIX_LOGS)/fix_route.log flow/metal_fix_route.tcl > /dev/null && \
+	  python3 flow/splice_def.py --start $(COMPACT_DIR)/6_final.def --routed $(FIX_DIR)/6_1_fix_route.def \
+	    --nets $(FIX_DIR)/6_1_fix_nets.txt --out $(FIX_DIR)/6_1_fix_splice.def > $(FIX_LOGS)/splice.log 2>&1)
+
+$(FIX_STAMPS)/finish: $(FIX_STAMPS)/route FORCE
+	$(call stage,fix_finish,$(FIX_STAMPS)/route $(FIX_SCRIPTS) $(FLOW_COMMON) $(FIX_SETTINGS), \
+	  $(FIX_DIR)/6_final.odb $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.v, \
+	  $(FIX_ENV) $(PLACE_ROUTE) $(FIX_LOGS)/fix_finish.log flow/metal_fix_finish.tcl > /dev/null)
+
+$(FIX_STAMPS)/gds: $(FIX_STAMPS)/finish FORCE
+	$(call stage,fix_gds,$(FIX_STAMPS)/finish flow/gds.py,$(FIX_DIR)/6_final.gds, \
+	  BUILD_DIR=$(FIX_DIR) klayout -zz -r flow/gds.py > $(FIX_LOGS)/gds.log 2>&1)
+
+$(FIX_STAMPS)/parasitics: $(FIX_STAMPS)/finish FORCE
+	$(call stage,fix_parasitics,$(FIX_STAMPS)/finish flow/handoff_parasitics.tcl $(FLOW_COMMON) $(FIX_SETTINGS),$(FIX_SPEF), \
+	  mkdir -p $(FIX_HANDOFF) && \
+	  $(FIX_ENV) HANDOFF_DIR=$(FIX_HANDOFF) CORNER=SS $(OPENROAD) flow/handoff_parasitics.tcl > $(FIX_LOGS)/handoff_parasitics.log 2>&1)
+
+$(FIX_STAMPS)/handoff: $(FIX_STAMPS)/gds $(FIX_STAMPS)/parasitics FORCE
+	$(call stage,fix_handoff,$(FIX_STAMPS)/gds $(FIX_STAMPS)/parasitics $(HANDOFF_SCRIPTS) $(FLOW_COMMON) $(FIX_SETTINGS) constraints/func.sdc constraints/shift.sdc doc/bullfinch.pins, \
+	  $(FIX_HANDOFF)/bullfinch.gds $(FIX_HANDOFF)/bullfinch.v $(FIX_HANDOFF)/bullfinch.pins $(FIX_SPEF) $(addprefix $(FIX_HANDOFF)/,$(COMMITTED_VIEWS)), \
+	  export GRADE_SETTINGS=$(abspath $(FIX_SETTINGS)) && $(call views,$(FIX_DIR),$(FIX_HANDOFF),$(FIX_LOGS)))
+
+fix-views: fix-handoff
+	mkdir -p handoff/1.5
+	cp $(addprefix $(FIX_HANDOFF)/,$(COMMITTED_VIEWS)) handoff/1.5/
+
+fix-picture: $(FIX_STAMPS)/finish
+	BUILD_DIR=$(FIX_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(FIX_LOGS)/picture.log 2>&1
+	BUILD_DIR=$(FIX_DIR) klayout -zz -r flow/layout_image.py >> $(FIX_LOGS)/picture.log 2>&1
+
+# Each mask layer of the fix's GDS against release 1.4's, flattened and
+# merged. It fails where a layer that the fix holds differs, and stands in
+# for sign-off's M1 item, which counts the landing pads of new V1 vias.
+FIX_HELD_MASKS := M1,M5,M6,M7,V4,V5,V6
+
+fix-masks: $(FIX_STAMPS)/gds $(COMPACT_STAMPS)/finish
+	@mkdir -p $(FIX_DIR)/reports
+	klayout -zz -r scripts/mask_changes.py -rd before=$(COMPACT_DIR)/6_final.gds -rd after=$(FIX_DIR)/6_final.gds \
+	  -rd held=$(FIX_HELD_MASKS) -rd report=$(FIX_DIR)/reports/mask_changes.rpt
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -486,7 +591,17 @@ COMPACT_CHECKS := \
   scripts/check_slvt_share.py:--def=$(COMPACT_DIR)/6_final.def \
   scripts/check_stall_path.sh:--def=$(COMPACT_DIR)/6_final.def:--spef=$(COMPACT_DIR)/6_final.spef:--work=build/checks/compact/stall_path
 
-signoff: handoff eco-handoff eco2-handoff grade-handoff compact-handoff
+# The same checks on the fixed layout of release 1.5, with the derivative's
+# floorplan and placement, which the fix leaves as they are
+FIX_CHECKS := \
+  scripts/check_clock_slew.sh:--def=$(FIX_DIR)/6_final.def:--spef=$(FIX_DIR)/6_final.spef:--work=build/checks/fix/clock_slew \
+  scripts/check_floorplan.py:--grade-settings=flow/settings_compact.tcl:--floorplan=$(COMPACT_DIR)/2_2_scan_swap.def:--placed=$(COMPACT_DIR)/3_3_place.def:--routed=$(FIX_DIR)/6_final.def \
+  scripts/check_pin_order.py:--lef=$(FIX_HANDOFF)/bullfinch.lef \
+  scripts/check_scan_shift.py:--netlist=$(FIX_DIR)/6_final.v:--work=build/checks/fix/scan_shift \
+  scripts/check_slvt_share.py:--def=$(FIX_DIR)/6_final.def \
+  scripts/check_stall_path.sh:--def=$(FIX_DIR)/6_final.def:--spef=$(FIX_DIR)/6_final.spef:--work=build/checks/fix/stall_path
+
+signoff: handoff eco-handoff eco2-handoff grade-handoff compact-handoff fix-handoff
 	@[ -f signoff/bullfinch.toml ] || { echo "signoff: signoff/bullfinch.toml does not exist yet" >&2; exit 1; }
 	@[ -n "$(SIGNOFF_SCRIPTS)" ] || { echo "signoff: no own check scripts (scripts/check_*) exist yet" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(ECO_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
@@ -497,6 +612,8 @@ signoff: handoff eco-handoff eco2-handoff grade-handoff compact-handoff
 	[ -z "$$missing" ] || { echo "signoff: no line of the 1.6 GHz grade for $$missing" >&2; exit 1; }
 	@missing="$(filter-out $(foreach check,$(COMPACT_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
 	[ -z "$$missing" ] || { echo "signoff: no line of the compact derivative for $$missing" >&2; exit 1; }
+	@missing="$(filter-out $(foreach check,$(FIX_CHECKS),$(firstword $(subst :, ,$(check)))),$(SIGNOFF_SCRIPTS))"; \
+	[ -z "$$missing" ] || { echo "signoff: no line of the metal fix for $$missing" >&2; exit 1; }
 	@failed=0; \
 	echo "signoff: release 1.0"; \
 	signoff run signoff/bullfinch.toml || failed=1; \
@@ -572,6 +689,25 @@ signoff: handoff eco-handoff eco2-handoff grade-handoff compact-handoff
 	    *.sh) bash $$script $$arguments || failed=1 ;; \
 	  esac; \
 	done; \
+	echo "signoff: release 1.5, the metal fix on the compact derivative"; \
+	signoff run signoff/bullfinch_compact_eco1.toml || failed=1; \
+	echo "signoff: four-state testbench runs of the fix's sources"; \
+	( cd $(FIX_SOURCE) && $(FOUR_STATE_BENCH) ) || failed=1; \
+	echo "signoff: four-state reset of the fixed netlist"; \
+	$(FOUR_STATE_RESET) --netlist $(FIX_DIR)/6_final.v --work build/checks/fix/reset || failed=1; \
+	for check in $(FIX_CHECKS); do \
+	  script=$${check%%:*}; \
+	  arguments=$$(echo "$${check#*:}" | tr ':=' '  '); \
+	  echo "signoff: $$script on the fixed layout"; \
+	  case $$script in \
+	    *.py) python3 $$script $$arguments || failed=1 ;; \
+	    *.sh) bash $$script $$arguments || failed=1 ;; \
+	  esac; \
+	done; \
+	echo "signoff: mutants of the slot wrap"; \
+	( cd $(FIX_SOURCE) && bash scripts/wrap_mutants.sh ) || failed=1; \
+	echo "signoff: mask layers of the fix against release 1.4"; \
+	$(MAKE) --no-print-directory fix-masks || failed=1; \
 	exit $$failed
 
 # Hold cells of the final layout by the class of pin that they serve
@@ -644,6 +780,19 @@ eco2-equivalence: $(ECO2_STAMPS)/finish
 	$(EQUIV_REFERENCE) $$folder/in/reference.v $(addprefix $(ECO_SOURCE)/,$(RTL)) > $(ECO2_LOGS)/equivalence_reference.log 2>&1 && \
 	$(EQUIV_STRIP) $(ECO2_DIR)/6_final.v $$folder/in/netlist.v && \
 	cp -r $(ECO_DIR)/synth/stages $$folder/in/stages && \
+	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
+	cd $$folder && $(EQUIV)
+
+# The fixed netlist of release 1.5 against the patched RTL, with the hints
+# of the patched synthesis
+FIX_EQUIV_DIR := $(FIX_DIR)/equivalence
+
+fix-equivalence: $(FIX_STAMPS)/finish
+	@mkdir -p $(FIX_LOGS) && folder=$$(realpath -m $(FIX_EQUIV_DIR)) && \
+	rm -rf $$folder && mkdir -p $$folder/in && \
+	$(EQUIV_REFERENCE) $$folder/in/reference.v $(addprefix $(FIX_SOURCE)/,$(RTL)) > $(FIX_LOGS)/equivalence_reference.log 2>&1 && \
+	$(EQUIV_STRIP) $(FIX_DIR)/6_final.v $$folder/in/netlist.v && \
+	cp -r $(FIX_DIR)/synth/stages $$folder/in/stages && \
 	$(EQUIV_JOB) < $(EQUIV_TEMPLATE) > $$folder/job.yaml && \
 	cd $$folder && $(EQUIV)
 

@@ -465,6 +465,51 @@ def check_chains(design, settings, macros, report):
            not strays, strays)
 
 
+def check_spares(design, settings, macros, report):
+    """Spare gates are either left whole on their group's tie net or used
+    whole by a fix. A used gate has every input off the tie and drives a
+    load, and counts as function from then on."""
+    prefix = settings["spare_prefix"]
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins_of.setdefault(inst, {})[pin] = net
+    loads = {net: len(connections) - 1 for net, connections in design["nets"].items()}
+
+    used, unused, problems = [], [], []
+    for name, component in sorted(design["components"].items()):
+        match = re.fullmatch(re.escape(prefix) + r"_(\d+)_\d+", name)
+        if not match:
+            continue
+        master = macros.get(component["master"])
+        if master is None:
+            raise CheckError(f"no LEF view of {component['master']} for {name}")
+        if not master["inputs"]:
+            continue
+        tie = f"{prefix}_{match.group(1)}_tie"
+        nets = pins_of.get(name, {})
+        data_inputs = [pin for pin in master["inputs"] if pin != "CLK"]
+        on_tie = [pin for pin in data_inputs if nets.get(pin) == tie]
+        if len(on_tie) == len(data_inputs):
+            unused.append(name)
+            continue
+        outputs = [nets.get(pin) for pin in master["outputs"]]
+        if on_tie or any(nets.get(pin) is None for pin in data_inputs):
+            problems.append(f"{name} ({component['master']}) has inputs {', '.join(on_tie)} on its tie"
+                            f" or unconnected, and others in use")
+        elif not any(net and loads.get(net, 0) > 0 for net in outputs):
+            problems.append(f"{name} ({component['master']}) is connected but drives no load")
+        used.append(f"{name} {component['master']}")
+
+    function = sum(1 for name, component in design["components"].items()
+                   if not re.fullmatch(re.escape(prefix) + r"_\d+_\d+", name)
+                   and not component["master"].startswith(("TAPCELL", "FILLER", "DECAP"))
+                   and component["master"] not in settings.get("macro_masters", "").split())
+    report("spare cells", f"{len(used)} used by a fix and counted as function "
+           f"({function + len(used)} function cells), {len(unused)} unused on their ties",
+           not problems, problems + used)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -520,6 +565,8 @@ def main():
         else:
             routed = read_def(arguments.routed)
         check_layers(settings, routed, report)
+        if routed is not None and settings.get("spare_prefix"):
+            check_spares(routed, settings, macros, report)
     except (CheckError, OSError, ValueError, KeyError, IndexError, AttributeError) as error:
         print(f"FAIL  check could not run: {error}")
         return 1
