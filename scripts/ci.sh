@@ -16,6 +16,7 @@ RELEASE_10_THREADS=6
 ECO_THREADS=8
 GRADE_THREADS=8
 COMPACT_THREADS=8
+FIX_THREADS=8
 
 RESULTS=build/ci
 rm -rf "$RESULTS"
@@ -64,9 +65,10 @@ echo "ci: $free_gb GB free under build/"
 # The patched copy of the sources is made once, before both chains read it.
 step start model python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step start eco_source make eco-source THREADS="$ECO_THREADS"
+step start fix_source make fix-source THREADS="$FIX_THREADS"
 
 # ----------------------------------------------------------------------------
-# Chain 1: releases 1.0, 1.1, 1.2 and the derivative
+# Chain 1: releases 1.0, 1.1, 1.2, the derivative and its metal fix
 # ----------------------------------------------------------------------------
 
 # Releases 1.1 and 1.2 start from the routed database of the release before
@@ -98,6 +100,16 @@ layouts() {
     --floorplan build/bullfinch_compact/2_2_scan_swap.def --placed build/bullfinch_compact/3_3_place.def \
     --routed build/bullfinch_compact/6_final.def
   step layouts compact_equivalence make compact-equivalence THREADS="$COMPACT_THREADS"
+
+  # Release 1.5 maps its changed logic onto the derivative's spare gates
+  # and routes only the nets that change. It places nothing, so the
+  # derivative's early sign-off stands for it.
+  step layouts fix_flow make fix-finish THREADS="$FIX_THREADS"
+  step layouts fix_floorplan python3 scripts/check_floorplan.py --grade-settings flow/settings_compact.tcl \
+    --floorplan build/bullfinch_compact/2_2_scan_swap.def --placed build/bullfinch_compact/3_3_place.def \
+    --routed build/compact_eco1/6_final.def
+  step layouts fix_equivalence make fix-equivalence THREADS="$FIX_THREADS"
+  step layouts fix_mutants bash build/compact_eco1/src/scripts/wrap_mutants.sh
 }
 
 # ----------------------------------------------------------------------------
@@ -105,8 +117,8 @@ layouts() {
 # ----------------------------------------------------------------------------
 
 # Lock, design, testbench, coverage and mutants of release 1.0 and of the
-# patched sources, then the grade, which is release 1.1's RTL at 625 ps in
-# release 1.0's outline and pins.
+# patched sources of releases 1.1 and 1.5, then the grade, which is release
+# 1.1's RTL at 625 ps in release 1.0's outline and pins.
 function_and_grade() {
   step function function signoff run signoff/bullfinch.toml \
     --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
@@ -114,6 +126,9 @@ function_and_grade() {
   step function eco_function signoff run signoff/bullfinch_eco1.toml \
     --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_eco_function
   step function eco_mutants bash build/eco1/src/scripts/flag_mutants.sh
+  step function fix_model python3 -m pytest -q -p no:cacheprovider build/compact_eco1/src/model/test_model.py
+  step function fix_function signoff run signoff/bullfinch_compact_eco1.toml \
+    --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_fix_function
 
   step function grade_flow make grade-finish THREADS="$GRADE_THREADS"
   step function grade_early signoff run signoff/bullfinch_1600.toml \
@@ -144,7 +159,7 @@ cat "$RESULTS"/start.results "$RESULTS"/layouts.results "$RESULTS"/function.resu
   | awk '{printf "ci:   %-22s %-7s %5d\n", $1, $2, $3}'
 passed=$(cat "$RESULTS"/*.results | grep -c " passed ")
 failed=$(cat "$RESULTS"/*.results | grep -c " FAILED ")
-expected=22
+expected=29
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))
