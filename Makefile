@@ -529,9 +529,14 @@ fix-views: fix-handoff
 	mkdir -p handoff/1.5
 	cp $(addprefix $(FIX_HANDOFF)/,$(COMMITTED_VIEWS)) handoff/1.5/
 
-fix-picture: $(FIX_STAMPS)/finish
+# The whole layout, and the fix's window against release 1.4
+FIX_PICTURE_BOX := 38.5,112.5,46.5,122.5
+
+fix-picture: $(FIX_STAMPS)/gds $(COMPACT_STAMPS)/finish
 	BUILD_DIR=$(FIX_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(FIX_LOGS)/picture.log 2>&1
 	BUILD_DIR=$(FIX_DIR) klayout -zz -r flow/layout_image.py >> $(FIX_LOGS)/picture.log 2>&1
+	klayout -zz -r flow/fix_image.py -rd before=$(COMPACT_DIR)/6_final.gds -rd after=$(FIX_DIR)/6_final.gds \
+	  -rd box=$(FIX_PICTURE_BOX) -rd image=$(FIX_DIR)/fix.png >> $(FIX_LOGS)/picture.log 2>&1
 
 # Each mask layer of the fix's GDS against release 1.4's, flattened and
 # merged. It fails where a layer that the fix holds differs, and stands in
