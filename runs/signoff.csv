@@ -80,3 +80,19 @@ bullfinch_compact,setup_slack_ns,0.023146
 bullfinch_compact,synth_cells,63409
 bullfinch_compact,timed_endpoints,44658
 bullfinch_compact,wire_length_um,424986
+bullfinch_compact-eco1,bench_cycles,628
+bullfinch_compact-eco1,bench_eval_latency_cycles,23
+bullfinch_compact-eco1,bench_vertices_per_kcycle,669
+bullfinch_compact-eco1,cell_area_um2,10908.7
+bullfinch_compact-eco1,core_area_um2,27210.8
+bullfinch_compact-eco1,die_area_um2,29043.5
+bullfinch_compact-eco1,excepted_endpoints,4
+bullfinch_compact-eco1,exceptions,6
+bullfinch_compact-eco1,hold_slack_ns,0.003191
+bullfinch_compact-eco1,max_delays_ns,0.15
+bullfinch_compact-eco1,period_ns,0.703
+bullfinch_compact-eco1,power_mw,69.9673
+bullfinch_compact-eco1,setup_slack_ns,0.023146
+bullfinch_compact-eco1,synth_cells,63710
+bullfinch_compact-eco1,timed_endpoints,44658
+bullfinch_compact-eco1,wire_length_um,425022
