@@ -73,6 +73,26 @@ and layers to the targets of ``doc/floorplan.rst`` section 9. The
 four-state testbench runs on the derivative's copy of the sources, and the
 reset check on its netlist.
 
+For the metal-only fix of release 1.5 they run a sixth time, on the
+layout in ``build/compact_eco1`` and its views, with the arguments of
+``FIX_CHECKS``. The floorplan check reads the derivative's floorplan and
+placed DEFs, which the fix leaves as they are, and the fix's final DEF for
+the layers and the spare cells. The four-state testbench runs on the
+fix's copy of the sources, the reset check on its netlist, and
+``scripts/wrap_mutants.sh`` of the patch on its RTL. Then
+``make fix-masks`` runs ``scripts/mask_changes.py``, which merges every
+drawing layer of release 1.4's and release 1.5's GDS, prints the shapes
+that each layer gained and lost, and fails where a layer that the fix
+holds (M1, M5 to M7, V4 to V6) differs. It stands in for the M1 item of
+sign-off's ``frozen`` check, which counts the landing pads of new V1 vias
+(``signoff/pending``).
+
+The floorplan check's ``spare cells`` item, added for release 1.5, runs
+wherever the settings give ``spare_prefix``. A spare gate is either
+unused, with every data input on its group's tie net, or used whole,
+with no input on the tie and a load on its output. Used gates are counted
+as function. A gate partly on its tie fails the item.
+
 Two items were added to the floorplan check for the derivative. The die
 area is judged where the settings give ``die_area_max``, and every flop
 that is not a scan flop must be a spare cell, named with the settings'
@@ -271,6 +291,25 @@ Floorplan       14 of 14 items, die, core and 371 pins as release 1.0,  pass    
                 starting utilization 62.92 % reported
 ==============  ======================================================  ======  ======
 
+On the fixed layout of release 1.5 (run 21 of ``runs/compact_eco_1.rst``)
+every check passed, with the figures below, with the arguments of
+``FIX_CHECKS``.
+
+==============  ======================================================  ======
+Check           Figure                                                  Result
+==============  ======================================================  ======
+Scan shift      16 chains of 649 flops, 10,384 of 10,384 flops in       pass
+                chains
+Reset           cmd_ready and vtx_valid known in 32 of 32 cycles        pass
+Pin order       369 of 369 pins on the south edge and in order          pass
+SLVT share      14.90 % of 74,940 cells                                 pass
+Clock slew      worst 53.9 ps at SS, 36.8 ps at TT, 31.9 ps at FF       pass
+Stall path      worst 16.3 ps, hold at FF from vtx_ready                pass
+Floorplan       15 of 15 items, 4 spare gates used and counted as       pass
+                function, 964 unused on their ties
+Mask changes    M1 and M5 to M9 unchanged, V1 to M4 changed             pass
+==============  ======================================================  ======
+
 4 Bad inputs
 ============
 
@@ -305,6 +344,9 @@ Floorplan, grade       the grade's run 17 with ``check_floorplan_bad.def``  die,
 Floorplan, derivative  run 18 with a die ceiling of 29,000 um2              die area fails (29,043.5 um2), exit 1
 Floorplan, derivative  run 18 read with the block's settings, which name    flops outside the chains fail (69, none of
                        no spare prefix                                      them spare cells), exit 1
+Floorplan, fix         run 21 with ``spare_86_6/A`` put back on its tie     spare cells fails (``spare_86_6`` partly on
+                       net                                                  its tie), exit 1
+Mask changes           runs 20 and 21 with M1 and M2 named as held          M2 differs, exit 1
 =====================  ===================================================  =============================================
 
 5 Limits of the checks

@@ -304,3 +304,57 @@ which the runs give. The pins stand on the M5 tracks of offset 0.012 um,
 as in release 1.0, and sign-off's routing, DRC and LVS checks pass on
 them. Each spare tie cell drives 23 pins, and sign-off's electrical check
 finds no slew or capacitance over the limits on run 20.
+
+7 Review of release 1.5
+=======================
+
+The plan of the metal-only fix (release 1.5) was reviewed before its
+layout by a reader who had only the requirements, the work order and the
+plan, with the mapping and estimate of ``runs/compact_eco_1.rst`` section
+1. The reader worked the new D logic through every combination of reset,
+LOAD_TARGET write, patch beat and word, and found it right. The findings
+and what was done with them are listed below.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+F-1    medium    A net routed again whole loses any M1 or    Run 20 has no M1 wire on any signal net, only V1      route step's gates on run 21 (no fix net
+                 M5 to M7 wire that it had, and a router     vias onto the pins. The route step fails when a net   with a held shape, before or after);
+                 may add M1 patches where it lands a V1      of the fix has a shape on a held layer before or      ``scripts/mask_changes.py`` (M1 and M5 to
+                 on a pin, so a held layer changes.          after routing, and the mapping reads no net with      M9 unchanged); sign-off ``frozen`` (M1
+                                                             wires on M5 to M7 where it can do without. The        item pending, ``signoff/pending``)
+                                                             merged M1 mask is unchanged. Sign-off's frozen
+                                                             check counts the V1 landing pads as M1 changes.
+F-2    medium    A branch from an existing pin must land a   The branch scheme was tried and failed as the case    route step on run 21: 0 violations, nine
+                 second V1 beside the pin's own via, which   says (18 shorts and 18 minimum-area markers on M1).   nets; sign-off ``routing``, ``drc`` and
+                 the router sees as another net's fixed      Every net of the fix is now routed again whole, on    ``lvs`` on run 21
+                 shape, and other nets' M2 wires may cover   M2 to M4, among the fixed wires of the other nets.
+                 the spare group's pins.                     The four used gates were reached with no violation.
+F-3    medium    If the store took the set from the          ``pl_wr_set`` is the set register's output, taken by  ``wrap_stream`` in bench runs 2 and 7,
+                 register one cycle after the word and       the store at the same edge as the word and the beat,  which evaluate slots 84 and 0 of both
+                 beat, the wrap beat would be written to     so the wrap beat is written to the old set. The       sets, on RTL and on the fixed netlist
+                 the new set and slot 84 of the old set      bench gives each slot its own data and evaluates      (sign-off ``bench`` and ``gatesim``)
+                 would keep stale rows.                      slots 84 and 0 of both sets after the stream.
+F-4    low       The plan freed ten spare inputs for nine    The mapping uses ten inputs (NOR2, NAND2, NOR2,       finish step's gates on run 21; floorplan
+                 connections, which would leave one input    AO22), every one connected. The finish step fails     check's spare item (fails on a DEF with
+                 floating, and its net goal was not a        when an unused spare input is off its tie, and the    one used input put back on the tie);
+                 number.                                     floorplan check when a used gate is partly tied.      sign-off ``goals`` (nine nets)
+                                                             The goal is at most 10 nets routed again.
+F-5    low       The nets that the fix reads gain a load,    Slack through each such net was timed before and      ``scripts/report_fix_paths.tcl`` on runs
+                 which slows the paths that they already     after on the sign-off extraction. The worst, through  20 and 21; sign-off ``slack`` on run 21
+                 serve.                                      ``_044406_``, falls from +171.2 to +134.8 ps at SS.
+                                                             No spare buffer was needed.
+F-6    medium    CI has no routed database to start from     CI builds the derivative from the committed files,    CI wall time of each step
+                 and no time budget for the fix.             to run 20's DEF, then runs the fix's stages, its      (``runs/README.rst``)
+                                                             floorplan check, its equivalence proof, its mutants
+                                                             and the sign-off of its function.
+F-7    low       The plan named no equivalence run, no own   All of them run in ``make signoff`` on release 1.5,   ``make signoff``; ``doc/interface.rst``
+                 check on the fixed layout, no rows for the  and ``doc/interface.rst`` gives rows M12 to M14.      rows M12 to M14; ``doc/specification.rst``
+                 wrap in the ordering table and no note on   ``doc/specification.rst`` section 15 says what a fix  section 15
+                 scan.                                       with state would cost.
+=====  ========  ==========================================  ====================================================  ==========================================
+
+The review found no fault in the single copy of the set register, the
+clock-gate enable at the wrap, the wrap meeting a window, a waiting
+evaluate, a LOAD_TARGET write or a reset, hold on the spare hops, the
+scan chains after the fix, or the mutants.

@@ -487,3 +487,28 @@ takes them as sinks. Every spare cell is LVT and its name starts with
 the floorplan check allows no flop outside the chains but them. The spare
 flops are not scan flops, so a fix that uses one adds a flop outside the
 chains.
+
+Release 1.5 uses four gates of group ``spare_86``, the group nearest to
+the load set register (``u_front_end.load_set``), whose centre lies
+7.9 um from that register, for the new logic of its D input. The gates used and
+the nets on their pins are listed below.
+
+================  =========  ======================================================
+Spare             Cell       Inputs and output
+================  =========  ======================================================
+``spare_86_6``    NOR2x1     slot-84 compare (``_016217_``), patch-beat term
+                             (``_044406_``); drives ``wrap_fix_1``
+``spare_86_4``    NAND2x1    ``wrap_fix_1``, no-LOAD_TARGET and no-reset term
+                             (``_044404_``); drives ``wrap_fix_2``, low at the wrap
+``spare_86_7``    NOR2x1     old D logic (``_044426_``), ``wrap_fix_2``; drives
+                             ``wrap_fix_3``
+``spare_86_10``   AO22x1     ``wrap_fix_3``, ``wrap_fix_1``, ``_044426_``,
+                             ``wrap_fix_2``; drives ``wrap_fix_4``, the set
+                             register's D input
+================  =========  ======================================================
+
+The other 964 gates and flops of the 88 groups are left on their tie
+nets, and group ``spare_86`` keeps its two inverters, its buffer, one
+NAND2, the AOI21, the AOI22 and its flop. The used gates keep their names
+and dont_touch, and the floorplan check counts them as function from
+release 1.5 on.

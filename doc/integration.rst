@@ -469,3 +469,37 @@ within 20 um of a group. Their instance names start with ``spare_``, their
 gates' outputs are open, and their flops are clocked by core_clk with D
 tied low. A top that runs its own equivalence or scan checks on the
 netlist must leave them out by that name.
+
+12 Release 1.5, the metal-only fix
+==================================
+
+Release 1.5, ``bullfinch_compact-eco1``, is release 1.4 with the load set
+changing at the slot wrap (``doc/interface.rst`` section 10). It is a
+metal-only change of release 1.4's layout: every cell, tap and filler,
+the clock tree, the pins and the outline are those of release 1.4, and
+the masks below V1 and above M4 are unchanged (``runs/compact_eco_1.rst``).
+Its views are built by ``make fix-handoff`` into
+``build/compact_eco1/handoff``, and the LEF, Liberty and resolved SDC are
+committed in ``handoff/1.5/``.
+
+A top that takes release 1.5 in place of release 1.4 changes the
+following.
+
+* The GDS, netlist, Liberty and LEF are those of ``handoff/1.5/`` and
+  ``make fix-handoff``. The LEF has every pin of release 1.4 with the same
+  shapes, and lists the two supply pins first.
+* The command stream may now rely on the set change at the wrap. A driver
+  that reloads more than 85 patches after one LOAD_TARGET write gets the
+  86th in slot 0 of the other set, where release 1.4 overwrites slot 0 of
+  the same set. A driver that writes LOAD_TARGET before every patch, or
+  at least every 85 patches, sees no difference.
+* Four spare gates of group ``spare_86`` (``spare_86_4``, ``_6``, ``_7``
+  and ``_10``) now drive the set register's D input. A top that leaves the
+  spare cells out of its own equivalence or scan checks by name must keep
+  these four in.
+
+The floorplan, pin places, supply straps, M8 plan, budgets and insertion
+delay of section 11 hold unchanged, since the fix moved no cell and
+rerouted no clock or supply net. Sign-off on run 21 gives the setup and
+hold slack of run 20 (+23.1 ps at SS, +3.2 ps at FF), 69.97 mW on the
+workload and 2.03 % of drop on VDD.

@@ -72,7 +72,9 @@ Address  Name          Bits    Reset        Function
 1        WEIGHT_INDEX  6:0     0            entry of the next weight-table load
 =======  ============  ======  ===========  ====================================
 
-A write to LOAD_TARGET also sets the patch-load beat counter to 0.
+A write to LOAD_TARGET also sets the patch-load beat counter to 0. From
+release 1.5 the set of the next patch load also changes when the slot
+wraps from 84 to 0 (section 3).
 
 3 Patch load (type 1)
 =====================
@@ -94,7 +96,10 @@ the v direction. Each bank holds one row. Within a bank the word of slot t
 and coordinate c is at address 3t + c, so word 255 is unused.
 
 After beat 5 the beat counter returns to 0 and the slot advances by one,
-from 84 back to 0. The set does not change.
+from 84 back to 0. Up to release 1.4 the set does not change at that
+wrap. From release 1.5 the set changes with it, from 0 to 1 or from 1 to
+0, so that one LOAD_TARGET write can stream 170 patches into both sets.
+The first beat after the wrap writes slot 0 of the new set.
 
 4 Weight-table load (type 2)
 ============================
@@ -205,6 +210,18 @@ M11    reset during traffic                       No packet accepted before the 
                                                   transferred is discarded. Macro contents are
                                                   kept, including words that a load accepted in
                                                   the last cycles before the reset has written.
+M12    patch load after the slot wrap, from       A load to its new set in every rule above. It
+       release 1.5                                waits for a window of that set as in M1 and M4,
+                                                  and proceeds during a window of the other set
+                                                  as in M3. An evaluate of the new set's slot 0
+                                                  that waits for its reads returns the old patch.
+M13    LOAD_TARGET write between the beats of     Between the beats, later beats go to the new
+       slot 84, or right after its beat 5, from   target from beat 0 and the set does not change.
+       release 1.5                                Right after beat 5 the set has already changed,
+                                                  and the write then sets slot, set and beat.
+M14    reset during the beats of slot 84, or in   Set, slot and beat counter return to 0, as after
+       the first cycle after the wrap, from       any reset (M11). A set changed by the wrap is
+       release 1.5                                not kept.
 =====  =========================================  =================================================
 
 8 Reset
@@ -221,3 +238,13 @@ The 1.6 GHz grade of ``doc/specification.rst`` section 13 has the ports,
 packets, registers, ordering and reset of this document, cycle for cycle.
 Only the period changes, and with it the time that the top has on each
 port, which is given in ``doc/integration.rst`` section 10.
+
+10 Release 1.5
+==============
+
+Release 1.5 of the compact derivative differs from release 1.4 only at the
+slot wrap of section 3 and in rows M12 to M14 above. Every other packet,
+register, meeting of section 7, cmd_ready and the reset are the same,
+cycle for cycle. A driver that streams more than 85 patches after one
+LOAD_TARGET write sees the 86th land in slot 0 of the other set, where
+release 1.4 overwrites slot 0 of the same set.

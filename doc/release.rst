@@ -10,22 +10,68 @@ Bullfinch releases
 
 The releases of Bullfinch are listed below. Release 1.1 is a functional
 ECO on the routed layout of release 1.0, release 1.2 a power recovery on
-the routed layout of release 1.1, and release 1.3 a 1.6 GHz speed grade
-laid out anew from the RTL of release 1.1, and release 1.4 a compact
-derivative laid out anew from the same RTL in 90 % of the die. The
-repository builds all five.
+the routed layout of release 1.1, release 1.3 a 1.6 GHz speed grade
+laid out anew from the RTL of release 1.1, release 1.4 a compact
+derivative laid out anew from the same RTL in 90 % of the die, and release
+1.5 a metal-only functional fix of release 1.4. The repository builds all
+six.
 
-=======  ==============  ===================================  ======================  =================
-Release  Commit          Layout                               Sign-off configuration  Committed views
-=======  ==============  ===================================  ======================  =================
-1.0      ``92dd82f``     run 10, ``build/bullfinch/6_final``  ``bullfinch``           ``handoff/``
-1.1      ``59f87f9``     ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``      ``handoff/1.1/``
-1.2      ``2d5c33e``     ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``      ``handoff/1.2/``
-1.3      ``1a259db``     run 17, ``build/bullfinch_1600``     ``bullfinch_1600``      ``handoff/1.3/``
-1.4      ``695a0f4``     run 20, ``build/bullfinch_compact``  ``bullfinch_compact``   ``handoff/1.4/``
-=======  ==============  ===================================  ======================  =================
+=======  ===========  ===================================  ==========================  ================
+Release  Commit       Layout                               Sign-off configuration      Committed views
+=======  ===========  ===================================  ==========================  ================
+1.0      ``92dd82f``  run 10, ``build/bullfinch/6_final``  ``bullfinch``               ``handoff/``
+1.1      ``59f87f9``  ECO 1, ``build/eco1/6_final``        ``bullfinch-eco1``          ``handoff/1.1/``
+1.2      ``2d5c33e``  ECO 2, ``build/eco2/6_final``        ``bullfinch-eco2``          ``handoff/1.2/``
+1.3      ``1a259db``  run 17, ``build/bullfinch_1600``     ``bullfinch_1600``          ``handoff/1.3/``
+1.4      ``695a0f4``  run 20, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.4/``
+1.5      ``1c9fa0d``  run 21, ``build/compact_eco1``       ``bullfinch_compact-eco1``  ``handoff/1.5/``
+=======  ===========  ===================================  ==========================  ================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5, ``bullfinch_compact-eco1``, is release 1.4 with one
+functional change, made in metal alone: a patch load after beat 5 of slot
+84 wraps the slot to 0 and now also changes the load set
+(``doc/interface.rst`` section 10, ``doc/specification.rst`` section 15).
+Everything else behaves as in release 1.4, cycle for cycle. The RTL,
+model, cases, bench runs and mutants of the change are the patch
+``eco/load_set_wrap.patch``, applied after ``eco/orientation_flag.patch``.
+The changed logic, one register's D input, is mapped onto four spare
+gates of release 1.4's layout, and the nine nets that change are routed
+again on V1 to M4 (``runs/compact_eco_1.rst``). No cell is added, removed,
+resized or moved, and the masks below V1 and above M4 are those of
+release 1.4. It is built in ``build/compact_eco1``, its netlist is proved
+equal to the patched RTL (``make fix-equivalence``), and its views are in
+``handoff/1.5/``.
+
+The main figures of release 1.5 are given below beside those of release
+1.4, from the sign-off run on run 21 and the own checks.
+
+================================  =====================  =====================
+Figure                            Release 1.4            Release 1.5
+================================  =====================  =====================
+Setup slack, SS, both modes       +23.1 ps               +23.1 ps
+Hold slack, FF, both modes        +3.2 ps                +3.2 ps
+New paths, setup SS, hold FF      none                   +134.8 ps, +62.8 ps
+Power, workload                   69.97 mW               69.97 mW
+Static IR drop                    2.03 %                 2.03 %
+SLVT share                        14.90 %                14.90 %
+Clock-pin slew, SS                53.9 ps                53.9 ps
+Placed cells                      74,940, 1,056 spare    74,940, 4 spares used
+Masks changed                     none                   V1, M2, V2, M3, V3, M4
+Nets routed again                 none                   9
+================================  =====================  =====================
+
+The final DEF of run 21 has the sha256 ``3de7dbf1...``. The sign-off
+command's ``frozen`` check passes every held item but M1, which it judges
+from the DEF: it counts the landing pad of each new V1 via as an M1
+change, although every pad lies inside the M1 pin that it lands on and
+the merged M1 mask is unchanged. That item stands in ``signoff/pending``
+as a fault of the command, and ``make fix-masks`` stands in for it
+(section 9).
+
+2 Release 1.4
 =============
 
 Release 1.4 is the compact derivative, ``bullfinch_compact``, for parts
@@ -72,7 +118,7 @@ The final DEF of run 20 has the sha256 ``888dabcd...``. Releases 1.0 to
 (sha256 ``cfa37ea2...``, ``f71909dc...``, ``c594dbb5...`` and
 ``63190be0...``).
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is the 1.6 GHz speed grade, ``bullfinch_1600``, for parts that
@@ -116,7 +162,7 @@ DEF of run 17 has the sha256 ``63190be0...``. Releases
 their final DEFs (sha256 ``cfa37ea2...``, ``f71909dc...`` and
 ``c594dbb5...``).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 has the function, pins, scan chains and timing limits of
@@ -156,7 +202,7 @@ sign-off's. Run 15, the fourth recipe, met the goal with 30.84 mW
 ``make`` from the same commit, to the final DEFs of run 10 (sha256
 ``cfa37ea2...``) and of ECO 1 (``f71909dc...``).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 reads bit 24 of the evaluate packet as the orientation flag.
@@ -206,7 +252,7 @@ Release 1.0 is still built by ``make`` from the same commit, to the final
 DEF of layout run 10 (sha256 ``cfa37ea2...``), and signed off by
 ``signoff/bullfinch.toml`` with its views in ``handoff/``.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 of Bullfinch is commit ``92dd82f`` of this repository.
@@ -219,7 +265,7 @@ passed, and ``signoff run signoff/bullfinch.toml --release`` passed as well.
 Later commits on main change only the records and documents that name the
 release.
 
-6 Views
+7 Views
 =======
 
 Each release has a hand-off target that builds every view below from its
@@ -238,6 +284,7 @@ Release  Hand-off target            Build folder                         Copy ta
 1.2      ``make eco2-handoff``      ``build/eco2/handoff``               ``make eco2-views``     ``handoff/1.2/``
 1.3      ``make grade-handoff``     ``build/bullfinch_1600/handoff``     ``make grade-views``    ``handoff/1.3/``
 1.4      ``make compact-handoff``   ``build/bullfinch_compact/handoff``  ``make compact-views``  ``handoff/1.4/``
+1.5      ``make fix-handoff``       ``build/compact_eco1/handoff``       ``make fix-views``      ``handoff/1.5/``
 =======  =========================  ===================================  ======================  ===============
 
 Every release writes the files listed below.
@@ -259,9 +306,9 @@ Each Liberty view agrees with the routed block within 1 ps on 642 of its
 held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
 latency, reset, scan and power that a top needs, and its sections 8 to
-11 what changes with releases 1.1 to 1.4.
+12 what changes with releases 1.1 to 1.5.
 
-7 Limits
+8 Limits
 ========
 
 The block was signed off by the sign-off command (version 1.6d) against
@@ -278,7 +325,8 @@ reset, the floorplan and the pin order. Release 1.3 is held to
 ``signoff/bullfinch_1600.limits.toml``, which differs from these only in
 the clock, the port budgets and the macro power for the drop, and release
 1.4 to ``signoff/bullfinch_compact.limits.toml``, whose only difference
-is the outline: a die of at most 29,134 um2.
+is the outline: a die of at most 29,134 um2. Release 1.5 is held to the
+same file as release 1.4.
 
 The README compares the main targets with the figures of each release.
 The other targets are listed below, with the figures of the same release
@@ -310,9 +358,10 @@ Release  Limit                                                        Result
 1.1      at most 80 cells added and 250 nets                          55 added, 12 removed, 159 nets
 1.2      at most 45,000 resized and 60 added, none removed,           38,315 resized, 10 added, 0 removed, 14,826 nets
          at most 16,000 nets
+1.5      no cell added, removed, resized or moved, at most 10 nets    0 added, removed, resized or moved, 9 nets
 =======  ===========================================================  ================================================
 
-8 Open points and estimates
+9 Open points and estimates
 ===========================
 
 The points below are open or rest on estimates at release. None of them
@@ -339,8 +388,16 @@ fails a limit.
   against the cap of 35 %.
 * **Margins of release 1.4.** The compact derivative holds +3.2 ps of
   hold at FF, on a scan hop inside lane 0, and its cells fill 74 % of the
-  core. Its spare flops are not scan flops, and no metal-only fix has
-  been tried on the spare set.
+  core. Its spare flops are not scan flops, so a fix that needs state
+  would cost full scan.
+* **Release 1.5 and the frozen check.** Sign-off's ``frozen`` check fails
+  its M1 item on release 1.5, because it counts the landing pads of the
+  fix's new V1 vias as M1 changes. The merged M1 mask is unchanged
+  (``make fix-masks``), and the item stands in ``signoff/pending`` as a
+  fault of the command, so release 1.5's sign-off ends OPEN, not PASS.
+  The wrap meetings of the bench (a waiting evaluate, the interlock, the
+  placed resets) were placed with a probe of internal signals, which the
+  bench does not repeat (``doc/verification.rst`` section 10.2).
 * **DRC on sampled windows.** The sign-off command's DRC judges 69 of the
   345 windows of 10 um of this die in a run. Five draws on run 10 covered
   185 of them, all clean (``runs/release_1.rst`` section 3). On the ECO
@@ -383,8 +440,8 @@ fails a limit.
   the sign-off command times (``runs/handoff_views.rst``). A top that
   times shift mode with the kit's Liberty meets the same gap.
 
-9 Make targets
-==============
+10 Make targets
+===============
 
 The project needs the sign-off command ``signoff``, the tools that
 ``tools/README.rst`` lists, the ASAP7 platform of OpenROAD-flow-scripts in
@@ -392,11 +449,11 @@ The project needs the sign-off command ``signoff``, the tools that
 stage reruns only when the content of its inputs changes.
 
 ``make ci`` is the test command that CI calls. It first checks that
-``build/`` has 15 GB free, runs the model tests and makes the patched copy
-of the sources, and then runs two chains side by side, each layout at the
-thread count of its recorded layout. The first chain holds the layouts of
-releases 1.0, 1.1, 1.2 and 1.4, the second the function checks and the
-1.6 GHz grade. For release 1.0 it runs
+``build/`` has 15 GB free, runs the model tests and makes the patched
+copies of the sources of releases 1.1 and 1.5, and then runs two chains
+side by side, each layout at the thread count of its recorded layout. The
+first chain holds the layouts of releases 1.0, 1.1, 1.2, 1.4 and 1.5, the
+second the function checks and the 1.6 GHz grade. For release 1.0 it runs
 the sign-off of lock, design, bench, coverage and mutants, the flow
 through detailed routing, the hold ECO and the finish stage with their
 gates, the early sign-off on the placed DEF, the floorplan check and the
@@ -412,13 +469,20 @@ floorplan check against the outline and pins of release 1.0, and the
 equivalence proof. For the compact derivative it runs the flow through
 detailed routing, the hold ECO and the finish stage, the early sign-off,
 the floorplan check with the derivative's settings, and the equivalence
-proof. Each step's wall time is printed at the end.
+proof. For release 1.5 it runs the patched model tests, the sign-off of
+lock, design, bench, coverage and mutants of the patched sources, the fix's
+stages on the derivative's final layout, the floorplan check, the
+equivalence proof of the fixed netlist against the patched RTL and the
+wrap mutants. The fix places nothing, so the derivative's early sign-off
+stands for it. Each step's wall time is printed at the end.
 
 ``make signoff`` rebuilds what changed, then runs the sign-off command
 and the own checks on release 1.0, again on release 1.1 with the
 flag-path mutants, again on release 1.2, again on the 1.6 GHz grade with
-its four-state testbench runs, and again on the compact derivative with
-its four-state testbench runs.
+its four-state testbench runs, again on the compact derivative with its
+four-state testbench runs, and again on release 1.5 with its four-state
+testbench runs, the wrap mutants and the mask comparison against release
+1.4.
 
 The other targets are listed below.
 
@@ -458,11 +522,21 @@ Target                                                               Result
 ``make compact-STAGE``                                               any stage of the flow, run for the compact derivative, such as
                                                                      ``compact-picture`` or ``compact-table-paths``
 ``make compact-equivalence``                                         the equivalence proof of the derivative's netlist against its RTL
+``make fix-finish``, ``make fix-handoff``, ``make fix-views``        the metal-only fix of release 1.5 on the derivative's final layout
+                                                                     in ``build/compact_eco1`` (its copy of the sources in ``src/``),
+                                                                     its views in ``build/compact_eco1/handoff``, and their copy into
+                                                                     ``handoff/1.5/``
+``make fix-map``, ``make fix-route``                                 the spare-gate mapping alone (``fix.tcl``, ``reports/fix_map.rpt``),
+                                                                     and the routing of the fix's nets with the splice into the DEF
+``make fix-equivalence``                                             the equivalence proof of the fixed netlist against the patched RTL
+``make fix-masks``                                                   each mask layer of release 1.5's GDS against release 1.4's, failing
+                                                                     where a held layer differs
+``make fix-picture``                                                 the pictures of the fixed layout
 ``make hold-report``, ``make table-paths``                           hold buffers of the final layout by pin class and cause, and the
                                                                      weight-table paths and channel routing
 ===================================================================  ====================================================================
 
-10 Repository
+11 Repository
 =============
 
 The folders of the repository are listed below. ``build/`` holds what
@@ -475,7 +549,7 @@ Folder            Content
                   integration notes, releases and pin order
 ``rtl/``          SystemVerilog, one module per file
 ``model/``        NumPy reference model and the case generator
-``eco/``          the patch of release 1.1 to the RTL, model, cases and bench
+``eco/``          the patches of releases 1.1 and 1.5 to the RTL, model, cases and bench
 ``tests/cases/``  generated testbench cases, and the small bad inputs of the own checks
 ``tb/``           self-checking testbench and the table macro's simulation model
 ``constraints/``  SDC of the modes ``func`` and ``shift``, and the flow's SDC, with those of the
@@ -483,16 +557,19 @@ Folder            Content
 ``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing, finish,
                   ECO, power recovery and hand-off scripts, the settings of the block, of the 1.6 GHz
                   grade (``settings_1600.tcl``) and of the compact derivative
-                  (``settings_compact.tcl``), and the grade's SLVT recovery
+                  (``settings_compact.tcl``), the grade's SLVT recovery, and the metal-only fix's
+                  spare mapping, routing, splice and settings
 ``tools/``        all that names the synthesis, layout, simulation and equivalence tools, described
                   in ``tools/README.rst``
-``scripts/``      testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report and
-                  the sign-off power by class
+``scripts/``      testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report,
+                  the sign-off power by class, the mask comparison and the fix's path report
 ``signoff/``      sign-off configurations of releases 1.0, 1.1, 1.2, 1.3 (``bullfinch_1600.toml``) and
-                  1.4 (``bullfinch_compact.toml``), the locked limits of each, the feed points of the
-                  drop analysis in each outline, and the pending list while an item is open
+                  1.4 (``bullfinch_compact.toml``) and 1.5 (``bullfinch_compact_eco1.toml``), the locked
+                  limits of each, the feed points of the drop analysis in each outline, and the
+                  pending list while an item is open
 ``runs/``         table of layout runs and a record of each run that decided something
 ``handoff/``      LEF, Liberty and resolved SDC views of release 1.0 as ``make handoff`` wrote them,
                   of release 1.1 in ``handoff/1.1/``, of release 1.2 in ``handoff/1.2/``, of the
-                  1.6 GHz grade in ``handoff/1.3/`` and of the compact derivative in ``handoff/1.4/``
+                  1.6 GHz grade in ``handoff/1.3/``, of the compact derivative in ``handoff/1.4/`` and
+                  of its metal-only fix in ``handoff/1.5/``
 ================  =====================================================================================

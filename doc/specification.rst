@@ -427,3 +427,32 @@ the block, and carries spare gate groups for a later metal-only fix. Its
 outline, macro places, pin pitch, supply straps and spare cells are
 derived in ``doc/floorplan.rst`` section 9. The other releases are not
 changed by it.
+
+15 Metal-only fix of the slot wrap
+==================================
+
+Release 1.5, level name ``bullfinch_compact-eco1``, is release 1.4 with
+one functional change. A patch load after beat 5 of slot 84 wraps the
+slot to 0 and now also changes the load set, so that a LOAD_TARGET write
+followed by 170 patches fills both sets (``doc/interface.rst`` section 3
+and rows M12 to M14). The change is one term in the front end's register
+block: the set register is inverted when the beat that wraps the slot
+leaves the input buffer. That register is clocked through the same
+clock gate as the slot and beat registers, whose enable is high in every
+cycle in which a patch beat leaves, so the wrap beat itself loads the new
+set. Its store write still takes the old set, because the write and the
+set register change at the same edge.
+
+The change is made in metal on release 1.4's layout. The new logic of
+the set register's D input takes four spare gates of one group (a NOR2,
+a NAND2, a second NOR2 and the AO22), and only the nets that it changes
+are routed again, on V1 to M4. No cell is added, moved, resized or
+removed, and the masks below V1 and above M4 are those of release 1.4.
+``doc/floorplan.rst`` section 9.5 lists the gates used and left, and
+``runs/compact_eco_1.rst`` records the fix.
+
+The change needs no new register, so every register of the function stays
+in its scan chain and the block stays full scan. A later fix that needs
+state could only take a spare flop, which is a plain DFFHQNx1 on core_clk
+outside the chains, and would then cost full scan unless a chain is
+rewired through it.

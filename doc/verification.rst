@@ -538,3 +538,112 @@ position_flipped       the position converter negates too                       
 The three mutants that one run catches are each caught by both the
 flag_zero and the flag_limits case when those run alone. The script took
 about two minutes with four threads.
+
+10 Release 1.5
+==============
+
+Release 1.5 changes the load set at the slot wrap (``doc/interface.rst``
+sections 3 and 10). Its RTL, model, cases, bench runs and mutant script
+are the patch ``eco/load_set_wrap.patch``, which ``make fix-source``
+applies after ``eco/orientation_flag.patch`` to a copy of the sources in
+``build/compact_eco1/src``. The sources of the project and the bench of
+release 1.1 stay as they are.
+
+10.1 Cases
+----------
+
+The patched generator adds the cases below, written through the patched
+model. It writes ``edges`` and ``flag_random`` again, because their
+traffic crosses the wrap. The edges case now evaluates slot 0 of set 0
+after its wrap, and some of the random case's later patches land in the
+other set. Every other case of release 1.1 is written again byte for
+byte.
+
+============  =======  =========  ========================================================
+Case          Beats    Evaluates  Content
+============  =======  =========  ========================================================
+wrap_stream   1038     170        one LOAD_TARGET write, then 173 patches through the wrap
+                                  from set 0 to 1 (86th patch) and back (171st), then an
+                                  evaluate of every slot of both sets, each slot with its
+                                  own points, at domain points with no zero weight
+wrap_window   144      152        eight sections, both wrap directions, in which the wrap
+                                  beat meets back-to-back windows of the new set, of the
+                                  old set, of both in turn and of the new set's slot 0
+wrap_target   183      52         LOAD_TARGET writes after beats 0 to 4 of slot 84, and
+                                  in the first cycle after the wrap, with evaluates of the
+                                  targets written
+wrap_reset    66, 36   8, 11      part a streams to slot 84 one packet a cycle, part b
+                                  starts with two beats from reset state and wraps from
+                                  set 0 to 1 and back before its evaluates
+============  =======  =========  ========================================================
+
+The testbench takes ``+reset_packet=N`` and ``+reset_packet_b=N``, which
+place the first reset of a reset run in the cycle after packet N of part
+a is accepted and the second after packet N of part b, where the run
+otherwise draws them at random. It fails when a part ends before its
+packet. The model's tests hold both numbers of ``design.json`` to the
+generator's.
+
+10.2 Runs
+---------
+
+The sign-off bench takes at most twelve runs, so the wrap cases join the
+runs of release 1.1 of the same test, after that release's cases, which
+therefore run cycle for cycle as before. The seed-2 reset run of the base
+case now runs the wrap reset case, whose part a is cut by the reset with
+beat 5 of slot 84 at the head, and whose part b is reset in the first
+cycle after a wrap from set 0 to 1. The runs and their results on the
+patched RTL are given below. All twelve pass in Verilator and in four
+states.
+
+==========================================================================================  ======  ======
+Plusargs                                                                                    Result  Cycles
+==========================================================================================  ======  ======
+``+test=workload``                                                                          pass    628
+``+test=random +case=random,flag_random,wrap_stream +seed=1``                               pass    7455
+``+test=random +case=random,flag_stream,wrap_target,wrap_window +seed=2``                   pass    5232
+``+test=patterns +case=workload,leading,flag_stream``                                       pass    2102
+``+test=stalls +case=random,reloads,flag_random,flag_stream,wrap_window,wrap_target``       pass    3670
+``+test=late_ready +case=workload``                                                         pass    1402
+``+test=hazards +case=hazards,flag_single,wrap_stream,wrap_window,wrap_target``             pass    4878
+``+test=edges +case=edges,leading,flag_zero,flag_limits,flag_leading``                      pass    2565
+``+test=reset +seed=1``                                                                     pass    1039
+``+test=reset +case=wrap_reset +reset_packet=130 +reset_packet_b=16 +seed=2``               pass    876
+``+test=gaps +case=workload,flag_stream,wrap_window +seed=1``                               pass    3712
+``+test=reset +case=flag_reset +seed=3``                                                    pass    946
+==========================================================================================  ======  ======
+
+Where each required meeting falls was read from the front end's internal
+signals in a probe copy of the bench, outside the repository. In run 7 the
+stream wraps at cycles 1538 and 2048, and an evaluate of the new set's
+slot 0 is accepted in the wrap cycle six times. In run 5 the wrap at cycle
+2087 comes in phase 5 of a window of set 1 with the evaluate of slot 0 of
+set 1 waiting in the buffer, and the next beat is written after its reads.
+In run 3 the beat after a wrap is held by the interlock for 5 and 19
+cycles behind windows of the new set. Run 7 takes LOAD_TARGET writes after
+beats 1 to 5 of slot 84 and in the first cycle after the wrap. The bench
+itself sees only the ports, so these placements rest on the probe, and a
+change of an earlier case in the same run can move them without a run
+failing.
+
+10.3 Mutants of the wrap
+------------------------
+
+``scripts/wrap_mutants.sh`` (in the patch) applies each mutant below to a
+copy of the patched RTL and runs the six runs that hold a wrap case, with
+the rules of ``scripts/flag_mutants.sh``. Every mutant was caught.
+
+================  ======================================================  ===========
+Mutant            Change                                                  Runs failed
+================  ======================================================  ===========
+no_toggle         the set never changes at the wrap                       6 of 6
+every_slot        the set changes at the end of every slot                5 of 6
+beat_4            the set changes at beat 4 of slot 84                    6 of 6
+from_set_0_only   the wrap sets the set to 1, so 1 stays 1                6 of 6
+beats_4_and_5     the set changes at beats 4 and 5 of slot 84             6 of 6
+slot_0_beat_0     the set changes one beat late, at beat 0 of slot 0      6 of 6
+================  ======================================================  ===========
+
+``every_slot`` escapes the gaps run, whose wrap_window case writes
+LOAD_TARGET before every patch. The flag-path mutants of release 1.1 are
+all caught on the patched RTL too.

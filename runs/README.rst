@@ -44,6 +44,7 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 18     compact          finish        16.1    0.0     5.0      0           0    73,870 cells (828 spare), die 29,044 um2
 19     compact          finish        16.9    0.0     4.7      0           0    1,008 spare cells, not signed off
 20     compact          finish        9.7     0.0     5.1      0           0    74,940 cells (1,056 spare), make at 9b0403f
+21     compact_eco_1    fix finish    9.7     0.0     5.1      not logged  0    74,940 cells, 4 spares used, 9 nets
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -86,6 +87,12 @@ Run 18 passed
 every check of its whole sign-off run but the first ``record``, runs 19
 and 20 changed only the spare cells, and run 20 is the layout of release
 1.4, of its release run (``release_6.rst``) and of CI at ``e802762``.
+Run 21 is the metal-only fix of release 1.5 on run 20's final DEF, with
+eight threads (``compact_eco_1.rst``). Its router took only the nine nets
+of the fix, among the fixed wires of the others, with no global route
+overflow to speak of and no violation, so the overflow column gives no
+figure. Its timing is the flow's extraction of the whole layout, equal to
+run 20's.
 
 CI (``.ci/run``) ran on a clean checkout of commit ``e802762`` with an
 empty home folder, alone on the machine, and passed its 22 steps in
