@@ -543,10 +543,12 @@ fix-picture: $(FIX_STAMPS)/gds $(COMPACT_STAMPS)/finish
 # for sign-off's M1 item, which counts the landing pads of new V1 vias.
 FIX_HELD_MASKS := M1,M5,M6,M7,V4,V5,V6
 
+FIX_MASKS = mkdir -p $(FIX_DIR)/reports && \
+            klayout -zz -r scripts/mask_changes.py -rd before=$(COMPACT_DIR)/6_final.gds -rd after=$(FIX_DIR)/6_final.gds \
+              -rd held=$(FIX_HELD_MASKS) -rd report=$(FIX_DIR)/reports/mask_changes.rpt
+
 fix-masks: $(FIX_STAMPS)/gds $(COMPACT_STAMPS)/finish
-	@mkdir -p $(FIX_DIR)/reports
-	klayout -zz -r scripts/mask_changes.py -rd before=$(COMPACT_DIR)/6_final.gds -rd after=$(FIX_DIR)/6_final.gds \
-	  -rd held=$(FIX_HELD_MASKS) -rd report=$(FIX_DIR)/reports/mask_changes.rpt
+	$(FIX_MASKS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -712,7 +714,7 @@ signoff: handoff eco-handoff eco2-handoff grade-handoff compact-handoff fix-hand
 	echo "signoff: mutants of the slot wrap"; \
 	( cd $(FIX_SOURCE) && bash scripts/wrap_mutants.sh ) || failed=1; \
 	echo "signoff: mask layers of the fix against release 1.4"; \
-	$(MAKE) --no-print-directory fix-masks || failed=1; \
+	$(FIX_MASKS) || failed=1; \
 	exit $$failed
 
 # Hold cells of the final layout by the class of pin that they serve
