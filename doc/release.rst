@@ -414,7 +414,9 @@ fails a limit.
   (``runs/release_5.rst`` section 3). The compact derivative is a new
   layout on a die of 308 windows, of which its whole sign-off run and 12
   further draws judged 214, all clean, and the other 94, mostly over the
-  macros, were judged by none (``runs/compact.rst`` section 6). The markers in rules that stock
+  macros, were judged by none (``runs/compact.rst`` section 6). The fix
+  of release 1.5 changed wires in two windows, which two further draws
+  judged, both clean (``runs/compact_eco_1.rst`` section 4). The markers in rules that stock
   ASAP7 blocks also break are not judged, and the macros are black boxes
   in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws

@@ -232,6 +232,15 @@ fault of the command, and the mask comparison stands in for it in
 ``make signoff``. The ``design`` failure of the first run was mended by
 folding the wrap cases into the existing runs (section 5).
 
+The fix's wires lie in two windows of sign-off's DRC grid of 22 x 14,
+columns 4 and rows 11 and 12. The whole run judged 62 windows, neither of
+them. Further runs of ``--only drc`` with other seeds were started, and
+each was stopped once its window clips showed that it judged neither fix
+window, except seeds 1 and 6, which ran to the end: seed 1 judged window
+(4, 12) and seed 6 both, and both passed. ``scripts/eco_windows.py`` counts
+130 of the 308 windows judged by the three runs together, both of the
+fix's among them.
+
 5 What failed or was not run
 ============================
 
