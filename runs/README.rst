@@ -94,37 +94,43 @@ overflow to speak of and no violation, so the overflow column gives no
 figure. Its timing is the flow's extraction of the whole layout, equal to
 run 20's.
 
-CI (``.ci/run``) ran on a clean checkout of commit ``e802762`` with an
-empty home folder, alone on the machine, and passed its 22 steps in
-20 min 11 s. Its two chains ran side by side: the layouts of releases
-1.0, 1.1, 1.2 and 1.4 in 1,086 s and the function checks and the 1.6 GHz
-grade in 1,202 s. The wall time of each step is listed below, and all
-five final DEFs came out at their recorded sha256 (``cfa37ea2``,
-``f71909dc``, ``c594dbb5``, ``63190be0`` and ``888dabcd``), release 1.0
-built with six threads and the others with eight. The build folder took
-8.5 GB.
+CI (``.ci/run``) ran on a clean checkout of commit ``f60f03e`` with an
+empty home folder, alone on the machine, and passed its 29 steps in
+27 min 13 s. Its two chains ran side by side: the layouts of releases
+1.0, 1.1, 1.2, 1.4 and 1.5 with the wrap mutants in 1,410 s and the
+function checks and the 1.6 GHz grade in 1,623 s. The wall time of each
+step is listed below, and all six final DEFs came out at their recorded
+sha256 (``cfa37ea2``, ``f71909dc``, ``c594dbb5``, ``63190be0``,
+``888dabcd`` and ``3de7dbf1``), release 1.0 built with six threads and
+the others with eight. The build folder took 11 GB.
 
 ========================================  =====  ========================================  =====
 Chain of the layouts                      s      Chain of the function and the grade       s
 ========================================  =====  ========================================  =====
-release 1.0 flow through finish           132    sign-off of lock, design, bench,          297
+release 1.0 flow through finish           160    sign-off of lock, design, bench,          327
                                                  coverage and mutants, release 1.0
-early sign-off, release 1.0               184    model tests of the patched sources        7
-floorplan check, release 1.0              10     sign-off of the function, release 1.1     278
-equivalence, release 1.0                  23     flag-path mutants                         228
-ECO flow, release 1.1                     50     grade flow through finish                 165
-equivalence, release 1.1                  24     early sign-off, grade                     184
-power recovery flow, release 1.2          284    floorplan check, grade                    20
-equivalence, release 1.2                  25     equivalence, grade                        23
-derivative flow through finish            117
-early sign-off, derivative                204
-floorplan check, derivative               11
-equivalence, derivative                   22
+early sign-off, release 1.0               225    model tests of release 1.1's sources      8
+floorplan check, release 1.0              13     sign-off of the function, release 1.1     335
+equivalence, release 1.0                  26     flag-path mutants                         241
+ECO flow, release 1.1                     57     model tests of release 1.5's sources      9
+equivalence, release 1.1                  27     sign-off of the function, release 1.5     291
+power recovery flow, release 1.2          325    grade flow through finish                 174
+equivalence, release 1.2                  24     early sign-off, grade                     195
+derivative flow through finish            119    floorplan check, grade                    17
+early sign-off, derivative                182    equivalence, grade                        26
+floorplan check, derivative               10
+equivalence, derivative                   23
+fix flow through finish, release 1.5      62
+floorplan check, release 1.5              10
+equivalence, release 1.5                  27
+wrap mutants, release 1.5                 120
 ========================================  =====  ========================================  =====
 
-The model tests (2 s) and the patched copy of the sources ran first. The
-previous CI, with every step in one line, took 29 min 32 s on commit
-``3b755b8`` for four releases.
+The model tests (3 s) and the patched copies of the sources ran first.
+The CI before release 1.5, with 22 steps, took 20 min 11 s on commit
+``e802762`` and 22 min 33 s on ``38c127f``, and the one before that, with
+every step in one line, 29 min 32 s on commit ``3b755b8`` for four
+releases.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout

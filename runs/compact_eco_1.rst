@@ -233,13 +233,19 @@ fault of the command, and the mask comparison stands in for it in
 folding the wrap cases into the existing runs (section 5).
 
 The fix's wires lie in two windows of sign-off's DRC grid of 22 x 14,
-columns 4 and rows 11 and 12. The whole run judged 62 windows, neither of
+column 4, rows 11 and 12. The whole run judged 62 windows, neither of
 them. Further runs of ``--only drc`` with other seeds were started, and
 each was stopped once its window clips showed that it judged neither fix
 window, except seeds 1 and 6, which ran to the end: seed 1 judged window
 (4, 12) and seed 6 both, and both passed. ``scripts/eco_windows.py`` counts
 130 of the 308 windows judged by the three runs together, both of the
 fix's among them.
+
+CI on a clean checkout of commit ``f60f03e`` built every release's
+layout, run 21 among them at its recorded sha256, and passed the fix's
+stages in 62 s, its floorplan check in 10 s, its equivalence proof in
+27 s, the wrap mutants in 120 s and the sign-off of its function in
+291 s, 29 steps in 27 min 13 s in all (``runs/README.rst``).
 
 5 What failed or was not run
 ============================
