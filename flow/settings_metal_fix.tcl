@@ -24,9 +24,6 @@ set held_cut_layers   {V4 V5 V6}
 # ----------------------------------------------------------------------------
 
 # The fix's nets are routed with every other net's wires as fixed shapes.
-# Only nets with wires within this margin of the fix's cells are loaded
-# as shapes, since a net of the fix does not leave that window.
+# Only nets with wires within this margin of the fix's pins are loaded as
+# shapes, and the route step fails if a net of the fix leaves the window.
 set fix_window_margin 12.0
-
-# Nets of the fix that only gain a load keep their wires. A branch is
-# routed from the existing pin nearest to the new one.
