@@ -70,7 +70,9 @@ AO22x1      ``wrap_fix_3`` and ``wrap_fix_1``, or  ``wrap_fix_4``
 
 The nearest group with those gates free is ``spare_86``, whose centre
 lies 7.85 um from the register and 1.96 to 9.25 um from the drivers that
-it reads. Four nets are new, two lose pins (the old D net and the group's
+it reads. The next groups lie much further: the AO22 of ``spare_82`` is
+17.9 um from the register, those of ``spare_78``, ``spare_61`` and
+``spare_76`` 35 to 37 um. Four nets are new, two lose pins (the old D net and the group's
 tie net) and three gain one, so nine nets are routed again (goal at most
 10). On the expected path from ``head_type`` through the LOAD_TARGET
 decode, ``_044406_`` and the four gates to the D input, 703 ps leave about
