@@ -594,7 +594,9 @@ case now runs the wrap reset case, whose part a is cut by the reset with
 beat 5 of slot 84 at the head, and whose part b is reset in the first
 cycle after a wrap from set 0 to 1. The runs and their results on the
 patched RTL are given below. All twelve pass in Verilator and in four
-states.
+states, and sign-off's ``gatesim`` ran all twelve on the patched
+synthesis and on the fixed netlist of run 21, each from three random
+start states and from all ones, and passed all 24.
 
 ==========================================================================================  ======  ======
 Plusargs                                                                                    Result  Cycles
