@@ -69,7 +69,12 @@ from the DEF: it counts the landing pad of each new V1 via as an M1
 change, although every pad lies inside the M1 pin that it lands on and
 the merged M1 mask is unchanged. That item stands in ``signoff/pending``
 as a fault of the command, and ``make fix-masks`` stands in for it
-(section 9).
+(section 9). The release run is recorded in ``runs/release_7.rst``: on a
+clean checkout of commit ``f60f03e``, CI rebuilt all six layouts to their
+recorded final DEFs, and the parts of ``make signoff`` for releases 1.0,
+1.4 and 1.5, and the sign-off run of release 1.1, passed every check but
+that item. Releases 1.2 and 1.3 and the own checks of 1.1 were not run
+again at that commit.
 
 2 Release 1.4
 =============

@@ -92,7 +92,8 @@ eight threads (``compact_eco_1.rst``). Its router took only the nine nets
 of the fix, among the fixed wires of the others, with no global route
 overflow to speak of and no violation, so the overflow column gives no
 figure. Its timing is the flow's extraction of the whole layout, equal to
-run 20's.
+run 20's. Run 21 is the layout of release 1.5, of its release run
+(``release_7.rst``) and of CI at ``f60f03e``.
 
 CI (``.ci/run``) ran on a clean checkout of commit ``f60f03e`` with an
 empty home folder, alone on the machine, and passed its 29 steps in

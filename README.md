@@ -78,7 +78,13 @@ each pad lies inside the cell pin that it lands on. The merged M1 mask of
 releases 1.4 and 1.5 is identical, so the item stands in `signoff/pending`
 as a fault of the command, and `make fix-masks` (`scripts/mask_changes.py`)
 stands in for it. Every own check passed on run 21, and the fixed netlist
-is proved equal to the patched RTL. The RTL is frozen as of commit
+is proved equal to the patched RTL. On a clean checkout of commit
+`f60f03e`, CI rebuilt all six layouts to their recorded final DEFs, and
+the parts of `make signoff` for releases 1.0, 1.4 and 1.5 and the
+sign-off run of 1.1 gave the same verdicts with every own check passing
+(`runs/release_7.rst`). The rest of that `make signoff` (releases 1.2 and
+1.3, and 1.1's own checks) was stopped for time and not run at this
+commit. The RTL is frozen as of commit
 `96519c1`, and later releases change it only through the patches in
 `eco/`. Open points and estimates, such as the sampled DRC windows, are
 listed in `doc/release.rst` section 9.
