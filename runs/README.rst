@@ -128,6 +128,8 @@ wrap mutants, release 1.5                 120
 ========================================  =====  ========================================  =====
 
 The model tests (3 s) and the patched copies of the sources ran first.
+CI passed again on a clean checkout of commit ``c428fbe``, alone, in
+28 min 55 s, with the same six final DEFs.
 The CI before release 1.5, with 22 steps, took 20 min 11 s on commit
 ``e802762`` and 22 min 33 s on ``38c127f``, and the one before that, with
 every step in one line, 29 min 32 s on commit ``3b755b8`` for four
