@@ -243,10 +243,11 @@ G-5    low       Committed views of the grade that no        ``[[rebuilt]]`` ent
 G-6    low       A top that reads the notes of 1.422 GHz     ``doc/integration.rst`` section 10 gives the clock,   the grade's sign-off ``sdc`` check against
                  closes its side of each port at the old     the budgets, the top's new shares, the power and the  the locked limits, and the resolved SDC
                  budgets, 31 to 39.5 ps too late.            views of the grade.                                   in ``handoff/1.3``
-G-7    low       The bench's 669 vertices per kcycle lies    The rates per microsecond are taken from four         bench ``workload`` (669, at least 500)
-                 above four vertices in six cycles, so a     vertices in six cycles: 948.1 at 1.422 GHz and
-                 rate derived from it overstates the         1,066.7 at 1.6 GHz. The bench figure counts from the
-                 block's.                                    first to the last beat and stays as it is.
+G-7    low       The bench's 669 vertices per kcycle lies    The rates are taken from four vertices in six         bench ``workload`` (669, at least 500)
+                 above four vertices in six cycles, so a     cycles: 666.7 per kcycle, and 948.0 per us at
+                 rate derived from it overstates the         1.422 GHz and 1,066.7 at 1.6 GHz. The bench figure
+                 block's.                                    counts from the first to the last beat and stays as
+                                                             it is.
 G-8    low       The README gives only the stall path from   The README gives both segments at SS and FF for       own stall-path check of every release,
                  vtx_ready to the stall register, while      every release.                                        ``runs/speed_grade.rst`` section 5
                  release 1.2's worst segment is the other,

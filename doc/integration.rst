@@ -201,7 +201,10 @@ and the macros keep their contents.
 The constraints bound the path from the pin to the first synchronizer flop
 to 150 ps without clock latency, to keep that flop beside its pin. On
 run 10 it takes 42.5 ps plus 34.3 ps of setup at SS, leaving 73.2 ps
-(signoff_3). The top needs no timing constraint on core_rst_n.
+(signoff_3). The Liberty views of every release keep the setup and hold
+arcs of that flop on core_rst_n against core_clk, so the top must set
+core_rst_n as a false path, or its hold repair may pad the reset net. The
+synchronizer absorbs any arrival time.
 
 6 Scan
 ======
@@ -233,6 +236,13 @@ model drives unknown read data after an edge with the enable low, so the
 registers behind the macros capture unknown values in the first capture
 cycle after shift. Shift also overwrites the reset synchronizer, so the
 block must be reset before functional use.
+
+core_rst_n may stay low through the shift, and it may also fall after the
+shift. Either way the block must be reset after a shift before functional
+use, with core_rst_n low for at least 8 cycles of core_clk with scan_en low
+(section 5). While scan_en is high, and until the reset after the shift has
+ended, the block takes no packet and gives no vertex, whatever cmd_ready
+and vtx_valid show, and its command and vertex inputs are free.
 
 7 Estimates
 ===========

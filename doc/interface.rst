@@ -12,9 +12,11 @@ Bullfinch interface
 ===================
 
 One packet is transferred in every cycle in which cmd_valid and cmd_ready
-are both high at the rising edge of core_clk. cmd_type selects the packet
-and cmd_data carries its fields. Packets are processed in the order in
-which they are accepted, and each packet takes effect exactly once.
+are both high at the rising edge of core_clk. cmd_valid may fall, and
+cmd_type and cmd_data may change, in any cycle without a transfer.
+cmd_type selects the packet and cmd_data carries its fields. Packets are
+processed in the order in which they are accepted, and each packet takes
+effect exactly once.
 
 The packet types are listed below.
 
@@ -32,7 +34,8 @@ cmd_type  Packet             Effect
 
 cmd_ready is driven from a register and does not depend on any input in the
 same cycle. The front end holds a two-entry input buffer, so a packet that
-is accepted while cmd_ready is high is never dropped.
+is accepted while cmd_ready is high is never dropped, except by a reset
+(section 7, case M11).
 
 cmd_ready is high in a cycle only if every condition below holds.
 
@@ -155,8 +158,9 @@ a reset. Release 1.0 ignores bit 24.
 
 One vertex is transferred in every cycle in which vtx_valid and vtx_ready
 are both high. vtx_valid is driven from a register. vtx_ready may be held
-low until vtx_valid is high, and it may change in any cycle. The vertex
-fields are given below.
+low until vtx_valid is high, at the cost of at least one stall cycle per
+vertex (``doc/specification.rst`` section 6), and it may change in any
+cycle. The vertex fields are given below.
 
 =================  =========================
 Bits               Field
@@ -208,8 +212,11 @@ M10    evaluate of a slot or entry never loaded   The vertex is computed from wh
 M11    reset during traffic                       No packet accepted before the internal reset
                                                   gives a vertex, and every vertex not yet
                                                   transferred is discarded. Macro contents are
-                                                  kept, including words that a load accepted in
-                                                  the last cycles before the reset has written.
+                                                  kept. Every load that has left the input
+                                                  buffer is written. The packets still in it
+                                                  when the internal reset arrives, at most two,
+                                                  are dropped, however long a stall has held
+                                                  them.
 M12    patch load after the slot wrap, from       A load to its new set in every rule above. It
        release 1.5                                waits for a window of that set as in M1 and M4,
                                                   and proceeds during a window of the other set

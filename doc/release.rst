@@ -157,7 +157,7 @@ Static IR drop                    1.96 %                 1.99 %
 SLVT share                        15.62 %                31.52 %
 Placed cells                      72,462                 76,341
 Scan chains                       16 x 649               16 x 649
-Vertex rate                       948.1 per us           1,066.7 per us
+Vertex rate                       948.0 per us           1,066.7 per us
 ================================  =====================  =====================
 
 The first layout of the grade (run 16) met 625 ps with 37.37 % of its
@@ -349,7 +349,7 @@ section 13). The flag-path mutants are those of
 Target                     Limit    Release 1.0   Release 1.1   Release 1.2   Release 1.3     Release 1.4
 =========================  =======  ============  ============  ============  ==============  ============
 Power, macros included     none     70.5 mW       70.5 mW       68.3 mW       80.6 mW         69.97 mW
-Vertex rate                none     948.1 per us  948.1 per us  948.1 per us  1,066.7 per us  948.1 per us
+Vertex rate                none     948.0 per us  948.0 per us  948.0 per us  1,066.7 per us  948.0 per us
 Flag-path mutants caught   all      no flag       14 of 14      RTL of 1.1    RTL of 1.1      RTL of 1.1
 =========================  =======  ============  ============  ============  ==============  ============
 

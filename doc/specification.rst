@@ -202,6 +202,8 @@ one u column therefore finish every six cycles.
 
 The latency table counts from the cycle in which the evaluate is accepted
 (cycle 0), for an evaluate accepted in the last cycle before its window.
+An evaluate accepted while no window runs starts its window in the next
+cycle, so its first vertex comes in cycle 22.
 
 ========  ================================================================================================
 Cycle     Stage
@@ -253,9 +255,20 @@ stall signal is
   stall = (stall register is 0) and (vtx_valid is 1)
 
 so the pipeline keeps moving until a vertex occupies the output register,
-even when the vertex cache holds vtx_ready low until it sees vtx_valid. The
-stall signal is buffered to every clock-gate enable in the same cycle. While
-it is high every pipeline stage, the front end, the serializer and the
+even when the vertex cache holds vtx_ready low until it sees vtx_valid.
+Such a cache costs one stall cycle per vertex if it raises vtx_ready in
+the cycle in which vtx_valid rises, although it takes each vertex in its
+first cycle, because the stall register still holds the low ready of the
+cycle before. Each cycle that it waits beyond that adds one stall cycle per
+vertex. Under back-to-back evaluates, one stall cycle per vertex gives 400
+vertices per kcycle and a latency of up to 38 cycles at L = 4 (142.9 per
+kcycle and 26 cycles at L = 1). An answer in the same cycle needs a
+combinational path from vtx_valid to vtx_ready, for which the port budgets
+leave no time, so the throughput and latency of sections 1 and 5 hold for
+a vertex cache that keeps vtx_ready high.
+
+The stall signal is buffered to every clock-gate enable in the same cycle.
+While it is high every pipeline stage, the front end, the serializer and the
 window sequencer hold, and cmd_ready is low in the next cycle.
 
 The output register loads from the serializer or from a one-entry skid
@@ -283,14 +296,15 @@ core_rst_n is sampled low, and is released alike. cmd_ready and vtx_valid
 are low from the first cycle of the internal reset, because the front end
 and vertex_output also take the synchronizer output directly. A packet that
 is accepted after core_rst_n falls and before the internal reset arrives
-never gives a vertex. A register write among them is cleared by the reset,
-but a patch or weight load may already have written its macro word, which
-the reset keeps. The
-minimum reset length is 8 cycles of core_clk: three for the synchronizer
-and the reset registers, one to clear every stage, and four of margin for
-the command handshake in flight. After release cmd_ready rises in the
-fourth cycle at the latest, and a packet accepted then is processed
-normally.
+never gives a vertex, and a register write among them is cleared by the
+reset. Every patch or weight load that has left the two-entry input buffer
+has written its macro words, which the reset keeps. The packets still in
+the buffer when the internal reset arrives, at most two, are dropped,
+however long a stall has held them there. The minimum reset length is 8
+cycles of core_clk: three for the synchronizer and the reset registers,
+one to clear every stage, and four of margin for the command handshake in
+flight. After release cmd_ready rises in the fourth cycle at the latest,
+and a packet accepted then is processed normally.
 
 8 Clocking and scan
 ===================
@@ -379,8 +393,9 @@ by it.
 
 Every cycle of the grade behaves as at 1.422 GHz, so the latency of 23
 cycles and the throughput of four vertices every six cycles hold at both
-clocks. The sustained vertex rate is 948.1 vertices per microsecond at
-1.422 GHz and 1,066.7 at 1.6 GHz.
+clocks. Four vertices every six cycles are 666.7 vertices per kcycle, so
+the sustained vertex rate is 948.0 vertices per microsecond at 1.422 GHz
+and 1,066.7 at 1.6 GHz.
 
 The figures that differ between the grades are listed below. The port
 budgets keep their shares of the period, and the macro power for the drop

@@ -250,7 +250,12 @@ Figure                   Definition                                             
 ``cycles``               cycles simulated in the run                            none
 =======================  =====================================================  ==============
 
-The workload run fails when a figure misses its limit.
+vertices_per_kcycle counts the V - 1 beat intervals over the span from the
+first to the last beat, so the two idle cycles of the last window are left
+out. On the workload (63 back-to-back windows) it counts 251 intervals over
+375 cycles, which gives 669, above the pipeline rate of four vertices every
+six cycles (666.7 per kcycle). The workload run fails when a figure misses
+its limit.
 
 6 Running the bench
 ===================

@@ -46,7 +46,7 @@ targets.
 | Setup slack at core_clk, SS 0.63 V 100 C, 5% OCV, both modes | >= 0 at 703 ps; 625 ps for 1.3 | +22.2 ps at 703 ps | +22.2 ps at 703 ps | +3.7 ps at 703 ps | +27.7 ps at 625 ps | +23.1 ps at 703 ps | +23.1 ps at 703 ps | sign-off `slack` |
 | Hold slack, SS, TT and FF, both modes | >= 0 | +2.9 ps at FF | +2.9 ps at FF | +3.6 ps at FF | +2.8 ps at FF | +3.2 ps at FF | +3.2 ps at FF | sign-off `slack` |
 | Logic power on the workload, TT | <= 31.0 mW for 1.2 | 33.08 mW | 33.08 mW | 30.84 mW | 38.73 mW at 1.6 GHz | 32.53 mW | 32.53 mW | sign-off `goals`, `power` |
-| Sustained workload, throughput and latency from evaluate accept to first vertex | >= 500 vertices per kcycle, <= 24 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | bench `workload` |
+| Sustained workload, throughput and latency from evaluate accept to first vertex | >= 500 vertices per kcycle, <= 24 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | 669, 23 cycles | bench `workload`, counted from the first to the last beat (the pipeline rate is 666.7, `doc/verification.rst` section 5) |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | 86.7%, 85% | sign-off `mutants` |
 | Stall path, vtx_ready pin to stall register, SS | >= 0 | +147.9 ps setup, +57.0 ps hold | +147.8 ps setup, +57.1 ps hold | +148.9 ps setup, +56.1 ps hold | +129.9 ps setup, +36.9 ps hold | +162.0 ps setup, +42.5 ps hold | +162.0 ps setup, +42.5 ps hold | `scripts/check_stall_path.sh` |
