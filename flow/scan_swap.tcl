@@ -21,17 +21,36 @@ if {$scan_enable eq "NULL"} {
 # Swap
 # ----------------------------------------------------------------------------
 
+# Flops that the settings keep out of the chains stay as they are.
+if {![info exists scan_exempt]} {
+  set scan_exempt {}
+}
+
 # The swap keeps the instance name, so that equivalence and sign-off pair
 # each register with the RTL. SDFH has only QN: a flop with a Q output
 # keeps its stored value and gets an inverter from QN to the old Q net.
 set swapped  0
 set inverted 0
+set exempt   [dict create]
+foreach pattern $scan_exempt {
+  dict set exempt $pattern 0
+}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(\w+)$} $master_name -> edge negated drive flavour]} {
     if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
       error "[$inst getName]: $master_name has no scan twin"
     }
+    continue
+  }
+  set kept 0
+  foreach pattern $scan_exempt {
+    if {[string match $pattern [$inst getName]]} {
+      dict incr exempt $pattern
+      set kept 1
+    }
+  }
+  if {$kept} {
     continue
   }
   set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
@@ -75,6 +94,12 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops swapped, $inverted of them with an output inverter"
+dict for {pattern count} $exempt {
+  if {$count == 0} {
+    error "scan swap: no flop matches $pattern, which the settings keep out of the chains"
+  }
+  puts "scan swap: $count flops of $pattern kept out of the chains"
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

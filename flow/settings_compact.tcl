@@ -63,3 +63,11 @@ set spare_gates {
 set spare_flops {
   DFFHQNx1_ASAP7_75t_L 1
 }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The reset synchronizer and the macro hold stay plain flops out of the
+# chains, so that no shift can release the hold or show a released reset.
+set scan_exempt       {u_reset_sync.* u_macro_hold.*}

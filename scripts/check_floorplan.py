@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -401,8 +402,10 @@ def check_chains(design, settings, macros, report):
         return trace_forward(design, macros, net_of, net)
 
     # Synchronizer first stages sample core_rst_n
+    sequential = {name for name, component in design["components"].items()
+                  if re.match(r"(SDF|DFF|DHL|DLL)", component["master"])}
     first_stages = {inst for inst, pin in forward(net_of.get(("PIN", "core_rst_n")))
-                    if inst in flops and pin == "D"}
+                    if inst in sequential and pin == "D"}
     if not first_stages:
         raise CheckError("no flop samples core_rst_n")
 
@@ -456,13 +459,21 @@ def check_chains(design, settings, macros, report):
            sorted(flops - enable)[:5])
 
     # Full scan: a flop without scan is only allowed as a spare cell, whose
-    # name starts with the spare prefix of the settings.
+    # name starts with the spare prefix of the settings, or where the
+    # settings keep it out of the chains by name. Each such pattern must
+    # match a flop.
     plain = sorted(name for name, component in design["components"].items()
                    if re.match(r"(DFF|DHL|DLL)", component["master"]))
     prefix = settings.get("spare_prefix")
-    strays = [name for name in plain if not (prefix and name.startswith(prefix + "_"))]
-    report("flops outside the chains", f"{len(plain)}, {len(plain) - len(strays)} of them spare cells",
-           not strays, strays)
+    exempt = settings.get("scan_exempt", "").split()
+    spares = [name for name in plain if prefix and name.startswith(prefix + "_")]
+    kept = [name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt)]
+    strays = [name for name in plain if name not in spares and name not in kept]
+    unmatched = [pattern for pattern in exempt
+                 if not any(fnmatch.fnmatchcase(name, pattern) for name in plain)]
+    report("flops outside the chains", f"{len(plain)}, {len(spares)} of them spare cells and "
+           f"{len(kept)} kept out by the settings", not strays and not unmatched,
+           strays + [f"no plain flop matches {pattern}" for pattern in unmatched])
 
 
 def check_spares(design, settings, macros, report):
