@@ -12,7 +12,7 @@ Bullfinch own checks
 =========
 
 The sign-off command checks timing, electrical rules, the physical layout
-and the testbench. Seven scripts of the project measure the targets that it
+and the testbench. Eight scripts of the project measure the targets that it
 does not. Each reads the layout in ``build/bullfinch`` and the hand-off
 views in ``build/handoff`` by default, and takes other files as
 arguments, so that it can be pointed at a bad input. Each prints its
@@ -32,6 +32,7 @@ Script                           Measures                                Limit
 ``scripts/check_clock_slew.sh``  slew at every clock-tree pin            60 ps, both modes, SS, TT and FF
 ``scripts/check_stall_path.sh``  slack of both stall-path segments       no negative slack, setup and hold, SS and FF
 ``scripts/check_floorplan.py``   outline, macros, pins, chains, layers   the floorplan and scan targets, 13 items
+``scripts/check_macro_hold.py``  SRAM words across a shift and reset     no macro write after the shift begins, every word kept
 ===============================  ======================================  ==========================================
 
 ``make signoff`` runs every ``scripts/check_*`` after the sign-off command.
@@ -184,6 +185,75 @@ The script holds the layout to the floorplan and scan targets of
 scan swap for the outline and the starting utilization, the placed DEF for
 the macros, the pins and the scan chains, and the routed DEF for the
 layers of the signal wires. CI runs it after the flow as well.
+
+2.8 Macro hold
+--------------
+
+The script checks that a scan shift and the reset after it leave every
+SRAM word as it was (``doc/integration.rst`` section 6). It traces the
+chains as the scan shift check does and builds ``6_final.v`` in Verilator
+with the same cell models and macro models of its own, which report every
+write after the first shift edge.
+
+After a reset of 12 cycles every word is preloaded with a value hashed from
+the instance name and the address. Eight packets then load a patch up to
+beat 4 into slot 1 of set 0, which writes 0x1111222233334444 to word 5 of
+store row 0, and entry 9 of every table pair, with B = 0x0aaa0bbb0ccc. The
+expected contents follow the packet formats of ``doc/interface.rst``
+sections 3 and 4, and every word is compared with them before the shift.
+
+The shift lasts as many cycles as the longest chain, and every flop that
+is not listed below gets a random bit from a fixed seed. The pattern
+follows the traced order and the inverters of every hop, and leaves the
+registers below at the values given.
+
+=====================================  ==============================================
+Register                               Value after the shift
+=====================================  ==============================================
+``access[S]``, ``write[S]``            1, both sets of every ``bank_channel``
+``g_set[S].address``                   word 5
+``stored_data``                        0xdeadbeefdeadbeef in row 0, elsewhere the
+                                       complement of set 0's word 5
+``write_pending``, ``read_pending``    1 and 0 in every ``weight_table``
+``address`` of a ``weight_table``      entry 9
+``write_b``, ``write_bd``              0x0123456789ab in lane 0's ``write_b``,
+                                       elsewhere the complement of entry 9
+``u_vertex_output.ready_sample``       1, so that the pipeline advances
+``rst_front``, ``rst_store``,          0, released
+``rst_row``, ``rst_lane``,
+``rst_output``
+``u_reset_sync`` flops                 1, released
+=====================================  ==============================================
+
+Before the shift the testbench reads the access, pending and reset
+registers at their reset values, which confirms that each flop stores its
+register's value, and before scan_en falls it reads every targeted flop. A
+``bank_channel`` or ``weight_table`` register in no chain stops the check,
+because the shift cannot set it. The other registers may lie outside the
+chains and are then printed as such.
+
+Two scenarios run on the same build, each from the preload, with vtx_ready
+high. In scenario a core_rst_n falls 4 cycles before the shift, scan_en
+falls while core_rst_n is still low, and core_rst_n rises 12 cycles later.
+In scenario b core_rst_n is high through the shift and falls 2 cycles after
+scan_en, for 12 cycles. Each ends with 20 idle cycles. A scenario passes
+when no macro writes after the first shift edge and every word holds its
+expected value at the end.
+
+On the netlist of release 1.5 (``build/compact_eco1``, run 21) the check
+failed in both scenarios in 216 s, with the figures below. Every macro
+wrote the word that the pattern named at the first edge after scan_en
+fell. Store row 0, set 0, word 5 then held 0xdeadbeefdeadbeef instead of
+0x1111222233334444, and lane 0's B entry 9 held 0x00000123456789ab
+instead of 0x00000aaa0bbb0ccc. With the models' writes after the first
+shift edge removed, the same netlist passed both scenarios.
+
+========  ==========================  =============  ======
+Scenario  Writes after the shift      Words changed  Result
+========  ==========================  =============  ======
+a         18, one in every macro      18             fail
+b         18, one in every macro      18             fail
+========  ==========================  =============  ======
 
 3 Results on the current layout
 ===============================
