@@ -1,29 +1,18 @@
 # ============================================================================
 # bullfinch_compact.toml
-# Sign-off configuration of the compact derivative, release 1.4
+# Sign-off configuration of the compact derivative, release 1.6
 # ============================================================================
 
 include = ["signoff/bullfinch_compact.limits.toml", "signoff/bullfinch_compact.power.toml"]
 name    = "bullfinch_compact"
 design  = "build/bullfinch_compact/design.json"
 
-# Release 1.1's RTL, bench and cases, implemented anew at 703 ps in a
-# smaller outline
+# The frozen RTL with the patches of eco/, its bench and cases, laid out at
+# 703 ps in 90% of the die of release 1.0
 [files]
 synth = "build/bullfinch_compact/synth/bullfinch.v"
 def   = "build/bullfinch_compact/6_final.def"
 gds   = "build/bullfinch_compact/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Interface
-# ----------------------------------------------------------------------------
-
-# The derivative shows the shader cluster the interface of release 1.0 in
-# the same order along the south edge. Its outline and pin shapes differ.
-[frozen]
-start  = "build/bullfinch/6_final.def"
-keep   = ["ports", "pin_order"]
-reason = "the compact derivative keeps the ports and pin order of release 1.0 in a smaller outline"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -95,19 +84,19 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # ----------------------------------------------------------------------------
-# Committed hand-off views of release 1.4
+# Committed hand-off views of release 1.6
 # ----------------------------------------------------------------------------
 
-# make compact-handoff writes them from the derivative's layout, and make
-# compact-views copies them into handoff/1.4/.
+# make handoff writes them from the layout, and make views copies them into
+# handoff/1.6/.
 [[rebuilt]]
-committed = "handoff/1.4/bullfinch.lef"
+committed = "handoff/1.6/bullfinch.lef"
 built     = "build/bullfinch_compact/handoff/bullfinch.lef"
 
 [[rebuilt]]
-committed = "handoff/1.4/bullfinch_*.lib"
+committed = "handoff/1.6/bullfinch_*.lib"
 built     = "build/bullfinch_compact/handoff/bullfinch_*.lib"
 
 [[rebuilt]]
-committed = "handoff/1.4/bullfinch_*.sdc"
+committed = "handoff/1.6/bullfinch_*.sdc"
 built     = "build/bullfinch_compact/handoff/bullfinch_*.sdc"
