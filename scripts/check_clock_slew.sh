@@ -7,8 +7,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-CHECK_DEF=build/bullfinch/6_final.def
-CHECK_SPEF=build/bullfinch/6_final.spef
+CHECK_DEF=build/bullfinch_compact/6_final.def
+CHECK_SPEF=build/bullfinch_compact/6_final.spef
 FUNC_SDC=constraints/func.sdc
 SHIFT_SDC=constraints/shift.sdc
 CHECK_CORNERS="SS TT FF"

@@ -11,7 +11,7 @@ import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.path.join(ROOT, "build", "bullfinch")
+BUILD = os.path.join(ROOT, "build", "bullfinch_compact")
 
 UTIL_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.01
@@ -537,8 +537,8 @@ def main():
     parser.add_argument("--outline-of",
                         help="DEF of another layout whose die, core and pins this one must keep; "
                              "the starting utilization is then reported only")
-    parser.add_argument("--grade-settings",
-                        help="a speed grade's settings file, read over the block's")
+    parser.add_argument("--grade-settings", default=os.path.join(ROOT, "flow", "settings_compact.tcl"),
+                        help="a grade's or derivative's settings file, read over the block's")
     arguments = parser.parse_args()
 
     results = []

@@ -579,7 +579,7 @@ def list_lines(lines):
 def main():
     parser = argparse.ArgumentParser(description="SRAM contents across a scan shift and the "
                                                  "reset after it.")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "bullfinch", "6_final.v"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "bullfinch_compact", "6_final.v"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "macro_hold"))
     arguments = parser.parse_args()
     start = time.time()

@@ -83,7 +83,7 @@ def read_lef_pins(path, macro):
 
 def main():
     parser = argparse.ArgumentParser(description="LEF pin order against the pin file.")
-    parser.add_argument("--lef", default=os.path.join(ROOT, "build", "handoff", "bullfinch.lef"))
+    parser.add_argument("--lef", default=os.path.join(ROOT, "build", "bullfinch_compact", "handoff", "bullfinch.lef"))
     parser.add_argument("--pins", default=os.path.join(ROOT, "doc", "bullfinch.pins"))
     parser.add_argument("--macro", default="bullfinch")
     arguments = parser.parse_args()

@@ -293,7 +293,7 @@ def measure(pattern, outputs, chain, longest):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of the netlist.")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "bullfinch", "6_final.v"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "bullfinch_compact", "6_final.v"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "scan_shift"))
     arguments = parser.parse_args()
     start = time.time()

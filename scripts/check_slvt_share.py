@@ -57,7 +57,7 @@ def read_components(path):
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the placed standard cells.")
     parser.add_argument("--def", dest="def_file",
-                        default=os.path.join(ROOT, "build", "bullfinch", "6_final.def"))
+                        default=os.path.join(ROOT, "build", "bullfinch_compact", "6_final.def"))
     arguments = parser.parse_args()
 
     try:

@@ -7,8 +7,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-CHECK_DEF=build/bullfinch/6_final.def
-CHECK_SPEF=build/bullfinch/6_final.spef
+CHECK_DEF=build/bullfinch_compact/6_final.def
+CHECK_SPEF=build/bullfinch_compact/6_final.spef
 CHECK_SDC=constraints/func.sdc
 CHECK_MODE=func
 CHECK_CORNERS="SS FF"
