@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-NETLIST=build/bullfinch/6_final.v
+NETLIST=build/bullfinch_compact/6_final.v
 WORK=build/checks/reset
 RESET_CYCLES=8
 AFTER_CYCLES=32
