@@ -13,8 +13,9 @@ Bullfinch own checks
 
 The sign-off command checks timing, electrical rules, the physical layout
 and the testbench. Eight scripts of the project measure the targets that it
-does not. Each reads the layout in ``build/bullfinch`` and the hand-off
-views in ``build/handoff`` by default, and takes other files as
+does not. Each reads the layout of release 1.6 in ``build/bullfinch_compact``
+and its hand-off views in ``build/bullfinch_compact/handoff`` by default,
+and takes other files as
 arguments, so that it can be pointed at a bad input. Each prints its
 figures, ends with a line that counts the passed and failed items, and
 exits with a non-zero status on a miss. A missing tool, file or report
@@ -40,53 +41,16 @@ The reset check names the simulator and therefore stands in ``tools/``,
 where the sign-off target does not look for it. It is run as
 ``bash tools/check_reset.sh``.
 
-For release 1.1, ``make signoff`` then runs every script again on the ECO
-layout in ``build/eco1`` and its views in ``build/eco1/handoff``, with the
-arguments that ``ECO_CHECKS`` in the Makefile gives each. The target fails
-before it starts if a ``scripts/check_*`` has no line there. The reset
-check runs on the ECO netlist, the four-state testbench on the patched copy
-of the sources, and ``scripts/flag_mutants.sh`` of the patch on its RTL.
-The floorplan check reads the floorplan of release 1.0, whose outline and
-starting utilization the ECO keeps, and the ECO's final DEF for the rest.
-
-For release 1.2 the same scripts run a third time, on the layout in
-``build/eco2`` and its views, with the arguments of ``ECO2_CHECKS``, and
-the reset check on its netlist. Release 1.2 has the RTL, bench and patch
-of release 1.1, so the four-state testbench and the flag mutants are not
-run again for it.
-
-For the 1.6 GHz grade of release 1.3 they run a fourth time, on the
-layout in ``build/bullfinch_1600`` and its views, with the arguments of
-``GRADE_CHECKS``: the timing scripts read the grade's constraints at
-625 ps, and the floorplan check reads the grade's settings over the
-block's and holds the die, the core and every pin to the final DEF of
-release 1.0 (``--outline-of``), reporting the grade's own starting
-utilization instead of holding it to 62 %. The four-state testbench runs
-on the grade's copy of the sources, and the reset check on its netlist.
-
-For the compact derivative of release 1.4 they run a fifth time, on the
-layout in ``build/bullfinch_compact`` and its views, with the arguments of
-``COMPACT_CHECKS``. The timing scripts read the constraints of release
-1.0, and the floorplan check reads the derivative's settings over the
-block's: it holds the die to the ceiling of ``die_area_max``, the starting
-utilization to the derivative's own figure, and the macros, pins, chains
-and layers to the targets of ``doc/floorplan.rst`` section 9. The
-four-state testbench runs on the derivative's copy of the sources, and the
-reset check on its netlist.
-
-For the metal-only fix of release 1.5 they run a sixth time, on the
-layout in ``build/compact_eco1`` and its views, with the arguments of
-``FIX_CHECKS``. The floorplan check reads the derivative's floorplan and
-placed DEFs, which the fix leaves as they are, and the fix's final DEF for
-the layers and the spare cells. The four-state testbench runs on the
-fix's copy of the sources, the reset check on its netlist, and
-``scripts/wrap_mutants.sh`` of the patch on its RTL. Then
-``make fix-masks`` runs ``scripts/mask_changes.py``, which merges every
-drawing layer of release 1.4's and release 1.5's GDS, prints the shapes
-that each layer gained and lost, and fails where a layer that the fix
-holds (M1, M5 to M7, V4 to V6) differs. It stands in for the M1 item of
-sign-off's ``frozen`` check, which counts the landing pads of new V1 vias
-(``signoff/pending``).
+The target passes each script the arguments that ``CHECKS`` in the
+Makefile gives it, and fails before it starts if a ``scripts/check_*`` has
+no line there. The floorplan check reads the settings of the compact
+derivative over the block's. The four-state testbench runs on the patched
+copy of the sources, the reset check on the final netlist, and
+``scripts/flag_mutants.sh`` and ``scripts/wrap_mutants.sh`` of the patches
+on the patched RTL. Commit ``fb8961b`` ran the same scripts on each of
+releases 1.0 to 1.5, and on release 1.5 also the mask comparison of
+``scripts/mask_changes.py``, which stands in for the M1 item of sign-off's
+``frozen`` check (``signoff/pending``).
 
 The floorplan check's ``spare cells`` item, added for release 1.5, runs
 wherever the settings give ``spare_prefix``. A spare gate is either
@@ -97,9 +61,11 @@ as function. A gate partly on its tie fails the item.
 Two items were added to the floorplan check for the derivative. The die
 area is judged where the settings give ``die_area_max``, and every flop
 that is not a scan flop must be a spare cell, named with the settings'
-``spare_prefix``. The scan shift and reset checks model the spare flop
-(DFFHQNx1) as they model the scan flop, and still refuse any other flop
-without scan.
+``spare_prefix``, or match a pattern of the settings' ``scan_exempt``,
+which must match a flop. Release 1.6 keeps the two flops of the reset
+synchronizer and the two of the macro hold out of the chains that way. The
+scan shift and reset checks model the plain flop (DFFHQNx1) as they model
+the scan flop, and still refuse any other flop without scan.
 
 2 Methods
 =========
@@ -258,11 +224,32 @@ b         18, one in every macro      18             fail
 3 Results on the current layout
 ===============================
 
-The figures below were taken on run 10, the layout that ``make`` built
-from commit ``540d102`` (``runs/place_route_5.rst``), with its hand-off
-views of commit ``fbb9482``. Run 10 is the layout of the whole sign-off
-run ``runs/signoff_3.rst``. Run times are wall-clock times on the shared
-machine.
+The figures below were taken on run 22, the layout of release 1.6
+(``runs/macro_hold.rst``), with its hand-off views. Run times are
+wall-clock times on the shared machine.
+
+==============  ======================================================  ======  ======
+Check           Figure                                                  Result  Time
+==============  ======================================================  ======  ======
+Scan shift      14 chains of 649 and 2 of 648 flops, each shifting its  pass    127 s
+                length, 10,382 of 10,382 scan flops in chains
+Reset           cmd_ready and vtx_valid known in 32 of 32 cycles        pass    1 s
+Pin order       369 of 369 pins on the south edge and in order,         pass    1 s
+                x = 43.836 to 202.812 um
+SLVT share      19.02 % of 74,987 cells                                 pass    1 s
+Clock slew      worst 49.1 ps at SS, 36.6 ps at TT, 32.5 ps at FF       pass    99 s
+Stall path      worst 15.2 ps, hold at FF from vtx_ready                pass    86 s
+Floorplan       15 of 15 items, starting utilization 69.36 %, 88 spare  pass    5 s
+                flops and 4 flops of the settings outside the chains
+Macro hold      0 words changed and 0 writes after the shift, in both   pass    208 s
+                scenarios, 870 flops set to their targets
+==============  ======================================================  ======  ======
+
+The figures of the layouts of releases 1.0 to 1.5 follow. Those of run
+10, the layout of release 1.0, were taken from the layout that ``make``
+built from commit ``540d102`` (``runs/place_route_5.rst``), with its
+hand-off views of commit ``fbb9482``. Run 10 is the layout of the whole
+sign-off run ``runs/signoff_3.rst``.
 
 ==============  ======================================================  ======  ======
 Check           Figure                                                  Result  Time
@@ -417,6 +404,11 @@ Floorplan, derivative  run 18 read with the block's settings, which name    flop
 Floorplan, fix         run 21 with ``spare_86_6/A`` put back on its tie     spare cells fails (``spare_86_6`` partly on
                        net                                                  its tie), exit 1
 Mask changes           runs 20 and 21 with M1 and M2 named as held          M2 differs, exit 1
+Floorplan, 1.6         run 22 with ``scan_exempt`` naming ``u_nothing.*``   flops outside the chains fails (the hold's
+                       in place of ``u_macro_hold.*``                       two flops, and a pattern matching nothing),
+                                                                            exit 1
+Macro hold             run 21's netlist, release 1.5, without the hold      both scenarios fail, 18 words changed in
+                                                                            18 macros each, exit 1
 =====================  ===================================================  =============================================
 
 5 Limits of the checks

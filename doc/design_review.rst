@@ -359,3 +359,57 @@ The review found no fault in the single copy of the set register, the
 clock-gate enable at the wrap, the wrap meeting a window, a waiting
 evaluate, a LOAD_TARGET write or a reset, hold on the spare hops, the
 scan chains after the fix, or the mutants.
+
+8 Review of release 1.6
+=======================
+
+The macro hold of release 1.6 (``eco/macro_hold.patch`` and the scan
+exemption of ``flow/settings_compact.tcl``) was reviewed by a reader who
+had only the requirements, the plan, the fault report's case and the
+patched sources. The reader searched an abstract model of the
+synchronizer, the hold, the unit reset registers, a front-end valid bit
+and an access register exhaustively (656 reachable states), shifted
+random patterns through the chains of run 22's netlist over many seeds,
+and ran the same on release 1.5's netlist, which lost 5 to 18 words a
+run. No macro access after a shift was found before a full reset had
+cleared the access state. These runs were made outside the repository.
+The findings and what was done with them are listed below.
+
+=====  ========  ==========================================  ====================================================  ==========================================
+ID     Severity  Failing case                                Fix                                                   Covered by
+=====  ========  ==========================================  ====================================================  ==========================================
+H-1    low       core_rst_n is low through the shift but is  The macros stay disabled until the next reset, with   ``doc/integration.rst`` section 6; the
+                 last sampled high before the last shift     no sign at the ports: a weight load writes no table   bench's scan trials, which reset after the
+                 edges, so no internal reset follows the     and evaluates read undefined data, and nothing is     last shift edge and then read the macros
+                 shift.                                      corrupted. ``doc/integration.rst`` section 6 now      (``doc/verification.rst`` section 11.2)
+                                                             asks for the reset after the last shift edge,
+                                                             counted from it, and says that the macros stay
+                                                             disabled until then.
+H-2    medium    No bench run drives scan_en, so ``assign    The seed-1 reset run ends with seven scan trials      ``+test=reset +seed=1 +scan=scan``;
+                 hold = scan_en;`` (the behaviour of         that offer loads of other data while scan_en is high  ``scripts/check_macro_hold.py`` on the
+                 release 1.5) passes all twelve runs.        and as it falls, reset, and read the words again.     final netlist
+                                                             The mutant and the RTL of release 1.5 fail five of
+                                                             them.
+H-3    low       The hold's two flops and the                None in the design, since a scanned hold could be     ``doc/integration.rst`` section 6;
+                 synchronizer's two are outside the chains,  released by a shift. A production test that loads     ``doc/release.rst`` section 10
+                 and a defect that disables the hold (a      words, shifts, resets and reads them back finds such
+                 flop or a chip-enable gate input stuck at   a defect, as the own check does in simulation.
+                 its releasing value) escapes the scan
+                 test.
+H-4    low       The documents still said that every flop    The documents give the hold, the four plain flops     ``doc/specification.rst`` sections 8 and
+                 is a scan flop, that the chip enables are   and their reason.                                     16, ``doc/integration.rst`` sections 6 and
+                 held only while scan_en is high and that a                                                        13
+                 shift overwrites the synchronizer, and
+                 full scan needs a written reason for four
+                 plain flops.
+=====  ========  ==========================================  ====================================================  ==========================================
+
+The review found no fault at power-up, in the fault report's case, with
+core_rst_n high through the shift and the reset 0 to 20 cycles after it,
+with core_rst_n rising at, just before or just after the fall of
+scan_en, with a shift of one edge, in scan loops of one or two capture
+edges, in a reset in mid-traffic with scan_en low (row M11), in the
+first access after the reset, in the figures, in the crossing of
+core_rst_n, which still has one synchronizer, or in the timing of the
+hold, whose paths to the chip enables keep about 280 ps of setup.
+

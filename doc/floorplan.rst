@@ -484,7 +484,10 @@ channels), 1,056 cells and 111.6 um2. The gates and tie cells are held
 from repair (dont_touch), and the flops are left free, so the tree builder
 takes them as sinks. Every spare cell is LVT and its name starts with
 ``spare_``. The records count them apart from the function's cells, and
-the floorplan check allows no flop outside the chains but them. The spare
+the floorplan check allows no flop outside the chains but them and, in
+release 1.6, the four flops of the reset synchronizer and the macro hold.
+Run 22 of release 1.6 holds the same 88 groups at places of its own. The
+spare
 flops are not scan flops, so a fix that uses one adds a flop outside the
 chains.
 

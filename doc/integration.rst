@@ -209,13 +209,13 @@ synchronizer absorbs any arrival time.
 6 Scan
 ======
 
-The 10,368 registers are scan flops in 16 chains of 648, from scan_in[k]
-to scan_out[k], that shift while scan_en is high. Every hop inverts,
-because the scan flop has only an inverted output, so a chain passes its
-input unchanged. ``scripts/check_scan_shift.py`` simulated the final
-netlist of run 10 through all 16 chains and found 648 flops in each, with
-that polarity (``doc/checks.rst``). Shift runs at 5.0 ns (200 MHz), and
-capture uses the functional clock and constraints. Shift timing passed
+In release 1.0 the 10,368 registers are scan flops in 16 chains of 648,
+from scan_in[k] to scan_out[k], that shift while scan_en is high. Every
+hop inverts, because the scan flop has only an inverted output, so a chain
+passes its input unchanged. ``scripts/check_scan_shift.py`` simulated the
+final netlist of run 10 through all 16 chains and found 648 flops in each,
+with that polarity (``doc/checks.rst``). Shift runs at 5.0 ns (200 MHz),
+and capture uses the functional clock and constraints. Shift timing passed
 signoff_3 at every corner. Its least hold slack is +2.9 ps at FF, at the
 address input of a table macro, and +3.5 ps on a scan hop.
 
@@ -229,20 +229,31 @@ its paths meet this with +24.9 ps of setup slack at SS and +22.0 ps of
 hold slack at FF, both at the chip enable of a table macro
 (``scripts/report_scan_enable.tcl``, extraction of signoff_3).
 
-The SRAM macros are not in the chains. scan_en opens their clock gates, but
-their wrappers hold every chip enable low while scan_en is high, so shift
-neither reads nor writes them and their contents survive. The kit's macro
-model drives unknown read data after an edge with the enable low, so the
-registers behind the macros capture unknown values in the first capture
-cycle after shift. Shift also overwrites the reset synchronizer, so the
-block must be reset before functional use.
+The SRAM macros are not in the chains. scan_en opens their clock gates,
+but every chip enable is held low from the first shift edge until the
+internal reset that follows the shift has been released
+(``doc/specification.rst`` section 8), so neither the shift nor the
+registers that it leaves in any state can read or write a macro, and
+their contents survive the shift, the capture cycles and the reset. The
+kit's macro model drives unknown read data after an edge with the enable
+low, so the registers behind the macros capture unknown values in every
+capture cycle. The two flops of the reset synchronizer and the two of the
+macro hold are plain flops outside the chains, so scan can neither set
+nor observe them. A production test that loads words, shifts, resets and
+reads them back covers the hold, as ``scripts/check_macro_hold.py`` does
+in simulation. Releases 1.0 to 1.5 hold the chip enables only while
+scan_en is high, and a shift can leave a write that their macros then
+perform (``doc/release.rst``).
 
 core_rst_n may stay low through the shift, and it may also fall after the
-shift. Either way the block must be reset after a shift before functional
-use, with core_rst_n low for at least 8 cycles of core_clk with scan_en low
-(section 5). While scan_en is high, and until the reset after the shift has
-ended, the block takes no packet and gives no vertex, whatever cmd_ready
-and vtx_valid show, and its command and vertex inputs are free.
+shift. Either way the block must be reset after the last shift edge before
+functional use, with core_rst_n low for at least 8 cycles of core_clk
+counted after that edge, with scan_en low (section 5). Until that reset,
+the macros stay disabled. In functional use scan_en must stay low, since a
+single edge that samples it high disables the macros until the next reset.
+While scan_en is high, and until the reset after the shift has ended, the
+block takes no packet and gives no vertex, whatever cmd_ready and
+vtx_valid show, and its command and vertex inputs are free.
 
 7 Estimates
 ===========
@@ -513,3 +524,65 @@ delay of section 11 hold unchanged, since the fix moved no cell and
 rerouted no clock or supply net. Sign-off on run 21 gives the setup and
 hold slack of run 20 (+23.1 ps at SS, +3.2 ps at FF), 69.97 mW on the
 workload and 2.03 % of drop on VDD.
+
+13 Release 1.6
+==============
+
+Release 1.6 is the compact derivative laid out anew with the function of
+release 1.5 and the macro hold of section 6 (``doc/release.rst`` section
+1). Its outline, pins, pin order, supply straps and M8 plan are those of
+section 11, and its LEF has all 371 pin blocks of release 1.5 with the
+same shapes. Its views are built by ``make handoff`` into
+``build/bullfinch_compact/handoff``, and the LEF, Liberty and resolved
+SDC are committed in ``handoff/1.6/``.
+
+A top that takes release 1.6 in place of release 1.5 changes the
+following.
+
+* The GDS, netlist, Liberty and LEF are those of ``handoff/1.6/`` and
+  ``make handoff``. The layout is new, so the views of releases 1.4 and
+  1.5 do not serve it.
+* The macros keep their contents through a shift and the reset after it,
+  and the reset of section 6 after the last shift edge makes them usable
+  again. The reload that releases 1.0 to 1.5 need after a shift can go.
+* The scan chains hold 10,382 flops, 649 in chains 0 to 13 and 648 in
+  chains 14 and 15, in a new order, so test patterns are generated anew.
+  The reset synchronizer and the macro hold are four plain flops outside
+  the chains, and the 88 spare flops stay outside them as in release 1.4.
+* The spare gate groups are 88, with the names and kinds of release 1.4
+  at new places, all unused.
+
+The budgets are those of section 3. The least slack of the sign-off on
+run 22 is listed below (setup at SS, hold at FF).
+
+=============================  ===  =========  ===========  ===============
+Ports                          Dir  Top share  Block share  Slack (ps)
+=============================  ===  =========  ===========  ===============
+cmd_valid, cmd_type, cmd_data  in   281 ps     422 ps       +56.9, +3.7
+cmd_ready                      out  281 ps     422 ps       +182.5, +85.3
+vtx_ready                      in   352 ps     351 ps       +42.1, +13.9
+vtx_valid, vtx_tag, vtx_data   out  316 ps     387 ps       +110.6, +60.5
+scan_in, mode func             in   281 ps     422 ps       +175.3, +1.4
+scan_out, mode func            out  281 ps     422 ps       +139.1, +73.6
+=============================  ===  =========  ===========  ===============
+
+The insertion delay of core_clk on run 22 is listed below in ps, from the
+pin to the clock pins of the 10,474 registers (the 88 spare flops and the
+four plain flops among them) and the 18 macros, each midway between its
+early and late arrival (``scripts/report_clock_latency.tcl`` on the
+hand-off SPEF, one session a corner). The macro figures are estimates.
+
+=================  ==============  =====  =====  ===========  =====  =====
+Corner             Registers mean  Min    Max    Macros mean  Min    Max
+=================  ==============  =====  =====  ===========  =====  =====
+SS, 0.63 V, 100 C  250.2           238.8  263.8  248.6        242.2  255.0
+TT, 0.70 V, 25 C   185.3           177.9  197.6  184.2        178.6  190.6
+FF, 0.77 V, 0 C    148.2           141.6  159.9  147.1        142.0  153.8
+=================  ==============  =====  =====  ===========  =====  =====
+
+On the workload at TT release 1.6 draws 70.69 mW, of which 37.43 mW are
+the macros at the estimates of section 4 and 33.26 mW the logic. The
+block's static drop is 1.92 % (13.4 mV) on VDD, which leaves 1.08 % to
+the top. Hold at FF is +1.4 ps at worst, from scan_in[7] in mode
+``func``, and +3.7 ps at the command inputs, so a top that meets the
+budgets of section 3 with its own hold margin keeps the block's.

@@ -12,9 +12,15 @@ The releases of Bullfinch are listed below. Release 1.1 is a functional
 ECO on the routed layout of release 1.0, release 1.2 a power recovery on
 the routed layout of release 1.1, release 1.3 a 1.6 GHz speed grade
 laid out anew from the RTL of release 1.1, release 1.4 a compact
-derivative laid out anew from the same RTL in 90 % of the die, and release
-1.5 a metal-only functional fix of release 1.4. The repository builds all
-six.
+derivative laid out anew from the same RTL in 90 % of the die, release
+1.5 a metal-only functional fix of release 1.4, and release 1.6 the
+compact derivative laid out anew with the function of release 1.5 and the
+macro hold (section 1). The repository builds release 1.6. Releases 1.0 to
+1.5 are built by commit ``fb8961b``, whose make targets, CI steps and
+``make signoff`` cover all six; their scripts, settings, sign-off
+configurations and committed views stay in the tree, and the targets and
+build folders that sections 2 to 7 name are those of that commit.
+Releases 1.0 to 1.5 keep the fault of section 1.1.
 
 =======  ===========  ===================================  ==========================  ================
 Release  Commit       Layout                               Sign-off configuration      Committed views
@@ -25,9 +31,67 @@ Release  Commit       Layout                               Sign-off configuratio
 1.3      ``1a259db``  run 17, ``build/bullfinch_1600``     ``bullfinch_1600``          ``handoff/1.3/``
 1.4      ``695a0f4``  run 20, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.4/``
 1.5      ``1c9fa0d``  run 21, ``build/compact_eco1``       ``bullfinch_compact-eco1``  ``handoff/1.5/``
+1.6      ``XXXXXXX``  run 22, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.6/``
 =======  ===========  ===================================  ==========================  ================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 is the compact derivative, ``bullfinch_compact``, with the
+function of release 1.5 and the macro hold of ``doc/specification.rst``
+sections 8 and 16: the SRAM chip enables stay low from the first shift
+edge until the internal reset after the shift has been released. It is
+laid out anew from the frozen RTL with ``eco/orientation_flag.patch``,
+``eco/load_set_wrap.patch`` and ``eco/macro_hold.patch`` applied in that
+order to a copy of the sources, by the flow and settings of release 1.4,
+whose settings now keep the reset synchronizer and the macro hold out of
+the chains (``runs/macro_hold.rst``). Its cell name, ports, pin order,
+outline and the shapes of all 371 LEF pins are those of releases 1.4 and
+1.5, and in functional operation it behaves as release 1.5, cycle for
+cycle. It is synthesized and laid out in ``build/bullfinch_compact``, its
+netlist is proved equal to the patched RTL (``make equivalence``), and its
+views are in ``handoff/1.6/``.
+
+The main figures of release 1.6 are given below beside those of release
+1.5, from the sign-off run on run 22 and the own checks.
+
+================================  =====================  ==========================
+Figure                            Release 1.5            Release 1.6
+================================  =====================  ==========================
+Setup slack, SS, both modes       +23.1 ps               +26.5 ps
+Hold slack, FF, both modes        +3.2 ps                +1.4 ps, scan_in[7] to its first flop
+Macro hold to chip enables, SS    none                   +276.6 ps setup
+Power, workload                   69.97 mW               70.69 mW
+Static IR drop                    2.03 %                 1.92 %
+SLVT share                        14.90 %                19.02 %
+Clock-pin slew, SS                53.9 ps                49.1 ps
+Placed cells                      74,940, 4 spares used  74,987, 1,056 of them spare
+Scan chains                       16 x 649               14 x 649 and 2 x 648
+Flops outside the chains          88 spare               88 spare and 4 of the hold
+Macro words changed by a shift    18 in 18 macros        0
+================================  =====================  ==========================
+
+The final DEF of run 22 has the sha256 ``669b8167...``. The last row is
+``scripts/check_macro_hold.py`` with both of its reset orders.
+
+1.1 The fault of releases 1.0 to 1.5
+------------------------------------
+
+Releases 1.0 to 1.5 hold the macros' chip enables low only while scan_en
+is high. Every register that decides whether a macro is written at the
+next edge is a scan flop: the access, write, address and data registers
+of the bank channels and weight tables, the stall register, the reset
+synchronizer and the unit reset registers. After a shift they hold
+pattern bits, and at the first edges with scan_en low the macro performs
+the write that the pattern names, even with core_rst_n held low, since
+the internal reset is itself three scan flops deep and its term opens the
+macro clock gates. On release 1.5's final netlist
+``scripts/check_macro_hold.py`` changed one word in each of the 18 macros,
+with core_rst_n low through the shift and with the reset after it. These
+releases are not rebuilt. A top that keeps one of them must reload every
+patch and weight table after a scan shift before it evaluates.
+
+2 Release 1.5
 =============
 
 Release 1.5, ``bullfinch_compact-eco1``, is release 1.4 with one
@@ -69,14 +133,14 @@ from the DEF: it counts the landing pad of each new V1 via as an M1
 change, although every pad lies inside the M1 pin that it lands on and
 the merged M1 mask is unchanged. That item stands in ``signoff/pending``
 as a fault of the command, and ``make fix-masks`` stands in for it
-(section 9). The release run is recorded in ``runs/release_7.rst``: on a
+(section 10). The release run is recorded in ``runs/release_7.rst``: on a
 clean checkout of commit ``f60f03e``, CI rebuilt all six layouts to their
 recorded final DEFs, and the parts of ``make signoff`` for releases 1.0,
 1.4 and 1.5, and the sign-off run of release 1.1, passed every check but
 that item. Releases 1.2 and 1.3 and the own checks of 1.1 were not run
 again at that commit.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is the compact derivative, ``bullfinch_compact``, for parts
@@ -123,7 +187,7 @@ The final DEF of run 20 has the sha256 ``888dabcd...``. Releases 1.0 to
 (sha256 ``cfa37ea2...``, ``f71909dc...``, ``c594dbb5...`` and
 ``63190be0...``).
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is the 1.6 GHz speed grade, ``bullfinch_1600``, for parts that
@@ -167,7 +231,7 @@ DEF of run 17 has the sha256 ``63190be0...``. Releases
 their final DEFs (sha256 ``cfa37ea2...``, ``f71909dc...`` and
 ``c594dbb5...``).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 has the function, pins, scan chains and timing limits of
@@ -207,7 +271,7 @@ sign-off's. Run 15, the fourth recipe, met the goal with 30.84 mW
 ``make`` from the same commit, to the final DEFs of run 10 (sha256
 ``cfa37ea2...``) and of ECO 1 (``f71909dc...``).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 reads bit 24 of the evaluate packet as the orientation flag.
@@ -257,7 +321,7 @@ Release 1.0 is still built by ``make`` from the same commit, to the final
 DEF of layout run 10 (sha256 ``cfa37ea2...``), and signed off by
 ``signoff/bullfinch.toml`` with its views in ``handoff/``.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of Bullfinch is commit ``92dd82f`` of this repository.
@@ -270,12 +334,13 @@ passed, and ``signoff run signoff/bullfinch.toml --release`` passed as well.
 Later commits on main change only the records and documents that name the
 release.
 
-7 Views
+8 Views
 =======
 
 Each release has a hand-off target that builds every view below from its
 final layout, and a target that copies the text views into the
-repository after a layout change. Those are the views that integration
+repository after a layout change. Those of releases 1.0 to 1.5 are
+targets of commit ``fb8961b``. Those are the views that integration
 reads without running the flow, each marked in its header as written by
 the hand-off target. The whole sign-off run of each configuration proves
 the committed set equal to the rebuilt one (check ``rebuilt``). The
@@ -290,6 +355,7 @@ Release  Hand-off target            Build folder                         Copy ta
 1.3      ``make grade-handoff``     ``build/bullfinch_1600/handoff``     ``make grade-views``    ``handoff/1.3/``
 1.4      ``make compact-handoff``   ``build/bullfinch_compact/handoff``  ``make compact-views``  ``handoff/1.4/``
 1.5      ``make fix-handoff``       ``build/compact_eco1/handoff``       ``make fix-views``      ``handoff/1.5/``
+1.6      ``make handoff``           ``build/bullfinch_compact/handoff``  ``make views``          ``handoff/1.6/``
 =======  =========================  ===================================  ======================  ===============
 
 Every release writes the files listed below.
@@ -311,9 +377,9 @@ Each Liberty view agrees with the routed block within 1 ps on 642 of its
 held to ``doc/bullfinch.pins`` by ``scripts/check_pin_order.py`` inside
 ``make signoff``. ``doc/integration.rst`` gives the pins, budgets, clock
 latency, reset, scan and power that a top needs, and its sections 8 to
-12 what changes with releases 1.1 to 1.5.
+13 what changes with releases 1.1 to 1.6.
 
-8 Limits
+9 Limits
 ========
 
 The block was signed off by the sign-off command (version 1.6d) against
@@ -326,36 +392,39 @@ kcycle and at most 24 cycles of latency on the workload; and the outline
 fixed at RTL freeze. The project's own checks (``doc/checks.rst``) cover
 the targets that the command does not measure: SLVT share, clock-tree
 slew, the stall path at both corners, the scan chains, the four-state
-reset, the floorplan and the pin order. Release 1.3 is held to
+reset, the macro words across a shift, the floorplan and the pin order.
+Release 1.3 is held to
 ``signoff/bullfinch_1600.limits.toml``, which differs from these only in
 the clock, the port budgets and the macro power for the drop, and release
 1.4 to ``signoff/bullfinch_compact.limits.toml``, whose only difference
-is the outline: a die of at most 29,134 um2. Release 1.5 is held to the
-same file as release 1.4.
+is the outline: a die of at most 29,134 um2. Releases 1.5 and 1.6 are
+held to the same file as release 1.4.
 
-The README compares the main targets with the figures of each release.
-The other targets are listed below, with the figures of the same release
-runs: commit ``2d5c33e`` for releases 1.0 to 1.2 (``runs/release_4.rst``)
-and commit ``1a259db`` for release 1.3 (``runs/release_5.rst``), and the
-release run of commit ``9b0403f`` for release 1.4
-(``runs/release_6.rst``). Power is
+The README compares the main targets with the figures of release 1.6,
+and the README of commit ``fb8961b`` with those of releases 1.0 to 1.5.
+The other targets are listed below, with the figures of the release
+runs: commit ``2d5c33e`` for releases 1.0 to 1.2 (``runs/release_4.rst``),
+commit ``1a259db`` for release 1.3 (``runs/release_5.rst``), commit
+``9b0403f`` for release 1.4 (``runs/release_6.rst``) and the release run
+of release 1.6 (``runs/release_8.rst``). Power is
 taken by sign-off's ``power`` check on the workload at TT, macros
 included, and for release 1.3 at 1.6 GHz. The vertex rate is four
 vertices every six cycles at the release's clock (``doc/specification.rst``
 section 13). The flag-path mutants are those of
 ``scripts/flag_mutants.sh`` in the patch.
 
-=========================  =======  ============  ============  ============  ==============  ============
-Target                     Limit    Release 1.0   Release 1.1   Release 1.2   Release 1.3     Release 1.4
-=========================  =======  ============  ============  ============  ==============  ============
-Power, macros included     none     70.5 mW       70.5 mW       68.3 mW       80.6 mW         69.97 mW
-Vertex rate                none     948.0 per us  948.0 per us  948.0 per us  1,066.7 per us  948.0 per us
-Flag-path mutants caught   all      no flag       14 of 14      RTL of 1.1    RTL of 1.1      RTL of 1.1
-=========================  =======  ============  ============  ============  ==============  ============
+=========================  =======  ============  ============  ============  ==============  ============  ============
+Target                     Limit    Release 1.0   Release 1.1   Release 1.2   Release 1.3     Release 1.4   Release 1.6
+=========================  =======  ============  ============  ============  ==============  ============  ============
+Power, macros included     none     70.5 mW       70.5 mW       68.3 mW       80.6 mW         69.97 mW      70.69 mW
+Vertex rate                none     948.0 per us  948.0 per us  948.0 per us  1,066.7 per us  948.0 per us  948.0 per us
+Flag-path mutants caught   all      no flag       14 of 14      RTL of 1.1    RTL of 1.1      RTL of 1.1    14 of 14
+Wrap mutants caught        all      no wrap       no wrap       no wrap       no wrap         no wrap       6 of 6
+=========================  =======  ============  ============  ============  ==============  ============  ============
 
 The size of each ECO was limited from its estimate and held by sign-off's
-``frozen`` and ``goals`` checks, as listed below. Releases 1.0, 1.3 and
-1.4 are new layouts without an ECO.
+``frozen`` and ``goals`` checks, as listed below. Releases 1.0, 1.3, 1.4
+and 1.6 are new layouts without an ECO.
 
 =======  ===========================================================  ================================================
 Release  Limit                                                        Result
@@ -366,8 +435,8 @@ Release  Limit                                                        Result
 1.5      no cell added, removed, resized or moved, at most 10 nets    0 added, removed, resized or moved, 9 nets
 =======  ===========================================================  ================================================
 
-9 Open points and estimates
-===========================
+10 Open points and estimates
+============================
 
 The points below are open or rest on estimates at release. None of them
 fails a limit.
@@ -395,6 +464,24 @@ fails a limit.
   hold at FF, on a scan hop inside lane 0, and its cells fill 74 % of the
   core. Its spare flops are not scan flops, so a fix that needs state
   would cost full scan.
+* **Margins of release 1.6.** Hold at FF is +1.4 ps, from scan_in[7]
+  to the first flop of its chain in mode ``func``, where the scan inputs
+  keep the command interface's budget with a minimum delay of 0. Every
+  other hold path has at least the +3.2 ps of release 1.4. Setup is
+  +26.5 ps at SS.
+* **The shift fault of releases 1.0 to 1.5.** These releases are not
+  rebuilt and keep the fault of section 1.1. A top that keeps one of them
+  must reload every patch and weight table after a scan shift.
+* **The macro hold under test.** The two flops of the hold and the two of
+  the reset synchronizer are outside the chains, so scan can neither set
+  nor observe them, and a defect that disables the hold (a flop or a
+  chip-enable gate input stuck at its releasing value) escapes the scan
+  test. A production test that loads words, shifts, resets and reads them
+  back finds it. ``scripts/check_macro_hold.py`` simulates one shift
+  pattern with two reset orders, not every state that the chains can
+  hold. That the hold covers every state rests on the design argument of
+  ``doc/specification.rst`` section 8 and the state search of
+  ``doc/design_review.rst`` section 8.
 * **Release 1.5 and the frozen check.** Sign-off's ``frozen`` check fails
   its M1 item on release 1.5, because it counts the landing pads of the
   fix's new V1 vias as M1 changes. The merged M1 mask is unchanged
@@ -447,103 +534,55 @@ fails a limit.
   the sign-off command times (``runs/handoff_views.rst``). A top that
   times shift mode with the kit's Liberty meets the same gap.
 
-10 Make targets
+11 Make targets
 ===============
 
 The project needs the sign-off command ``signoff``, the tools that
 ``tools/README.rst`` lists, the ASAP7 platform of OpenROAD-flow-scripts in
 ``$FLOW_HOME`` and the Python packages of ``model/requirements.txt``. A
-stage reruns only when the content of its inputs changes.
+stage reruns only when the content of its inputs changes. Every target
+below works on release 1.6 in ``build/bullfinch_compact``, and the copy of
+the sources with the three patches is ``build/bullfinch_compact/src``.
 
 ``make ci`` is the test command that CI calls. It first checks that
-``build/`` has 15 GB free, runs the model tests and makes the patched
-copies of the sources of releases 1.1 and 1.5, and then runs two chains
-side by side, each layout at the thread count of its recorded layout. The
-first chain holds the layouts of releases 1.0, 1.1, 1.2, 1.4 and 1.5, the
-second the function checks and the 1.6 GHz grade. For release 1.0 it runs
-the sign-off of lock, design, bench, coverage and mutants, the flow
-through detailed routing, the hold ECO and the finish stage with their
-gates, the early sign-off on the placed DEF, the floorplan check and the
-equivalence proof of the final netlist. For release 1.1 it runs the
-patched model tests, the sign-off of lock, design, bench, coverage and
-mutants of the patched sources, the flag-path mutants, the ECO stages
-through their detailed route and the equivalence proof of the ECO netlist
-against the patched RTL. For release 1.2 it runs the power-recovery
-stages through their detailed route and finish, and the equivalence proof
-of their netlist. For the 1.6 GHz grade it runs the flow through detailed
-routing, the hold ECO and the finish stage, the early sign-off, the
-floorplan check against the outline and pins of release 1.0, and the
-equivalence proof. For the compact derivative it runs the flow through
-detailed routing, the hold ECO and the finish stage, the early sign-off,
-the floorplan check with the derivative's settings, and the equivalence
-proof. For release 1.5 it runs the patched model tests, the sign-off of
-lock, design, bench, coverage and mutants of the patched sources, the fix's
-stages on the derivative's final layout, the floorplan check, the
-equivalence proof of the fixed netlist against the patched RTL and the
-wrap mutants. The fix places nothing, so the derivative's early sign-off
-stands for it. Each step's wall time is printed at the end.
+``build/`` has 15 GB free and makes the patched copy of the sources, and
+then runs two chains side by side. The first runs the flow through
+detailed routing, the hold ECO and the finish stage with their gates at
+eight threads, the early sign-off on the placed DEF, the floorplan check,
+the equivalence proof of the final netlist against the patched RTL and
+the macro hold check on the final netlist. The second runs the patched
+model tests, the sign-off of lock, design, bench, coverage and mutants of
+the patched sources, and the mutant scripts of the orientation flag and
+the slot wrap. Each step's wall time is printed at the end.
 
-``make signoff`` rebuilds what changed, then runs the sign-off command
-and the own checks on release 1.0, again on release 1.1 with the
-flag-path mutants, again on release 1.2, again on the 1.6 GHz grade with
-its four-state testbench runs, again on the compact derivative with its
-four-state testbench runs, and again on release 1.5 with its four-state
-testbench runs, the wrap mutants and the mask comparison against release
-1.4.
+``make signoff`` rebuilds what changed, then runs the sign-off command,
+the four-state testbench runs, the four-state reset of the final netlist,
+every own check of ``doc/checks.rst`` and the two mutant scripts.
 
 The other targets are listed below.
 
-===================================================================  ====================================================================
-Target                                                               Result
-===================================================================  ====================================================================
-``make bench``                                                       the eleven testbench runs on the RTL of release 1.0
-``make cases``                                                       regenerates ``tests/cases/`` from the reference model
-``make place``, ``make route``, ``make gds``                         the flow up to that stage, in ``build/bullfinch``
-                                                                     (``route`` includes the hold ECO on the routed layout)
-``make handoff``                                                     GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at the slow and
-                                                                     fast corners, the resolved SDC of both modes and the pin order in
-                                                                     ``build/handoff``
-``make views``                                                       copies the LEF, Liberty and SDC views into ``handoff/``
-``make view-timing``                                                 each Liberty view in a one-instance top against the routed block,
-                                                                     and the resolved SDC read without the sign-off helper
-``make eco-source``, ``make eco-finish``                             the patched copy of the sources in ``build/eco1/src``, and the
-                                                                     ECO layout of release 1.1 in ``build/eco1``
-``make eco-handoff``, ``make eco-views``                             the views of release 1.1 in ``build/eco1/handoff``, and their
-                                                                     copy into ``handoff/1.1/``
-``make eco-equivalence``                                             the equivalence proof of the ECO netlist against the patched RTL
-``make eco2-finish``, ``make eco2-handoff``, ``make eco2-views``     the power recovery of release 1.2 on the layout of release 1.1 in
-                                                                     ``build/eco2``, its views in ``build/eco2/handoff``, and their
-                                                                     copy into ``handoff/1.2/``
-``make eco2-equivalence``                                            the equivalence proof of the netlist of release 1.2 against the
-                                                                     patched RTL
-``make grade-finish``, ``make grade-handoff``, ``make grade-views``  the 1.6 GHz grade of release 1.3 in ``build/bullfinch_1600``
-                                                                     (its copy of the sources in ``src/``), its views in
-                                                                     ``build/bullfinch_1600/handoff``, and their copy into
-                                                                     ``handoff/1.3/``
-``make grade-STAGE``                                                 any stage of the flow, run for the 1.6 GHz grade
-``make grade-equivalence``                                           the equivalence proof of the grade's netlist against its RTL
-``make compact-finish``, ``make compact-handoff``,                   the compact derivative of release 1.4 in ``build/bullfinch_compact``
-``make compact-views``                                               (its copy of the sources in ``src/``), its views in
-                                                                     ``build/bullfinch_compact/handoff``, and their copy into
-                                                                     ``handoff/1.4/``
-``make compact-STAGE``                                               any stage of the flow, run for the compact derivative, such as
-                                                                     ``compact-picture`` or ``compact-table-paths``
-``make compact-equivalence``                                         the equivalence proof of the derivative's netlist against its RTL
-``make fix-finish``, ``make fix-handoff``, ``make fix-views``        the metal-only fix of release 1.5 on the derivative's final layout
-                                                                     in ``build/compact_eco1`` (its copy of the sources in ``src/``),
-                                                                     its views in ``build/compact_eco1/handoff``, and their copy into
-                                                                     ``handoff/1.5/``
-``make fix-map``, ``make fix-route``                                 the spare-gate mapping alone (``fix.tcl``, ``reports/fix_map.rpt``),
-                                                                     and the routing of the fix's nets with the splice into the DEF
-``make fix-equivalence``                                             the equivalence proof of the fixed netlist against the patched RTL
-``make fix-masks``                                                   each mask layer of release 1.5's GDS against release 1.4's, failing
-                                                                     where a held layer differs
-``make fix-picture``                                                 the pictures of the fixed layout
-``make hold-report``, ``make table-paths``                           hold buffers of the final layout by pin class and cause, and the
-                                                                     weight-table paths and channel routing
-===================================================================  ====================================================================
+==============================================  ====================================================================
+Target                                          Result
+==============================================  ====================================================================
+``make source``                                 the copy of the sources with the three patches applied in order
+``make bench``, ``make bench-four-state``       the twelve testbench runs on the patched RTL, in two and four states
+``make cases``                                  regenerates ``tests/cases/`` of the frozen sources from the reference
+                                                model
+``make place``, ``make route``, ``make gds``    the flow up to that stage (``route`` includes the hold ECO on the
+                                                routed layout)
+``make handoff``                                GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at the slow and
+                                                fast corners, the resolved SDC of both modes and the pin order in
+                                                ``build/bullfinch_compact/handoff``
+``make views``                                  copies the LEF, Liberty and SDC views into ``handoff/1.6/``
+``make view-timing``                            each Liberty view in a one-instance top against the routed block,
+                                                and the resolved SDC read without the sign-off helper
+``make equivalence``                            the equivalence proof of the final netlist against the patched RTL
+``make picture``                                the layout picture (``doc/layout_1_6.png`` is its copy)
+``make hold-report``, ``make table-paths``      hold buffers of the final layout by pin class and cause, and the
+                                                weight-table paths and channel routing
+==============================================  ====================================================================
 
-11 Repository
+12 Repository
 =============
 
 The folders of the repository are listed below. ``build/`` holds what
@@ -556,7 +595,7 @@ Folder            Content
                   integration notes, releases and pin order
 ``rtl/``          SystemVerilog, one module per file
 ``model/``        NumPy reference model and the case generator
-``eco/``          the patches of releases 1.1 and 1.5 to the RTL, model, cases and bench
+``eco/``          the patches of releases 1.1, 1.5 and 1.6 to the RTL, model, cases and bench
 ``tests/cases/``  generated testbench cases, and the small bad inputs of the own checks
 ``tb/``           self-checking testbench and the table macro's simulation model
 ``constraints/``  SDC of the modes ``func`` and ``shift``, and the flow's SDC, with those of the
@@ -570,13 +609,13 @@ Folder            Content
                   in ``tools/README.rst``
 ``scripts/``      testbench runner, CI steps, the own sign-off checks, the ECOs' DRC-window report,
                   the sign-off power by class, the mask comparison and the fix's path report
-``signoff/``      sign-off configurations of releases 1.0, 1.1, 1.2, 1.3 (``bullfinch_1600.toml``) and
-                  1.4 (``bullfinch_compact.toml``) and 1.5 (``bullfinch_compact_eco1.toml``), the locked
-                  limits of each, the feed points of the drop analysis in each outline, and the
-                  pending list while an item is open
+``signoff/``      sign-off configurations of releases 1.0, 1.1, 1.2, 1.3 (``bullfinch_1600.toml``),
+                  1.5 (``bullfinch_compact_eco1.toml``) and 1.6 (``bullfinch_compact.toml``, which
+                  signed off release 1.4 until then), the locked limits of each, the feed points of
+                  the drop analysis in each outline, and the pending list while an item is open
 ``runs/``         table of layout runs and a record of each run that decided something
 ``handoff/``      LEF, Liberty and resolved SDC views of release 1.0 as ``make handoff`` wrote them,
                   of release 1.1 in ``handoff/1.1/``, of release 1.2 in ``handoff/1.2/``, of the
-                  1.6 GHz grade in ``handoff/1.3/``, of the compact derivative in ``handoff/1.4/`` and
-                  of its metal-only fix in ``handoff/1.5/``
+                  1.6 GHz grade in ``handoff/1.3/``, of the compact derivative in ``handoff/1.4/``,
+                  of its metal-only fix in ``handoff/1.5/`` and of release 1.6 in ``handoff/1.6/``
 ================  =====================================================================================

@@ -48,7 +48,7 @@ Control-point store     2 sets x 4 banks of fakeram_256x64, 85 patches a set
 Weight tables           (L + 1) pairs of fakeram7_128x64
 Macros                  8 + 2 (L + 1)
 Modes                   ``func`` (703 ps), ``shift`` (5.0 ns)
-Scan                    16 chains, full scan
+Scan                    16 chains, full scan but four flops (section 8)
 ======================  ==========================================
 
 2 Ports
@@ -314,13 +314,28 @@ wrapper ``clock_gate``, test enable on scan_en). Its enable is the inverted
 stall combined with the stage's valid bit, or with the window phase for the
 once-per-window registers, ORed with the local reset. Each macro is clocked
 through the clock gate of its access stage, so a stalled read keeps rd_out
-until the pipeline moves. The macros' chip enables are held low while
-scan_en is high, and the macros are not scanned.
+until the pipeline moves.
+
+The macros are not scanned. A shift leaves the access, write, address and
+data registers in front of them, the stall register and the unit reset
+registers in any state, so every chip enable is held low from the first
+shift edge until the internal reset after the shift has cleared that
+state. The module ``macro_hold`` holds them with two plain flops on the
+ungated clock. The first is set while scan_en is high and cleared once
+the synchronizer shows the reset asserted. The second is set while scan_en
+or the first flop is high, and cleared once the synchronizer shows the
+reset released, at the same edge at which the unit reset registers
+release. Each macro wrapper gates its chip enable with scan_en OR the
+second flop. The synchronizer's two flops and the hold's two are kept out
+of the chains, so that no shift pattern can release the hold early. With
+scan_en low both flops are clear from the first reset on, and the
+function, the latency and every rule of ``doc/interface.rst`` are those
+without the hold.
 
 In mode ``func`` core_clk runs at 703 ps with scan_en at 0. In mode
 ``shift`` it runs at 5.0 ns with scan_en at 1. Capture uses the functional
-clock and the ``func`` constraints. Every flop is a scan flop (SDFH, whose
-only output is QN, so chains invert). The flow inserts 16 chains balanced
+clock and the ``func`` constraints. Every flop but the four above is a
+scan flop (SDFH, whose only output is QN, so chains invert). The flow inserts 16 chains balanced
 within one flop and stitched by placement, and the RTL holds no scan logic
 beyond the ports.
 
@@ -427,21 +442,21 @@ the vtx_ready pin, and no stage is added on either segment.
 14 Compact derivative
 =====================
 
-GPU parts that need die area back carry the compact derivative, release
-1.4 of the block, whose sign-off configuration, build folder and views
-carry the level name ``bullfinch_compact``. It has the function,
-testbench and cases of release 1.1, the clock, modes, constraints and
-limits of section 1, the 18 macros at L = 4, the top module ``bullfinch``,
-the ports of section 2 and the pin order of ``doc/bullfinch.pins``. Its
-die takes at most 90 % of the die of section 12, 29,134 um2, still a
-rectangle at 1.6:1 with the long edge south, so its starting
-utilization (69.44 %) follows from the die and not from the 62 % of
-section 9. It is implemented anew from the RTL of release
-1.1, with the flow settings of ``flow/settings_compact.tcl`` over those of
-the block, and carries spare gate groups for a later metal-only fix. Its
+GPU parts that need die area back carry the compact derivative, first
+released as release 1.4 of the block, whose sign-off configuration, build
+folder and views carry the level name ``bullfinch_compact``. Release 1.4
+has the function, testbench and cases of release 1.1, the clock, modes,
+constraints and limits of section 1, the 18 macros at L = 4, the top
+module ``bullfinch``, the ports of section 2 and the pin order of
+``doc/bullfinch.pins``. Its die takes at most 90 % of the die of section
+12, 29,134 um2, still a rectangle at 1.6:1 with the long edge south, so
+its starting utilization (69.44 %) follows from the die and not from the
+62 % of section 9. It is implemented anew from the RTL of release 1.1,
+with the flow settings of ``flow/settings_compact.tcl`` over those of the
+block, and carries spare gate groups for a later metal-only fix. Its
 outline, macro places, pin pitch, supply straps and spare cells are
-derived in ``doc/floorplan.rst`` section 9. The other releases are not
-changed by it.
+derived in ``doc/floorplan.rst`` section 9. Release 1.6 (section 16)
+keeps them.
 
 15 Metal-only fix of the slot wrap
 ==================================
@@ -471,3 +486,20 @@ in its scan chain and the block stays full scan. A later fix that needs
 state could only take a spare flop, which is a plain DFFHQNx1 on core_clk
 outside the chains, and would then cost full scan unless a chain is
 rewired through it.
+
+16 Release 1.6
+==============
+
+Release 1.6 is the compact derivative of section 14 with the function of
+release 1.5 and the macro hold of section 8. It is laid out anew from the
+frozen RTL with ``eco/orientation_flag.patch``, ``eco/load_set_wrap.patch``
+and ``eco/macro_hold.patch`` applied in that order to a copy of the
+sources, by the flow and settings of release 1.4. Its cell name, ports,
+pin order, outline and pin shapes are those of releases 1.4 and 1.5, and
+in functional operation it behaves as release 1.5, cycle for cycle.
+
+Releases 1.0 to 1.5 have no macro hold. Their chip enables are held low
+only while scan_en is high, so after a shift the first edges with scan_en
+low can write a macro word with the address and data that the pattern
+left in its channel or table registers, even with core_rst_n held low.
+``doc/release.rst`` lists them with this fault.

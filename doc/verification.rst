@@ -50,7 +50,7 @@ offers each packet until it is accepted, and compares every transferred
 vertex with the next line of the expected file. One evaluate gives
 ``bullfinch_pkg::LANES`` vertices. The bench overrides no parameter, reads
 no signal inside the design and writes no file. scan_en and scan_in are held
-at 0.
+at 0, except in the scan trials of section 11.
 
 The bench acts once a cycle, at the falling edge of core_clk. It reads the
 outputs there, sets the inputs for the next rising edge, and counts a
@@ -654,3 +654,72 @@ slot_0_beat_0     the set changes one beat late, at beat 0 of slot 0      6 of 6
 ``every_slot`` escapes the gaps run, whose wrap_window case writes
 LOAD_TARGET before every patch. The flag-path mutants of release 1.1 are
 all caught on the patched RTL too.
+
+11 Release 1.6
+==============
+
+Release 1.6 holds the macros' chip enables from the first shift edge until
+the reset after the shift (``doc/specification.rst`` section 8). Its RTL,
+cases and bench change are the patch ``eco/macro_hold.patch``, which
+``make source`` applies after the patches of releases 1.1 and 1.5 to the
+copy of the sources in ``build/bullfinch_compact/src``. The bench tests
+the rule of ``doc/integration.rst`` section 6 at the ports: while scan_en
+is high and until the reset after it has ended, the block takes no packet,
+and the macros keep their contents through the shift and the reset.
+
+11.1 Cases
+----------
+
+The patched generator adds the three parts below, and every other case is
+written again byte for byte. The model drops the window's packets, as the
+rule says. The generator asserts that each window word alone, in any of
+the eight banks or in the B or B' macro of any table pair, would change
+the vertices of part b.
+
+===========  =======  =========  ==========================================================
+Part         Packets  Evaluates  Content
+===========  =======  =========  ==========================================================
+scan_a       18       2          a weight load of entry 40 and a patch in slot 23 of each
+                                 set, then an evaluate of each at u and v index 40
+scan_window  8        0          a LOAD_TARGET write and two beats of other data for slot
+                                 23 of each set, and a weight load of other data for entry
+                                 40, offered in the window
+scan_b       10       3          the two evaluates of scan_a first, which must give its
+                                 vertices, then loads and an evaluate from reset state
+===========  =======  =========  ==========================================================
+
+11.2 Scan trials
+----------------
+
+``+scan=NAME`` adds seven scan trials after the reset run, on the parts
+NAME_a, NAME_window and NAME_b. Each trial sends scan_a, then holds
+scan_en high for 1 to 20 cycles, with scan_in random, while the packets of
+scan_window are offered whatever cmd_ready shows, and offers them on as
+scan_en falls. core_rst_n falls from 24 cycles before the fall of scan_en
+to 12 cycles after it, over the trials, and is held low for 8 cycles (12
+in one trial) after both are low. vtx_ready is random in four trials, and
+one trial raises scan_en with two vertices still to come. scan_b is then
+sent and must give exactly ``scan_b.vtx``. No output is checked from the
+rise of scan_en to the second cycle after both scan_en and core_rst_n are
+low, and the checks of section 3 apply from then on.
+
+The seed-1 reset run takes the trials (``+test=reset +seed=1
++scan=scan``), which leaves the bench at twelve runs, and now lasts 2,383
+cycles instead of 1,039. Every other run keeps its cycle count. All twelve
+pass in Verilator and in four states. With the hold reduced to scan_en
+(``assign hold = scan_en;`` in ``macro_hold.sv``), or with the RTL of
+release 1.5, the scan run fails in the five trials whose internal reset
+is not yet asserted when scan_en falls, and the other eleven runs pass.
+
+11.3 Limits of the trials
+-------------------------
+
+The RTL has no scan chains, so a trial cannot leave the pending writes
+that a shift leaves in the netlist with core_rst_n low throughout. The
+two trials in which core_rst_n falls 24 and 3 cycles before scan_en falls
+only show that the block recovers. That case is tested on the final
+netlist by ``scripts/check_macro_hold.py`` (``doc/checks.rst``), which
+shifts a pattern that leaves a write pending in every bank and table
+pair. The trials compare one word of each macro through the vertices,
+and a hold that releases two or three cycles after the reset still
+passes, because the first macro read comes later.

@@ -45,6 +45,7 @@ Run    Record           Reached       WNS ps  TNS ps  Hold ps  Overflow    DRC  
 19     compact          finish        16.9    0.0     4.7      0           0    1,008 spare cells, not signed off
 20     compact          finish        9.7     0.0     5.1      0           0    74,940 cells (1,056 spare), make at 9b0403f
 21     compact_eco_1    fix finish    9.7     0.0     5.1      not logged  0    74,940 cells, 4 spares used, 9 nets
+22     macro_hold       finish        8.6     0.0     5.1      0           0    74,987 cells (1,056 spare), macro hold
 =====  ===============  ============  ======  ======  =======  ==========  ===  ==============================
 
 Runs 1 and 2 give the timing of the global route, the last stage that
@@ -94,6 +95,13 @@ overflow to speak of and no violation, so the overflow column gives no
 figure. Its timing is the flow's extraction of the whole layout, equal to
 run 20's. Run 21 is the layout of release 1.5, of its release run
 (``release_7.rst``) and of CI at ``f60f03e``.
+Run 22 is release 1.6, the compact derivative laid out anew from the
+frozen RTL with the three patches of ``eco/``, the last of which adds the
+macro hold, with eight threads (``macro_hold.rst``). Its global route
+after the tree ended with 3 overflowing tracks and no gcell edge short of
+tracks, given as 0 as for runs 18 to 20, and the router cleared them.
+Its first whole sign-off run passed, and it is the layout of release 1.6
+and of CI from commit ``9a22053`` on.
 
 CI (``.ci/run``) ran on a clean checkout of commit ``f60f03e`` with an
 empty home folder, alone on the machine, and passed its 29 steps in
