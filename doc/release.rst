@@ -31,7 +31,7 @@ Release  Commit       Layout                               Sign-off configuratio
 1.3      ``1a259db``  run 17, ``build/bullfinch_1600``     ``bullfinch_1600``          ``handoff/1.3/``
 1.4      ``695a0f4``  run 20, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.4/``
 1.5      ``1c9fa0d``  run 21, ``build/compact_eco1``       ``bullfinch_compact-eco1``  ``handoff/1.5/``
-1.6      ``XXXXXXX``  run 22, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.6/``
+1.6      ``3bcb4c5``  run 22, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.6/``
 =======  ===========  ===================================  ==========================  ================
 
 1 Release 1.6
@@ -72,7 +72,10 @@ Macro words changed by a shift    18 in 18 macros        0
 ================================  =====================  ==========================
 
 The final DEF of run 22 has the sha256 ``669b8167...``. The last row is
-``scripts/check_macro_hold.py`` with both of its reset orders.
+``scripts/check_macro_hold.py`` with both of its reset orders. The release
+run is recorded in ``runs/release_8.rst``: on a clean checkout of commit
+``3bcb4c5``, CI rebuilt run 22 to that DEF, and ``make signoff`` passed
+every sign-off and own check.
 
 1.1 The fault of releases 1.0 to 1.5
 ------------------------------------
@@ -508,7 +511,11 @@ fails a limit.
   further draws judged 214, all clean, and the other 94, mostly over the
   macros, were judged by none (``runs/compact.rst`` section 6). The fix
   of release 1.5 changed wires in two windows, which two further draws
-  judged, both clean (``runs/compact_eco_1.rst`` section 4). The markers in rules that stock
+  judged, both clean (``runs/compact_eco_1.rst`` section 4). Release 1.6
+  is a new layout on the same die, of which its whole sign-off run and
+  six further draws judged 187 windows, all clean, and the other 121,
+  37 of them with standard cells, were judged by none
+  (``runs/macro_hold.rst`` section 6). The markers in rules that stock
   ASAP7 blocks also break are not judged, and the macros are black boxes
   in DRC and LVS.
 * **Flag path outside sign-off's mutants.** The mutants that sign-off draws

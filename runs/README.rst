@@ -103,45 +103,29 @@ tracks, given as 0 as for runs 18 to 20, and the router cleared them.
 Its first whole sign-off run passed, and it is the layout of release 1.6
 and of CI from commit ``9a22053`` on.
 
-CI (``.ci/run``) ran on a clean checkout of commit ``f60f03e`` with an
-empty home folder, alone on the machine, and passed its 29 steps in
-27 min 13 s. Its two chains ran side by side: the layouts of releases
-1.0, 1.1, 1.2, 1.4 and 1.5 with the wrap mutants in 1,410 s and the
-function checks and the 1.6 GHz grade in 1,623 s. The wall time of each
-step is listed below, and all six final DEFs came out at their recorded
-sha256 (``cfa37ea2``, ``f71909dc``, ``c594dbb5``, ``63190be0``,
-``888dabcd`` and ``3de7dbf1``), release 1.0 built with six threads and
-the others with eight. The build folder took 11 GB.
+CI (``.ci/run``) ran on a clean checkout of commit ``3bcb4c5`` with an
+empty home folder, alone on the machine, and passed its 10 steps in
+9 min 48 s. Its two chains ran side by side after the patched copy of the
+sources: the layout of release 1.6 in 485 s and the function checks in
+582 s. The wall time of each step is listed below. The final DEF came out
+at its recorded sha256 (``669b8167``), built with eight threads, and the
+build folder took 5.2 GB.
 
 ========================================  =====  ========================================  =====
-Chain of the layouts                      s      Chain of the function and the grade       s
+Chain of the layout                       s      Chain of the function                     s
 ========================================  =====  ========================================  =====
-release 1.0 flow through finish           160    sign-off of lock, design, bench,          327
-                                                 coverage and mutants, release 1.0
-early sign-off, release 1.0               225    model tests of release 1.1's sources      8
-floorplan check, release 1.0              13     sign-off of the function, release 1.1     335
-equivalence, release 1.0                  26     flag-path mutants                         241
-ECO flow, release 1.1                     57     model tests of release 1.5's sources      9
-equivalence, release 1.1                  27     sign-off of the function, release 1.5     291
-power recovery flow, release 1.2          325    grade flow through finish                 174
-equivalence, release 1.2                  24     early sign-off, grade                     195
-derivative flow through finish            119    floorplan check, grade                    17
-early sign-off, derivative                182    equivalence, grade                        26
-floorplan check, derivative               10
-equivalence, derivative                   23
-fix flow through finish, release 1.5      62
-floorplan check, release 1.5              10
-equivalence, release 1.5                  27
-wrap mutants, release 1.5                 120
+flow through finish                       96     model tests of the patched sources        9
+early sign-off                            137    sign-off of lock, design, bench,          236
+                                                 coverage and mutants
+floorplan check                           9      flag-path mutants                         236
+equivalence                               19     wrap mutants                              101
+macro hold check                          224
 ========================================  =====  ========================================  =====
 
-The model tests (3 s) and the patched copies of the sources ran first.
-CI passed again on a clean checkout of commit ``c428fbe``, alone, in
-28 min 55 s, with the same six final DEFs.
-The CI before release 1.5, with 22 steps, took 20 min 11 s on commit
-``e802762`` and 22 min 33 s on ``38c127f``, and the one before that, with
-every step in one line, 29 min 32 s on commit ``3b755b8`` for four
-releases.
+The CI of commit ``fb8961b``, which built all six layouts of releases 1.0
+to 1.5 in 29 steps, took 27 min 13 s on commit ``f60f03e`` and 28 min
+55 s on ``c428fbe``, and the one before release 1.5, with 22 steps,
+20 min 11 s on commit ``e802762``.
 
 The floorplan and scan check, ``scripts/check_floorplan.py``, passes all
 12 of its checks on run 8. Run on the small layout
@@ -159,3 +143,8 @@ the 88 spare flops outside the chains among them. With a ceiling of
 29,000 um2 the die area fails, and read with the block's settings, which
 name no spare prefix, the flops outside the chains fail (69 of run 18),
 each time with exit status 1.
+On run 22 it passes 15 items, the 88 spare flops and the four flops that
+the settings keep out of the chains (``scan_exempt``) among them. Read
+with settings whose ``scan_exempt`` names ``u_nothing.*`` in place of
+``u_macro_hold.*``, it fails the flops outside the chains, on the hold's
+two flops and on the pattern that matches nothing, and exits with 1.
