@@ -229,6 +229,11 @@ M13    LOAD_TARGET write between the beats of     Between the beats, later beats
 M14    reset during the beats of slot 84, or in   Set, slot and beat counter return to 0, as after
        the first cycle after the wrap, from       any reset (M11). A set changed by the wrap is
        release 1.5                                not kept.
+M15    packets offered while scan_en is high or   None takes effect, whatever cmd_ready shows,
+       before the reset that follows a shift      and no vertex shown then is a result. Macro
+       has ended, from release 1.6                contents are kept through the shift and the
+                                                  reset, which must come after the last shift
+                                                  edge (``doc/integration.rst`` section 6).
 =====  =========================================  =================================================
 
 8 Reset

@@ -663,7 +663,8 @@ the reset after the shift (``doc/specification.rst`` section 8). Its RTL,
 cases and bench change are the patch ``eco/macro_hold.patch``, which
 ``make source`` applies after the patches of releases 1.1 and 1.5 to the
 copy of the sources in ``build/bullfinch_compact/src``. The bench tests
-the rule of ``doc/integration.rst`` section 6 at the ports: while scan_en
+row M15 of ``doc/interface.rst`` and the rule of ``doc/integration.rst``
+section 6 at the ports: while scan_en
 is high and until the reset after it has ended, the block takes no packet,
 and the macros keep their contents through the shift and the reset.
 
