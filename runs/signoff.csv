@@ -67,19 +67,19 @@ bullfinch_1600,wire_length_um,440735
 bullfinch_compact,bench_cycles,628
 bullfinch_compact,bench_eval_latency_cycles,23
 bullfinch_compact,bench_vertices_per_kcycle,669
-bullfinch_compact,cell_area_um2,10908.7
+bullfinch_compact,cell_area_um2,10981.7
 bullfinch_compact,core_area_um2,27210.8
 bullfinch_compact,die_area_um2,29043.5
 bullfinch_compact,excepted_endpoints,4
 bullfinch_compact,exceptions,6
-bullfinch_compact,hold_slack_ns,0.003191
+bullfinch_compact,hold_slack_ns,0.001427
 bullfinch_compact,max_delays_ns,0.15
 bullfinch_compact,period_ns,0.703
-bullfinch_compact,power_mw,69.9668
-bullfinch_compact,setup_slack_ns,0.023146
-bullfinch_compact,synth_cells,63409
-bullfinch_compact,timed_endpoints,44658
-bullfinch_compact,wire_length_um,424986
+bullfinch_compact,power_mw,70.6895
+bullfinch_compact,setup_slack_ns,0.026502
+bullfinch_compact,synth_cells,63247
+bullfinch_compact,timed_endpoints,44656
+bullfinch_compact,wire_length_um,429802
 bullfinch_compact-eco1,bench_cycles,628
 bullfinch_compact-eco1,bench_eval_latency_cycles,23
 bullfinch_compact-eco1,bench_vertices_per_kcycle,669
