@@ -328,16 +328,17 @@ reset released, at the same edge at which the unit reset registers
 release. Each macro wrapper gates its chip enable with scan_en OR the
 second flop. The synchronizer's two flops and the hold's two are kept out
 of the chains, so that no shift pattern can release the hold early. With
-scan_en low both flops are clear from the first reset on, and the
-function, the latency and every rule of ``doc/interface.rst`` are those
-without the hold.
+scan_en low both flops are clear from the first reset on, so functional
+operation, its latency and rows M1 to M14 of ``doc/interface.rst`` are as
+they would be without the hold.
 
 In mode ``func`` core_clk runs at 703 ps with scan_en at 0. In mode
 ``shift`` it runs at 5.0 ns with scan_en at 1. Capture uses the functional
-clock and the ``func`` constraints. Every flop but the four above is a
-scan flop (SDFH, whose only output is QN, so chains invert). The flow inserts 16 chains balanced
-within one flop and stitched by placement, and the RTL holds no scan logic
-beyond the ports.
+clock and the ``func`` constraints. Every flop but the four above is a scan
+flop (SDFH, whose only output is QN, so chains invert). The flow inserts 16
+chains balanced within one flop and stitched by placement. The RTL holds no
+chain or scan multiplexer, and reads scan_en only at the clock gates and
+the macro hold.
 
 9 Floorplan
 ===========
