@@ -513,8 +513,8 @@ fails a limit.
   of release 1.5 changed wires in two windows, which two further draws
   judged, both clean (``runs/compact_eco_1.rst`` section 4). Release 1.6
   is a new layout on the same die, of which its whole sign-off run and
-  six further draws judged 187 windows, all clean, and the other 121,
-  37 of them with standard cells, were judged by none
+  ten further draws judged 206 windows, all clean, and the other 102,
+  22 of them with standard cells, were judged by none
   (``runs/macro_hold.rst`` section 6). The markers in rules that stock
   ASAP7 blocks also break are not judged, and the macros are black boxes
   in DRC and LVS.

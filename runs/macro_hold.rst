@@ -152,10 +152,10 @@ and exited with 1.
 =============
 
 The sign-off's DRC judged 62 of the die's 308 windows of about 10 um in
-the whole run, all clean. The DRC check then ran alone on run 22 with six
-further seeds (1 to 6), each in 9 to 10 minutes on four threads, and
-every draw passed with 62 windows. Together the seven runs judged 187 of
-the 308 windows, all clean. Of the 121 windows that no run reached, 37
+the whole run, all clean. The DRC check then ran alone on run 22 with ten
+further seeds (1 to 10), each in 8 to 10 minutes on four threads, and
+every draw passed with 62 windows. Together the eleven runs judged 206 of
+the 308 windows, all clean. Of the 102 windows that no run reached, 22
 hold the origin of a standard cell, and the others lie over the macros or
 in the die's margin. The windows were read from each run's clipped
 layouts, as ``scripts/eco_windows.py`` reads them, against run 22's final
@@ -164,7 +164,7 @@ DEF.
 7 Not met or not checked
 ========================
 
-Every target was met on run 22, and 121 of its 308 DRC windows were
+Every target was met on run 22, and 102 of its 308 DRC windows were
 judged by no run (section 6). Hold at FF is +1.4 ps at a scan input,
 less than release 1.4's +3.2 ps on a scan hop. The macro hold is tested by
 one shift pattern with two reset orders, not by every state that the

@@ -84,5 +84,5 @@ section 1).
 3 Not run
 =========
 
-The DRC windows beyond the seven draws of ``runs/macro_hold.rst``
-section 6 were not judged. No other item of the release was left out.
+The 102 DRC windows that the eleven draws of ``runs/macro_hold.rst``
+section 6 did not reach were not judged. No other item of the release was left out.
