@@ -100,3 +100,15 @@ built     = "build/bullfinch_compact/handoff/bullfinch_*.lib"
 [[rebuilt]]
 committed = "handoff/1.6/bullfinch_*.sdc"
 built     = "build/bullfinch_compact/handoff/bullfinch_*.sdc"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The hold reduced to scan_en, as in releases 1.0 to 1.5. The bench's scan
+# trials must fail on it.
+[[fault]]
+name  = "macro_hold_removed"
+patch = "tests/cases/macro_hold_removed.patch"
+build = "make source"
+fails = "bench"
