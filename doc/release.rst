@@ -603,7 +603,8 @@ Folder            Content
 ``rtl/``          SystemVerilog, one module per file
 ``model/``        NumPy reference model and the case generator
 ``eco/``          the patches of releases 1.1, 1.5 and 1.6 to the RTL, model, cases and bench
-``tests/cases/``  generated testbench cases, and the small bad inputs of the own checks
+``tests/cases/``  generated testbench cases, the small bad inputs of the own checks, and the sign-off
+                  fault of the macro hold
 ``tb/``           self-checking testbench and the table macro's simulation model
 ``constraints/``  SDC of the modes ``func`` and ``shift``, and the flow's SDC, with those of the
                   1.6 GHz grade in ``constraints/bullfinch_1600/``

@@ -711,6 +711,9 @@ pass in Verilator and in four states. With the hold reduced to scan_en
 (``assign hold = scan_en;`` in ``macro_hold.sv``), or with the RTL of
 release 1.5, the scan run fails in the five trials whose internal reset
 is not yet asserted when scan_en falls, and the other eleven runs pass.
+Sign-off's ``faults`` check plants the first of these in a copy of the
+project on every whole run (``tests/cases/macro_hold_removed.patch``,
+a change to the patch) and passes only when the bench fails on it.
 
 11.3 Limits of the trials
 -------------------------
