@@ -31,7 +31,7 @@ Release  Commit       Layout                               Sign-off configuratio
 1.3      ``1a259db``  run 17, ``build/bullfinch_1600``     ``bullfinch_1600``          ``handoff/1.3/``
 1.4      ``695a0f4``  run 20, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.4/``
 1.5      ``1c9fa0d``  run 21, ``build/compact_eco1``       ``bullfinch_compact-eco1``  ``handoff/1.5/``
-1.6      ``3bcb4c5``  run 22, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.6/``
+1.6      ``fa6392c``  run 22, ``build/bullfinch_compact``  ``bullfinch_compact``       ``handoff/1.6/``
 =======  ===========  ===================================  ==========================  ================
 
 1 Release 1.6
@@ -74,7 +74,7 @@ Macro words changed by a shift    18 in 18 macros        0
 The final DEF of run 22 has the sha256 ``669b8167...``. The last row is
 ``scripts/check_macro_hold.py`` with both of its reset orders. The release
 run is recorded in ``runs/release_8.rst``: on a clean checkout of commit
-``3bcb4c5``, CI rebuilt run 22 to that DEF, and ``make signoff`` passed
+``fa6392c``, CI rebuilt run 22 to that DEF, and ``make signoff`` passed
 every sign-off and own check.
 
 1.1 The fault of releases 1.0 to 1.5

@@ -122,6 +122,9 @@ equivalence                               19     wrap mutants                   
 macro hold check                          224
 ========================================  =====  ========================================  =====
 
+CI passed again on a clean checkout of commit ``fa6392c``, alone, in
+8 min 2 s (the layout chain in 386 s, the function chain in 479 s), with
+the same final DEF.
 The CI of commit ``fb8961b``, which built all six layouts of releases 1.0
 to 1.5 in 29 steps, took 27 min 13 s on commit ``f60f03e`` and 28 min
 55 s on ``c428fbe``, and the one before release 1.5, with 22 steps,

@@ -11,31 +11,40 @@ Release run of Bullfinch 1.6, the macro hold
 1 Run
 =====
 
-Commit ``3bcb4c5`` was cloned into an empty folder beside a copy of the
+Commit ``fa6392c`` was cloned into an empty folder beside a copy of the
 locked limits, and CI (``.ci/run``) ran there first with an empty home
-folder and passed its 10 steps in 9 min 48 s (``runs/README.rst``). It
+folder and passed its 10 steps in 8 min 2 s (``runs/README.rst``). It
 built run 22 to its recorded final DEF (sha256 ``669b8167...``) with
 eight threads. ``make signoff THREADS=8`` then ran in the same checkout,
 with the same empty home folder. It kept the layout that CI had built,
 wrote the hand-off views, and ran the sign-off command, the four-state
 testbench runs, the four-state reset, the eight own checks and the two
-mutant scripts, in 22 min 19 s, and exited with 0.
+mutant scripts, in 23 min 45 s, and exited with 0.
 
 The views that the hand-off target wrote equal their committed copies
-(check ``rebuilt``). The sign-off run ended as follows.
+(check ``rebuilt``). The sign-off run ended as follows. The ``faults``
+check planted ``tests/cases/macro_hold_removed.patch`` in a copy of the
+project, and the bench's scan run failed on it with 28 errors.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 389 s
-   PASS  rtl          7 of 7 items passed, 549 s
+   PASS  mutants      2 of 2 items passed, 315 s
+   PASS  rtl          7 of 7 items passed, 504 s
+   PASS  faults       1 of 1 items passed, 57 s
    PASS  record       18 of 18 items passed, 0 s
    figures: bench_vertices_per_kcycle=669 bench_eval_latency_cycles=23 bench_cycles=628
    synth_cells=63247 die_area_um2=29043 core_area_um2=27211 cell_area_um2=10982
    wire_length_um=4.298e+05 power_mw=70.69 period_ns=0.703 setup_slack_ns=0.026502
    hold_slack_ns=0.001427 timed_endpoints=44656 exceptions=6 excepted_endpoints=4
    max_delays_ns=0.15
-   SIGNOFF PASS bullfinch_compact: 30 passed; not applicable: frozen, antenna,
-   levels, faults
+   SIGNOFF PASS bullfinch_compact: 31 passed; not applicable: frozen, antenna,
+   levels
+
+The same target had run once before on a clean checkout of commit
+``3bcb4c5``, before the fault entry, the record of release 1.6's figures
+and some documents, with CI in 9 min 48 s and ``make signoff`` in
+22 min 19 s. It gave the same figures and passed every check, with
+``faults`` not applicable (30 passed).
 
 The own checks reported the lines below.
 

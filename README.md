@@ -24,7 +24,7 @@ in `doc/release.rst` and built by commit `fb8961b`.
 ## Targets and results
 
 The figures come from `make signoff` on a clean checkout of commit
-`3bcb4c5` (`runs/release_8.rst`), which rebuilt run 22 to its recorded
+`fa6392c` (`runs/release_8.rst`), which rebuilt run 22 to its recorded
 final DEF. The limits are those of `signoff/bullfinch_compact.limits.toml`,
 the specification's with the derivative's outline. Figures at the macros
 are estimates, because the macros have a typical-only Liberty.
@@ -52,7 +52,7 @@ are estimates, because the macros have a typical-only Liberty.
 
 ## Status
 
-Release 1.6 is signed off. On a clean checkout of commit `3bcb4c5`,
+Release 1.6 is signed off. On a clean checkout of commit `fa6392c`,
 `make signoff` rebuilt run 22, gave SIGNOFF PASS for `bullfinch_compact`,
 and every own check, the four-state runs and both mutant scripts passed
 (`runs/release_8.rst`). CI passed on a clean checkout of the same commit.
